@@ -1,0 +1,462 @@
+=========================================
+Dunlin-UFD weighted union-find decoder
+=========================================
+
+1 Design
+========
+
+Dunlin-UFD decodes the Z-check syndrome of a distance-13 rotated surface code with a
+weighted union-find decoder and returns data-qubit corrections. A window of six
+measurement rounds is decoded at a time. The decoder runs at 900 MHz (1.111 ns) in ASAP7 as
+eight identical hardened tiles (``dunlin_tile``) under one top level (``dunlin_ufd``).
+Every piece of decoder state sits in flip-flops beside the unit that reads it, and no array
+holds more than 2,000 bits.
+
+The top receives syndrome rounds on a 96-bit valid/ready port, differences each round
+against the one before, buffers a window and loads its defects into the tiles. The tiles
+grow clusters over the weighted matching graph in global steps, merge clusters through a
+registered crossbar, and peel every even cluster into corrected edges. The top collects the
+corrected data-qubit edges on a 32-bit valid/ready port and closes every window with a
+trailer word. An APB slave on its own clock loads the edge weights and controls decoding
+and the power state of the tile rail.
+
+2 Matching graph
+================
+
+2.1 Checks and rounds
+---------------------
+
+A round holds 84 Z checks in 12 columns of 7. A check is named by its round ``r`` (0 to 5
+inside a window), its column ``b`` (0 to 11, west to east) and its row ``k`` (0 to 6). The
+syndrome bit of check ``(b, k)`` is bit ``7*b + k`` of the round word.
+
+2.2 Edges
+---------
+
+Every edge joins two checks or one check and the boundary. The edges of one check
+``(r, b, k)`` that it owns are listed below. The boundary is one vertex for the whole
+graph.
+
+======  ==========================================  =============================
+Slot    Other end                                   Exists for
+======  ==========================================  =============================
+E0      ``(r, b+1, k)``, the east boundary at b=11  every check
+E1      ``(r, b+1, k+1)``, the east boundary at b=11  k < 6
+W0      west boundary                               b = 0
+W1      west boundary                               b = 0 and k < 6
+T       ``(r+1, b, k)``, the upper time boundary at r=5  every check
+======  ==========================================  =============================
+
+Each round therefore has 169 data-qubit edges (13 to the west boundary, 143 between
+adjacent columns and 13 to the east boundary) and 84 measurement edges. The measurement
+edges of round 5 end on the upper time boundary. The window has no lower time boundary, so
+round 0 connects only to round 1 in time (see 4.4).
+
+2.3 Data-qubit numbering
+------------------------
+
+The data qubit of a spatial edge is numbered ``q = 13*g + j``. The gap ``g`` is 0 for W0
+and W1 and ``b+1`` for E0 and E1 of column ``b``. The position ``j`` is ``2*k`` for E0 and
+W0 and ``2*k+1`` for E1 and W1. The numbers run from 0 to 168.
+
+2.4 Edge weights
+----------------
+
+Every edge has a 4-bit calibrated weight from 0 to 15, written over APB. A weight is the
+number of half-edge growth steps that fill the edge. After a tile reset every weight is 2.
+
+3 Partition
+===========
+
+3.1 Tiles
+---------
+
+Tile ``t`` (0 to 7) has ``tile_id = t`` with column group ``c = t[1:0]`` and row
+``h = t[2]``. It holds columns ``3c`` to ``3c+2`` and rounds ``3h`` to ``3h+2``. South tiles
+(h = 0) hold rounds 0 to 2 and north tiles (h = 1) rounds 3 to 5. The sizing parameter
+``VERTICES`` is 64, so the window depth is ``R = 2*floor(64/21) = 6`` rounds.
+
+A tile's local vertex number is ``v = 21*lr + 7*cc + k``, with local round ``lr = r - 3h``
+and local column ``cc = b - 3c``. Local vertex 63 has no check and takes part in nothing.
+The global vertex id is ``{t[2:0], v[5:0]}``, nine bits.
+
+3.2 Local edge numbers
+----------------------
+
+A tile owns the edges of its own checks (2.2). Its local edge number is
+``e = 73*lr + s``, with ``s`` from the table below, so a tile has 219 edge slots. The same
+numbering addresses the weights (7.3).
+
+===========  ===================  ============================
+Slot         s                    Present in
+===========  ===================  ============================
+E0           ``7*cc + k``         every tile
+E1           ``21 + 6*cc + k``    every tile, k < 6
+W0           ``39 + k``           tiles with c = 0 only
+W1           ``46 + k``           tiles with c = 0 only, k < 6
+T            ``52 + 7*cc + k``    every tile
+===========  ===================  ============================
+
+All eight tiles contain the registers of all 219 slots, because the tiles are identical.
+In tiles with c > 0 the W0 and W1 slots are absent: they never fill and are never reported.
+
+3.3 Seams
+---------
+
+An edge whose ends lie in two tiles crosses a seam and is owned by the west or lower tile.
+E0 and E1 of local column 2 cross the east seam, except in tiles with c = 3, where they end
+on the east boundary. T of local round 2 crosses the spine from a south tile to local round
+0 of the north tile of the same column group, and ends on the upper time boundary in north
+tiles. The vertices beside a seam exchange two bits each way on the neighbour buses (6.6).
+
+4 Decoding rules
+================
+
+These rules decide the corrections. They depend only on the syndrome and the weights, so
+the reference model and the RTL agree bit for bit.
+
+4.1 Defects
+-----------
+
+The defect of check ``(r, b, k)`` is its syndrome bit XOR the same check's bit in the round
+before. The round before round 0 is the last round of the previous window. It is zero after
+a clk reset and after decoding is enabled. The carry of the previous window (4.4) is then
+XORed into the defects of round 0.
+
+4.2 Clusters and growth
+-----------------------
+
+Every edge has a growth counter that starts at 0 when the window is loaded. An edge is full
+when its counter is at least its weight, so an edge of weight 0 is full at load. A cluster
+is a connected set of vertices joined by full edges. It is neutral when one of its full
+edges ends on the boundary, and odd when it holds an odd number of defects. A vertex grows
+when its cluster is odd and not neutral.
+
+The window is decoded in growth steps. Step 1 does not grow. Every later step first adds,
+to the counter of each edge that is not full, one for each end vertex that grows,
+saturating at the weight. A boundary end never grows. The clusters are then formed again
+from all full edges. Growth stops after the first step at whose end no vertex grows. The
+number of steps is reported in the trailer, counting step 1.
+
+4.3 Spanning forest and peeling
+-------------------------------
+
+A breadth-first search runs over the full edges from level 0. Level 0 holds the boundary
+and, in every cluster that is not neutral, its lowest vertex by global id. A vertex that is
+not yet reached joins level ``L`` (from 1 up) when one of its full edges ends at a vertex of
+level ``L-1``. The boundary counts only for level 1. The vertex joins through the first such
+edge in the rank order below, and that edge becomes its tree edge.
+
+====  =====================================================
+Rank  Edge of vertex (r, b, k)
+====  =====================================================
+0     own W0
+1     own W1
+2     E1 of ``(r, b-1, k-1)``
+3     E0 of ``(r, b-1, k)``
+4     T of ``(r-1, b, k)``
+5     own T
+6     own E0
+7     own E1
+====  =====================================================
+
+Peeling then runs from the deepest level up to level 1. The parity of a vertex is its
+defect XOR the parities of its children. A tree edge is corrected when the parity of its
+child end is 1.
+
+4.4 Window boundary carry
+-------------------------
+
+A corrected T edge of round 5 is a measurement error that continues into the next window.
+Its check is recorded in the 84-bit carry, which toggles that check's round-0 defect in the
+next window and is then cleared. The carry is also cleared by a clk reset and when
+decoding is enabled.
+
+4.5 Reported corrections
+------------------------
+
+Every corrected spatial edge (E0, E1, W0, W1) is reported as one correction word with its
+round and data qubit (7.2). Corrected T edges are not reported. The order of the
+correction words inside a window is free, and the trailer follows the last of them.
+
+5 Step protocol
+===============
+
+5.1 Phases and barriers
+-----------------------
+
+The window controller drives every tile through the phases below with commands on the
+command bus (6.4). After every command it waits for a barrier. A barrier passes when, at
+least 6 cycles after the command left the controller, every tile's ``sts_busy`` is low and
+the crossbar and the collector inputs are idle for 8 consecutive cycles. The 8 cycles
+cover the longest register path between a send and its busy flag, so no message is in
+flight when a barrier passes. ``sts_odd`` and ``sts_flag`` are sampled when it passes.
+
+===========  ===================================================================
+Command      Action in every tile
+===========  ===================================================================
+LOAD         Clears the window state and takes the tile's 63 defects.
+GROW         Advances the counters (not in step 1), and marks the edges that
+             became full. Flag: an edge became full.
+FIND         Walks both ends of every newly full inner edge to their roots with
+             path compression, and drops the edges whose ends share a root.
+UNION        One union round over the edges still pending. Flag: an edge is
+             still pending after the round.
+ADD          Carries each root that lost a link this step, and each boundary
+             union, to the current root (5.4).
+REFRESH      Finds the current root of every touched list and sets the members'
+             flags (5.5).
+BFS_INIT     Sets level 0 (4.3).
+BFS          Joins the vertices of level L. Flag: a vertex joined.
+PEEL_INIT    Clears the peeling contributions on the neighbour buses.
+PEEL         Absorbs the contributions of level L+1 and peels level L.
+REPORT       Sends every corrected edge to the collector.
+===========  ===================================================================
+
+The window controller runs a window as follows. A step in which no edge became full skips
+from GROW to the next step.
+
+.. code-block:: text
+
+   LOAD
+   step 1: GROW(first); if flag: FIND, UNION until no flag, ADD, REFRESH
+   while some tile is odd: next step: GROW; if flag: FIND, UNION until no flag, ADD, REFRESH
+   BFS_INIT; BFS(1), BFS(2), ... until a level joins nothing
+   PEEL_INIT; PEEL(M), PEEL(M-1), ..., PEEL(0), with M the last level that joined
+   REPORT; trailer
+
+5.2 Find
+--------
+
+Each tile keeps one parent pointer per vertex. The root-find engine follows one local
+pointer per cycle. A pointer held by another tile is read with a request to that tile,
+which answers with the pointer, and with the root's size, parity, neutral flag and lowest
+id when the vertex is a root. A tile never forwards a request, so the requester continues
+the walk. When a walk ends, the engine writes the root into every local vertex that it
+visited (path compression) in one cycle. Pointers of other tiles are compressed only by
+their own tile's walks. No link happens in the FIND phase, so every write-back stores a
+true root.
+
+5.3 Union
+---------
+
+In a union round a tile takes its pending edges one at a time and finds both roots again.
+Equal roots end the edge. Otherwise the loser is the root with the smaller size, then the
+lower id, and a link request (loser, winner) goes to the loser's tile. Sizes change only in
+the ADD phase, so every union round of a step compares the same sizes, and every link goes
+from a smaller to a larger (size, id) key, so no cycle can form. The merge arbiter of the
+loser's tile takes one link per cycle, round-robin between its own engine and the crossbar.
+It grants the link when the loser is still a root, writes the winner into the loser's
+pointer, marks the loser as lost and broadcasts a notice naming the loser. A refused link
+stays pending for the next union round.
+
+5.4 Add
+-------
+
+In the ADD phase each tile walks from the pointer of every local root that lost a link to
+the current root, and sends it the loser's size, parity, neutral flag and lowest id. The
+root adds the size, XORs the parity, ORs the neutral flag and keeps the lower id. A newly
+full boundary edge is an add of neutral = 1 (size 0, parity 0, lowest id 511) to the root of
+its vertex. Every add also broadcasts a notice naming the root. No link happens in this
+phase, so every add lands on a true root.
+
+5.5 Refresh and lists
+---------------------
+
+Each tile keeps its vertices in per-cluster lists. A vertex's list is named by a tag, the
+root of its cluster at the last refresh. A notice marks every local vertex whose tag equals
+the named root as touched. In REFRESH the tile takes the lowest touched vertex, finds the
+root of its tag and receives the root's parity, neutral flag and lowest id. Every vertex
+with that tag then takes the root as its tag (lists with one root are spliced), sets its
+grow flag to odd and not neutral, stores the neutral flag and whether it is the cluster's
+lowest vertex, and is no longer touched. A list whose root lost a link is touched by the
+link notice, and a list whose root took an add is touched by the add notice, so a cluster
+that reaches the boundary without a link also stops growing.
+
+5.6 Messages and credits
+------------------------
+
+The crossbar carries two message classes, requests and responses, each with its own input
+buffers and credits, and a notice broadcast. A tile has at most one request outstanding and
+holds a response slot for it. Responses, adds and notices are always absorbed without
+sending anything, so the response class always drains and the crossbar cannot deadlock.
+
+======  ========  ===========================================  ========================
+Type    Class     Payload                                      Answer
+======  ========  ===========================================  ========================
+RD      request   vertex                                       PTR
+LINK    request   loser, winner                                LACK
+PTR     response  vertex, pointer, root flag, size, parity,    none
+                  neutral, lowest id
+LACK    response  granted                                      none
+ADD     response  root, size, parity, neutral, lowest id       none
+======  ========  ===========================================  ========================
+
+The message format is given in the interface description, section 4.
+
+6 Tile
+======
+
+6.1 Units
+---------
+
+The tile contains the units below, one module per file.
+
+======================  ==========================================================
+Module                  Function
+======================  ==========================================================
+ufd_vertex_array        Defects, weights and growth counters of the 219 edge slots,
+                        full and newly-full edges, grow flags of the neighbours
+ufd_parent_table        Parent pointers and the root-find engine with compression
+ufd_merge_arbiter       Root size, parity, neutral flag and lowest id; link grant and
+                        adds
+ufd_boundary_list       Tags, touched flags, grow, neutral and lowest-vertex flags
+ufd_peeler              Breadth-first search, peeling, corrected edges and reports
+ufd_link_port           Command decode, phase sequencing, messages, credits, status
+======================  ==========================================================
+
+6.2 Timing
+----------
+
+Every tile output is driven by a flip-flop and every tile input is taken into a flip-flop
+before any logic reads it. One pointer hop in the tile is a 64:1 read of a 9-bit pointer, a
+root compare and the compression write-back select, in one cycle.
+
+6.3 Reset
+---------
+
+The tile reset comes from the POWER register through a flip-flop in the top. It must last
+at least 8 tile clock cycles with the tile clock running, which clears every pipeline and
+credit counter of the tile. Consecutive POWER writes are at least 18 clk cycles apart
+(two pclk cycles), so the power-up order in 8.3 always meets it.
+
+6.4 Commands and status
+-----------------------
+
+The commands and the status lines are given in the interface description, section 3.
+
+6.5 Peeling over seams
+----------------------
+
+All tiles run BFS and PEEL levels together, and the neighbour buses carry the state of the
+seam vertices between levels. In BFS the owner of a seam edge sends, for each seam vertex of
+the neighbour, which of its seam edges is full and ends at a vertex of the previous level.
+The neighbour sends back its vertices of the previous level. In PEEL a child sends the
+parity of a seam tree edge to the other side, and the owner marks the edge corrected.
+
+6.6 Neighbour buses
+-------------------
+
+The neighbour buses are defined bit by bit in the interface description, section 3.3.
+
+7 Top
+=====
+
+7.1 Units
+---------
+
+The top contains the units below.
+
+====================  ============================================================
+Module                Function
+====================  ============================================================
+ufd_ingress           Syndrome input, round-index check, differencing, round buffer
+ufd_window_ctrl       Window and step sequencing, barriers, command buses, carry
+ufd_xbar              8-port registered crossbar, two classes, notice broadcast
+ufd_collector         Report inputs, window number, 32-entry output buffer, trailer
+ufd_apb_regs          APB slave on pclk, handshake into clk, control registers
+ufd_tile_boundary     Clamps, clock gate, tile reset and bus registers of one tile
+ufd_iso_clamp         AND clamp gates
+ufd_clock_gate        Integrated clock gate cell
+ufd_sync              Two-flop synchronizer
+====================  ============================================================
+
+7.2 Formats
+-----------
+
+The syndrome, correction and trailer words and the register map are given in the interface
+description, sections 2 and 5.
+
+7.3 Round buffer
+----------------
+
+The round buffer holds two windows of six 84-bit defect rounds and the 84-bit reference
+round, 1,092 bits. One half fills while the other waits for the window controller. The
+controller loads a window into the tiles at once, which frees its half, so input continues
+while a window is decoded. ``syn_ready`` is low when both halves are full.
+
+8 Clocks, resets, power and modes
+=================================
+
+8.1 Clocks
+----------
+
+``clk`` is the 900 MHz decoder clock. ``pclk`` is the 100 MHz APB clock, asynchronous to
+``clk``. Each tile receives ``clk`` through its own clock gate in the top. In scan shift
+both run at 100 MHz.
+
+8.2 Resets
+----------
+
+All resets are synchronous, because the ASAP7 scan flip-flops have no asynchronous reset.
+``rst_n`` and ``presetn`` pass two-flop synchronizers in their own domains.
+
+===========  ===========  =====================================================================
+Reset        Min. length  What it clears
+===========  ===========  =====================================================================
+rst_n        40 clk       Every clk register of the top, the POWER register to array-off
+                          (isolation on, tile reset on, tile clock off), the carry, the
+                          difference reference and the round buffer. APB transfers that meet
+                          it end with PSLVERR.
+presetn      4 pclk       The pclk side of the APB slave. A write whose request has not
+                          reached clk is dropped; one that has completes in clk. The pclk
+                          side then holds PREADY low until the clk side's acknowledge is idle.
+tile reset   8 tile clk   Every register of the tile (6.3).
+===========  ===========  =====================================================================
+
+The 40 clk cycles of ``rst_n`` cover its synchronizer (2 cycles) and four pclk edges, so the
+pclk side always sees the reset through its own synchronizer and ends the transfer in
+progress before the clk side leaves reset. After its reset the clk side serves no request
+until it has seen the request line low, so a request from before the reset is never
+served late. The 4 pclk cycles of ``presetn`` cover its synchronizer and one cycle of
+effect. No reset opens a clamp, so every clk reset must be followed by the power-up order.
+
+8.3 Power
+---------
+
+The tiles sit on VDD_DEC, which the board regulator switches off. The top is on the
+always-on VDD, and both rails run at 0.7 V with a shared VSS. Every tile output passes an
+AND clamp in the top that holds it at 0 while the isolation enable is set (the POWER
+register's ISO bit, gated off by ``scan_en``).
+
+The power-down order is: clear CTRL.DECODE_EN, wait for STATUS.BUSY low, set ISO, set
+TRST, clear TCLK_EN, and then the rail may fall. The power-up order is: the rail rises, set
+TCLK_EN with ISO and TRST still set, clear TRST, clear ISO, write the weights and set
+CTRL.DECODE_EN. Each step is one POWER write.
+
+8.4 Modes
+---------
+
+The levels are signed off in the modes below.
+
+==========  =====  ========================  ==============================================
+Mode        Level  Clocks                    Held by case analysis
+==========  =====  ========================  ==============================================
+func        top    clk 1.111 ns, pclk 10 ns  scan_en = 0
+func        tile   clk 1.111 ns              scan_en = 0
+shift       top    clk and pclk 10 ns        scan_en = 1
+shift       tile   clk 10 ns                 scan_en = 1
+array_off   top    clk 1.111 ns, pclk 10 ns  scan_en = 0, ISO = 1, TCLK_EN = 0
+array_off   tile   clk 1.111 ns              scan_en = 0, rst_n = 0
+==========  =====  ========================  ==============================================
+
+9 Throughput
+============
+
+The block must accept one round every 900 cycles at a 0.5% physical error rate, which is
+5,400 cycles for a window. A lone defect in the middle of round 0 is six edges from the
+nearest boundary in space and in time, which at weight 8 takes about 48 steps. A step with
+no full edge takes one GROW and its barrier, about 16 cycles, and a step with links about
+120 cycles. With about 15 defects, six linking steps, 300 cycles of peeling and 100 of load
+and report, a window takes about 2,000 cycles. The design aims at 2,700 cycles for the
+slowest window of the sustained run, half the budget.
