@@ -1,0 +1,525 @@
+# ---------------------------------------------------------------------------
+# gen_cases.py : testbench case files from the reference model
+# ---------------------------------------------------------------------------
+
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import ufd_model as model
+
+CASE_ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                         "..", "tests", "cases")
+
+NOMINAL_WEIGHT  = 8
+SUSTAINED_RATE  = 0.005
+PEAK_RATE       = 0.01
+DENSE_RATE      = 0.10
+SEED_SUSTAINED  = 5005
+SEED_PEAK       = 1001
+SEED_DENSE      = 1010
+PEAK_ATTEMPTS   = 20000
+
+
+# ---------------------------------------------------------------------------
+# Calibrated weights
+# ---------------------------------------------------------------------------
+def calibrated_weights(rate, seed):
+    """Per-edge error rates and their weights.
+
+    Every edge draws its rate log-uniformly between rate/2 and 2*rate. Its
+    weight is min(15, round(K * ln((1 - p_e) / p_e))), rounded half up, with
+    K = 8 / ln((1 - rate) / rate), so an edge at the nominal rate gets 8.
+    """
+    rng = random.Random(seed)
+    scale = NOMINAL_WEIGHT / math.log((1.0 - rate) / rate)
+    rates = []
+    weights = {}
+    for edge in model.EDGES:
+        edge_rate = rate / 2.0 * 4.0 ** rng.random()
+        weight = math.floor(scale * math.log((1.0 - edge_rate) / edge_rate) + 0.5)
+        rates.append(edge_rate)
+        weights[(edge.tile, edge.local)] = max(0, min(model.MAX_WEIGHT, weight))
+    return rates, weights
+
+
+def uniform_weights(value):
+    return {slot: value for slot in model.present_slots()}
+
+
+def set_weight(weights, slot, r, b, k, value):
+    edge = model.EDGES[model.edge_number(slot, r, b, k)]
+    weights[(edge.tile, edge.local)] = value
+
+
+def set_vertex_weights(weights, r, b, k, value):
+    for position in model.RANKS[model.vertex_index(r, b, k)]:
+        edge = model.EDGES[position]
+        weights[(edge.tile, edge.local)] = value
+
+
+# ---------------------------------------------------------------------------
+# Phenomenological noise
+# ---------------------------------------------------------------------------
+class NoisyStream:
+    """Data-qubit errors persist in the true syndrome; measurement errors
+    flip one measured round only. Every edge fails at its own rate."""
+
+    def __init__(self, rates):
+        self.state = 0
+        self.data = [[] for _ in range(model.ROUNDS)]
+        self.measurement = [[] for _ in range(model.ROUNDS)]
+        for position, edge in enumerate(model.EDGES):
+            if edge.slot == "T":
+                self.measurement[edge.round].append(
+                    (rates[position], 1 << (edge.owner % model.CHECKS)))
+            else:
+                mask = 1 << (edge.owner % model.CHECKS)
+                if edge.other != model.BOUNDARY:
+                    mask ^= 1 << (edge.other % model.CHECKS)
+                self.data[edge.round].append((rates[position], mask))
+
+    def window(self, rng, rate_scale=1.0):
+        rounds = []
+        for r in range(model.ROUNDS):
+            for rate, mask in self.data[r]:
+                if rng.random() < rate * rate_scale:
+                    self.state ^= mask
+            measured = self.state
+            for rate, mask in self.measurement[r]:
+                if rng.random() < rate * rate_scale:
+                    measured ^= mask
+            rounds.append(measured)
+        return rounds
+
+
+# ---------------------------------------------------------------------------
+# Stream assembly
+# ---------------------------------------------------------------------------
+class StreamBuilder:
+    """Collects whole windows of syndrome rounds and tracks the reference
+    round and the carry exactly as the decoder does."""
+
+    def __init__(self, weights):
+        self.weights = weights
+        self.checks = []
+        self.reference = 0
+        self.carry = 0
+
+    def preview(self, rounds, trace=None):
+        defects = []
+        reference = self.reference
+        for r, checks in enumerate(rounds):
+            difference = checks ^ reference
+            if r == 0:
+                difference ^= self.carry
+            defects.append(model.int_to_bits(difference))
+            reference = checks
+        return defects, model.decode_window(defects, self.weights, trace)
+
+    def append(self, rounds):
+        _, (_, carry, _) = self.preview(rounds)
+        self.checks.extend(rounds)
+        self.reference = rounds[-1]
+        self.carry = model.bits_to_int(carry)
+
+    def append_defects(self, positions, raw=False):
+        # Syndromes are chosen so that the decoded defects are exactly the
+        # given checks; with raw set, the carry of the previous window is
+        # left in and toggles round 0 as the decoder sees it.
+        rows = [0] * model.ROUNDS
+        for r, b, k in positions:
+            rows[r] ^= 1 << (model.ROWS * b + k)
+        rounds = []
+        reference = self.reference
+        for r in range(model.ROUNDS):
+            checks = rows[r] ^ reference
+            if r == 0 and not raw:
+                checks ^= self.carry
+            rounds.append(checks)
+            reference = checks
+        self.append(rounds)
+
+    def rounds(self):
+        return [(index & model.INDEX_MASK, checks)
+                for index, checks in enumerate(self.checks)]
+
+
+def all_tiles_growing(trace):
+    return len(trace) > 1 and all(len(tiles) == model.TILES
+                                  for tiles in trace[:-1])
+
+
+# ---------------------------------------------------------------------------
+# Cases
+# ---------------------------------------------------------------------------
+class Case:
+
+    def __init__(self, name, title, weights, absent):
+        self.name = name
+        self.title = title
+        self.weights = weights
+        self.absent = absent
+        self.builder = StreamBuilder(weights)
+
+    def window(self, positions, raw=False):
+        self.builder.append_defects(positions, raw)
+
+    def rounds(self):
+        return self.builder.rounds()
+
+    def words(self):
+        return model.weight_words(self.weights, self.absent)
+
+
+def case_ring_growth():
+    case = Case("dr1_ring_growth",
+                "Lone defect three edges from the west boundary, uniform weight 2.",
+                uniform_weights(2), 2)
+    case.window([(0, 2, 3)])
+    return case
+
+
+def case_seam_clusters():
+    weights = uniform_weights(15)
+
+    # seam pair and odd cluster
+    set_weight(weights, "E0", 1, 2, 3, 2)
+    set_weight(weights, "W0", 1, 0, 1, 6)
+    set_weight(weights, "E1", 1, 0, 1, 4)
+    set_weight(weights, "E1", 1, 1, 2, 4)
+
+    # three-tile chain
+    set_weight(weights, "E0", 2, 2, 3, 2)
+    set_weight(weights, "T", 2, 3, 3, 2)
+    set_weight(weights, "E0", 2, 1, 3, 2)
+    set_weight(weights, "E0", 2, 0, 3, 2)
+    set_weight(weights, "W0", 2, 0, 3, 2)
+
+    case = Case("dr2_seam_clusters",
+                "Seam pair over tiles 0 and 1 beside a slower odd cluster, "
+                "then a three-tile chain over tiles 0, 1 and 5.",
+                weights, 15)
+    case.window([(1, 2, 3), (1, 3, 3), (1, 0, 1)])
+    case.window([(2, 2, 3), (2, 3, 3), (3, 3, 3)])
+    return case
+
+
+def case_double_join():
+    weights = uniform_weights(15)
+    set_weight(weights, "E1", 1, 3, 3, 0)
+    set_weight(weights, "E0", 1, 3, 4, 0)
+    set_weight(weights, "E0", 1, 2, 3, 4)
+    set_weight(weights, "E1", 1, 2, 3, 4)
+    case = Case("dr3_double_join",
+                "Two seam edges join the same two clusters in one step.",
+                weights, 15)
+    case.window([(1, 2, 3), (1, 4, 4)])
+    return case
+
+
+def case_boundary_and_union():
+    weights = uniform_weights(15)
+    set_weight(weights, "W0", 2, 0, 3, 2)
+    set_weight(weights, "T", 2, 0, 3, 2)
+    set_weight(weights, "E0", 3, 0, 3, 0)
+    case = Case("dr4_boundary_and_union",
+                "Boundary edge and a union across the spine reach one root "
+                "in the same step.",
+                weights, 15)
+    case.window([(2, 0, 3), (3, 0, 3), (3, 1, 3)])
+    return case
+
+
+def seam_path():
+    path = []
+    for k in range(model.ROWS):
+        path += [(0, 3, k), (0, 2, k)]
+    for k in reversed(range(model.ROWS)):
+        path += [(1, 2, k), (1, 3, k)]
+    for k in range(model.ROWS):
+        path += [(2, 3, k), (2, 2, k)]
+    return path
+
+
+def case_seam_path():
+    weights = uniform_weights(15)
+    for r in range(3):
+        for k in range(model.ROWS):
+            set_weight(weights, "E0", r, 2, k, 2)
+            if k < model.ROWS - 1:
+                set_weight(weights, "E1", r, 2, k, 2)
+    set_weight(weights, "T", 0, 2, 6, 2)
+    set_weight(weights, "T", 1, 3, 0, 2)
+    case = Case("dr5_seam_path",
+                "Path of 42 defects zigzagging along the seam of tiles 0 and 1 "
+                "over rounds 0 to 2.",
+                weights, 15)
+    case.window(seam_path())
+    return case
+
+
+def case_zero_weight():
+    weights = uniform_weights(15)
+    for position in [(1, 5, 3), (1, 6, 3), (4, 0, 3)]:
+        set_vertex_weights(weights, *position, 0)
+    case = Case("dr8_zero_weight",
+                "Defects whose edges all have weight 0, a pair inside and one "
+                "at the west boundary.",
+                weights, 15)
+    case.window([(1, 5, 3), (1, 6, 3), (4, 0, 3)])
+    return case
+
+
+MANY_UNION_SINGLES = [(1, 6, 3), (1, 6, 5), (3, 4, 3), (0, 3, 3),
+                      (1, 2, 3), (1, 2, 1), (1, 4, 4)]
+
+
+def case_many_unions():
+    weights = uniform_weights(2)
+    set_vertex_weights(weights, 1, 4, 3, 0)
+    case = Case("many_unions_one_root",
+                "Seven single defects in tiles 0, 1, 2 and 5 join one "
+                "seven-vertex cluster in the same step.",
+                weights, 2)
+    case.window([(1, 4, 3)] + MANY_UNION_SINGLES)
+    return case
+
+
+def case_largest_cluster():
+    case = Case("largest_cluster_zero_weight",
+                "Every weight 0, so the whole window is one neutral cluster: "
+                "a lone defect, its carry, then a dense window.",
+                uniform_weights(0), 0)
+    case.window([(2, 5, 3)])
+    case.window([], raw=True)
+    rng = random.Random(SEED_DENSE)
+    dense = [model.vertex_position(v) for v in range(model.VERTICES)
+             if rng.random() < DENSE_RATE]
+    case.window(dense, raw=True)
+    return case
+
+
+def case_dense():
+    rates, weights = calibrated_weights(PEAK_RATE, SEED_PEAK)
+    case = Case("dense_10p",
+                "Phenomenological noise at 10 percent on the weights "
+                "calibrated for 1 percent.",
+                weights, absent=0)
+    stream = NoisyStream(rates)
+    rng = random.Random(SEED_DENSE)
+    for _ in range(2):
+        case.builder.append(stream.window(rng, DENSE_RATE / PEAK_RATE))
+    return case
+
+
+def case_carry():
+    case = Case("carry_time_boundary",
+                "Defects A and C in round 5 with B between, uniform weight 2: "
+                "the carry toggles round 0 of the next window.",
+                uniform_weights(2), 2)
+    case.window([(5, 4, 3), (5, 6, 3)])
+    case.window([], raw=True)
+    return case
+
+
+def case_boundary_without_link():
+    weights = uniform_weights(15)
+    set_weight(weights, "W0", 0, 0, 3, 2)
+    set_weight(weights, "E0", 0, 0, 3, 8)
+    case = Case("boundary_without_link",
+                "Defect P reaches the west boundary without a link and stops, "
+                "its neighbour Q keeps growing over edge P-Q of weight 8.",
+                weights, 15)
+    case.window([(0, 0, 3), (0, 1, 3)])
+    return case
+
+
+def case_sustained(windows=12):
+    rates, weights = calibrated_weights(SUSTAINED_RATE, SEED_SUSTAINED)
+    case = Case("sustained_0p5",
+                "Phenomenological noise at 0.5 percent on calibrated weights.",
+                weights, absent=0)
+    stream = NoisyStream(rates)
+    rng = random.Random(SEED_SUSTAINED)
+    for _ in range(windows):
+        case.builder.append(stream.window(rng))
+    return case
+
+
+def case_peak(windows=4):
+    # Each window is the first draw of the 1 percent stream in which every
+    # tile holds a growing vertex in every step after step 1. Draws that miss
+    # are discarded with the stream state they would have left.
+    rates, weights = calibrated_weights(PEAK_RATE, SEED_PEAK)
+    case = Case("peak_1p0",
+                "Phenomenological noise at 1 percent, windows in which every "
+                "tile grows in every step after step 1.",
+                weights, absent=0)
+    stream = NoisyStream(rates)
+    case.draws = []
+    for number in range(windows):
+        for attempt in range(PEAK_ATTEMPTS):
+            rng = random.Random(SEED_PEAK * 1000003 + number * 100003 + attempt)
+            saved = stream.state
+            rounds = stream.window(rng)
+            trace = []
+            case.builder.preview(rounds, trace)
+            if all_tiles_growing(trace):
+                case.builder.append(rounds)
+                case.draws.append(attempt + 1)
+                break
+            stream.state = saved
+        else:
+            raise RuntimeError("no peak window found in %d draws" % PEAK_ATTEMPTS)
+    return case
+
+
+def all_cases():
+    return [
+        case_sustained(),
+        case_peak(),
+        case_ring_growth(),
+        case_seam_clusters(),
+        case_double_join(),
+        case_boundary_and_union(),
+        case_seam_path(),
+        case_zero_weight(),
+        case_many_unions(),
+        case_largest_cluster(),
+        case_dense(),
+        case_carry(),
+        case_boundary_without_link(),
+    ]
+
+
+# ---------------------------------------------------------------------------
+# Files
+# ---------------------------------------------------------------------------
+def write_lines(path, lines):
+    with open(path, "w", newline="\n") as handle:
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def summary(results):
+    defects = sum(sum(sum(row) for row in result.defects) for result in results)
+    steps = max(result.steps for result in results)
+    return defects, steps
+
+
+def write_case(case, root):
+    folder = os.path.join(root, case.name)
+    os.makedirs(folder, exist_ok=True)
+    rounds = case.rounds()
+    results = model.decode_stream(rounds, case.weights)
+    words = [word for result in results for word in result.words]
+
+    write_lines(os.path.join(folder, "count.hex"),
+                ["%08x" % len(rounds), "%08x" % len(words), "%08x" % len(results)])
+    write_lines(os.path.join(folder, "weights.hex"),
+                ["%08x" % word for word in case.words()])
+    write_lines(os.path.join(folder, "rounds.hex"),
+                ["%024x" % model.round_word(index, checks)
+                 for index, checks in rounds])
+    write_lines(os.path.join(folder, "expect.hex"),
+                ["%08x" % word for word in words])
+    return results
+
+
+README_HEAD = """\
+==================
+Decoder test cases
+==================
+
+1 Origin
+========
+
+Every file in this folder is generated by ``model/gen_cases.py`` from the
+reference model ``model/ufd_model.py``. The files are rewritten by running
+``python3 model/gen_cases.py`` from the repository root. The generator uses
+fixed seeds, so two runs give identical files. None of the files is edited by
+hand.
+
+2 Files
+=======
+
+Each case has a folder of its own holding the files below. Every file is read
+with ``$readmemh`` and holds one hexadecimal word per line.
+
+============  ==============================================================
+File          Content
+============  ==============================================================
+count.hex     Rounds, expected output words and windows, one line each
+weights.hex   224 WEIGHT words, line ``28*t + w`` is word ``w`` of tile ``t``
+rounds.hex    One syndrome round per line, ``{index[95:84], checks[83:0]}``
+expect.hex    Expected ``cor_data`` words, window by window, corrections in
+              ascending order followed by the trailer
+============  ==============================================================
+
+Every case starts from the reset state (zero reference round, zero carry,
+window 0) and holds whole windows. Window numbers in ``expect.hex`` count from
+0 at the first round of the case, and round indices from 0. The correction
+order within a window is free on the port, so a comparison sorts the words of
+each window first.
+
+In the noise cases (sustained_0p5, peak_1p0 and dense_10p) the absent W0 and
+W1 slots of tiles with c > 0 hold weight 0, which must never fill. In the
+directed cases they hold the case's base weight.
+
+``weights_uniform_2.hex`` holds the WEIGHT words of the reset state (weight 2
+on every slot) for checks after a reset.
+
+3 Cases
+=======
+
+The cases are listed below with their size. Defects are counted after
+differencing and carry, and the steps are those of the slowest window.
+
+"""
+
+
+def write_readme(root, rows):
+    lines = README_HEAD.splitlines()
+    widths = [max(len(row[i]) for row in rows) for i in range(len(rows[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    lines.append(rule)
+    for number, row in enumerate(rows):
+        lines.append("  ".join(cell.ljust(width)
+                               for cell, width in zip(row, widths)).rstrip())
+        if number == 0:
+            lines.append(rule)
+    lines.append(rule)
+    lines.append("")
+    write_lines(os.path.join(root, "README.rst"), lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the decoder test cases.")
+    parser.add_argument("--output", default=CASE_ROOT,
+                        help="case folder (default tests/cases)")
+    arguments = parser.parse_args()
+    root = os.path.normpath(arguments.output)
+    os.makedirs(root, exist_ok=True)
+
+    rows = [("Case", "Rounds", "Windows", "Defects", "Steps", "Content")]
+    for case in all_cases():
+        results = write_case(case, root)
+        defects, steps = summary(results)
+        rows.append((case.name, str(len(case.rounds())), str(len(results)),
+                     str(defects), str(steps), case.title))
+        print("%-28s rounds %3d  windows %2d  defects %4d  steps %3d"
+              % (case.name, len(case.rounds()), len(results), defects, steps))
+
+    write_lines(os.path.join(root, "weights_uniform_2.hex"),
+                ["%08x" % word for word in model.weights_uniform(2)])
+    write_readme(root, rows)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,205 @@
+# ---------------------------------------------------------------------------
+# test_model.py : self-checks of the reference model and its cases
+# ---------------------------------------------------------------------------
+
+import os
+import sys
+import unittest
+
+MODEL_DIR = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, MODEL_DIR)
+
+import gen_cases
+import ufd_model as model
+
+CASE_ROOT = os.path.normpath(gen_cases.CASE_ROOT)
+
+
+def decode(case):
+    return model.decode_stream(case.rounds(), case.weights)
+
+
+def carried(result):
+    return [check for check, bit in enumerate(result.carry) if bit]
+
+
+def endpoints_match(result, weights):
+    # The corrected edges, T edges included, must end on exactly the defects.
+    toggled = [0] * model.VERTICES
+    for position in model.corrected_edges(result.defects, weights):
+        edge = model.EDGES[position]
+        toggled[edge.owner] ^= 1
+        if edge.other != model.BOUNDARY:
+            toggled[edge.other] ^= 1
+    return toggled == model.flatten_defects(result.defects)
+
+
+# ---------------------------------------------------------------------------
+# Numbering and words
+# ---------------------------------------------------------------------------
+class Numbering(unittest.TestCase):
+
+    def test_edge_counts(self):
+        self.assertEqual(len(model.EDGES), 6 * (169 + 84))
+        per_tile = [0] * model.TILES
+        for edge in model.EDGES:
+            per_tile[edge.tile] += 1
+        self.assertEqual(per_tile, [219, 180, 180, 180, 219, 180, 180, 180])
+
+    def test_data_qubits(self):
+        for r in range(model.ROUNDS):
+            qubits = sorted(edge.qubit for edge in model.EDGES
+                            if edge.round == r and edge.qubit is not None)
+            self.assertEqual(qubits, list(range(169)))
+
+    def test_hand_values(self):
+        self.assertEqual(model.global_id(0, 2, 0), 14)
+        self.assertEqual(model.global_id(3, 4, 3), 5 * 64 + 7 + 3)
+        self.assertEqual(model.local_edge("T", 5, 11, 6), 73 * 2 + 52 + 14 + 6)
+        self.assertEqual(model.local_edge("W1", 1, 0, 5), 73 + 51)
+        self.assertEqual(model.data_qubit("E1", 11, 5), 13 * 12 + 11)
+        self.assertEqual(model.data_qubit("W0", 0, 6), 12)
+
+    def test_rank_order(self):
+        ranks = model.RANKS[model.vertex_index(2, 0, 3)]
+        slots = [(model.EDGES[p].slot,
+                  model.vertex_position(model.EDGES[p].owner)) for p in ranks]
+        self.assertEqual(slots, [("W0", (2, 0, 3)), ("W1", (2, 0, 3)),
+                                 ("T", (1, 0, 3)), ("T", (2, 0, 3)),
+                                 ("E0", (2, 0, 3)), ("E1", (2, 0, 3))])
+        ranks = model.RANKS[model.vertex_index(5, 11, 6)]
+        slots = [(model.EDGES[p].slot,
+                  model.vertex_position(model.EDGES[p].owner)) for p in ranks]
+        self.assertEqual(slots, [("E1", (5, 10, 5)), ("E0", (5, 10, 6)),
+                                 ("T", (4, 11, 6)), ("T", (5, 11, 6)),
+                                 ("E0", (5, 11, 6))])
+
+    def test_words(self):
+        self.assertEqual(model.correction_word(3, 5, 168), 0x40C005A8)
+        self.assertEqual(model.trailer_word(257, 12, 40), 0x8040C028)
+        self.assertEqual(model.trailer_word(0, 0, 5000) & 0xFFF, 4095)
+        self.assertEqual(model.round_word(4095, 1 << 83),
+                         (0xFFF << 84) | (1 << 83))
+
+    def test_uniform_weights(self):
+        words = model.weights_uniform(2)
+        self.assertEqual(len(words), 224)
+        self.assertEqual(words[0], 0x22222222)
+        self.assertEqual(words[27], 0x00000222)
+        weights = model.weights_from_words(words)
+        self.assertEqual(set(weights.values()), {2})
+        self.assertEqual(model.weight_words(weights), words)
+
+
+# ---------------------------------------------------------------------------
+# Directed cases, worked by hand
+# ---------------------------------------------------------------------------
+class Directed(unittest.TestCase):
+
+    def check(self, case, expected):
+        results = decode(case)
+        self.assertEqual(len(results), len(expected))
+        for result, (corrections, carry, steps) in zip(results, expected):
+            self.assertEqual(result.corrections, sorted(corrections))
+            self.assertEqual(carried(result), carry)
+            self.assertEqual(result.steps, steps)
+
+    def test_ring_growth(self):
+        # rings join at steps 3 and 5, the west boundary at step 7
+        self.check(gen_cases.case_ring_growth(),
+                   [([(0, 2), (0, 16), (0, 31)], [], 7)])
+
+    def test_seam_clusters(self):
+        # pair full at step 2, odd cluster neutral at step 7; chain to W0
+        self.check(gen_cases.case_seam_clusters(),
+                   [([(1, 2), (1, 45)], [], 7),
+                    ([(2, 6), (2, 19), (2, 32)], [], 7)])
+
+    def test_double_join(self):
+        self.check(gen_cases.case_double_join(),
+                   [([(1, 45), (1, 59)], [], 3)])
+
+    def test_boundary_and_union(self):
+        self.check(gen_cases.case_boundary_and_union(),
+                   [([(2, 6), (3, 19)], [], 3)])
+
+    def test_seam_path(self):
+        # the path peels into the 21 seam E0 edges of every second pair
+        expected = [(r, 39 + 2 * k) for r in range(3) for k in range(7)]
+        self.check(gen_cases.case_seam_path(), [(expected, [], 2)])
+
+    def test_zero_weight(self):
+        self.check(gen_cases.case_zero_weight(),
+                   [([(1, 84), (4, 6)], [], 1)])
+
+    def test_many_unions(self):
+        expected = [(1, q) for q in (42, 45, 57, 58, 59, 71, 72, 84, 87)]
+        self.check(gen_cases.case_many_unions(), [(expected, [], 2)])
+
+    def test_largest_cluster(self):
+        # lone defect goes up in time to the boundary, its carry goes west
+        results = decode(gen_cases.case_largest_cluster())
+        self.assertEqual(results[0].corrections, [])
+        self.assertEqual(carried(results[0]), [7 * 5 + 3])
+        self.assertEqual(results[0].steps, 1)
+        self.assertEqual(results[1].corrections,
+                         [(0, 0), (0, 13), (0, 26), (0, 40), (0, 55), (0, 70)])
+        self.assertEqual(carried(results[1]), [])
+        self.assertEqual(results[1].steps, 1)
+        self.assertEqual(results[2].steps, 1)
+
+    def test_carry(self):
+        self.check(gen_cases.case_carry(),
+                   [([], [7 * 4 + 3, 7 * 6 + 3], 3),
+                    ([(0, 71), (0, 84)], [], 3)])
+
+    def test_boundary_without_link(self):
+        # P neutral at step 3, Q fills P-Q alone at step 7
+        self.check(gen_cases.case_boundary_without_link(),
+                   [([(0, 19)], [], 7)])
+
+
+# ---------------------------------------------------------------------------
+# Stream cases
+# ---------------------------------------------------------------------------
+class Streams(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.cases = gen_cases.all_cases()
+
+    def test_endpoints(self):
+        for case in self.cases:
+            for result in decode(case):
+                self.assertTrue(endpoints_match(result, case.weights),
+                                "%s window %d" % (case.name, result.number))
+
+    def test_peak_growth(self):
+        case = [case for case in self.cases if case.name == "peak_1p0"][0]
+        results = model.decode_stream(case.rounds(), case.weights,
+                                      keep_trace=True)
+        self.assertGreaterEqual(len(results), 4)
+        for result in results:
+            self.assertTrue(gen_cases.all_tiles_growing(result.trace))
+
+    def test_sustained_size(self):
+        case = [case for case in self.cases if case.name == "sustained_0p5"][0]
+        self.assertGreaterEqual(len(decode(case)), 12)
+
+    def test_case_files(self):
+        # The committed files must decode to their own expect.hex.
+        names = [case.name for case in self.cases]
+        for name in names:
+            folder = os.path.join(CASE_ROOT, name)
+            self.assertTrue(os.path.isdir(folder), folder)
+            rounds, weights = model.read_case(folder)
+            results = model.decode_stream(rounds, weights)
+            words = [word for result in results for word in result.words]
+            self.assertEqual(model.read_hex(os.path.join(folder, "expect.hex")),
+                             words, name)
+            self.assertEqual(model.read_hex(os.path.join(folder, "count.hex")),
+                             [len(rounds), len(words), len(results)], name)
+
+
+if __name__ == "__main__":
+    unittest.main()
