@@ -55,11 +55,55 @@ package ufd_pkg;
   localparam int MSG_DST_LSB     = 42;
   localparam int MSG_SRC_LSB     = 39;
 
+  // Root data {size, parity, neutral, lowest id}, as in PTR and ADD [19:0]
+  localparam int STATS_W         = SIZE_W + 2 + VID_W;
+
+  // ---------------------------------------------------------------------------
+  // Neighbour-bus modes
+  // ---------------------------------------------------------------------------
+  localparam logic [1:0] BUS_GROW      = 2'd0;
+  localparam logic [1:0] BUS_SEARCH    = 2'd1;
+  localparam logic [1:0] BUS_PEEL      = 2'd2;
+
   // ---------------------------------------------------------------------------
   // Report words
   // ---------------------------------------------------------------------------
   localparam logic [1:0] RPT_CORRECTION = 2'b01;
   localparam logic [1:0] RPT_TRAILER    = 2'b10;
   localparam logic [1:0] RPT_CARRY      = 2'b11;
+
+  // ---------------------------------------------------------------------------
+  // Top level
+  // ---------------------------------------------------------------------------
+  localparam int SCAN_CHAINS     = 36;
+  localparam int TILE_CHAINS     = 4;
+  localparam int WINDOW_BITS     = ROUNDS * CHECKS;
+  localparam int CMD_W           = 64;
+  localparam int RPT_W           = 32;
+  localparam int STEP_W          = 12;
+  localparam int COUNT_W         = 10;
+  localparam int WINDOW_NUM_W    = 8;
+  localparam int OUTPUT_DEPTH    = 32;
+  localparam int BARRIER_SETTLE  = 6;
+  localparam int BARRIER_IDLE    = 8;
+
+  // ---------------------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------------------
+  localparam logic [31:0] BLOCK_ID         = 32'h4455_4601;
+
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_CTRL        = 12'h004;
+  localparam logic [11:0] ADDR_POWER       = 12'h008;
+  localparam logic [11:0] ADDR_STATUS      = 12'h00C;
+  localparam logic [11:0] ADDR_WINDOWS     = 12'h010;
+  localparam logic [11:0] ADDR_LAST_CYCLES = 12'h014;
+  localparam logic [11:0] ADDR_MAX_CYCLES  = 12'h018;
+  localparam logic [11:0] ADDR_ROUND_INDEX = 12'h01C;
+  localparam logic [11:0] ADDR_INDEX_GAPS  = 12'h020;
+  localparam logic [1:0]  ADDR_WEIGHT_TOP  = 2'b01;
+
+  localparam logic [2:0]  POWER_OFF        = 3'b011;
+  localparam logic [2:0]  POWER_ON         = 3'b100;
 
 endpackage
