@@ -58,7 +58,7 @@ Word        Bits         Field
 ==========  ===========  ========================================================
 correction  [31:30]      ``2'b01``
             [29:22]      window number, modulo 256
-            [10:8]       round of the corrected edge, 0 to 5
+            [10:8]       round of the corrected edge, 0 to 3
             [7:0]        data qubit, 0 to 168
 trailer     [31:30]      ``2'b10``
             [29:22]      window number, modulo 256
@@ -111,10 +111,10 @@ rpt_credit            in    1      One report buffer freed in the collector
 sts_busy              out   1      Work or messages in the tile
 sts_odd               out   1      A local vertex grows
 sts_flag              out   1      Result of the last command (3.2)
-nbr_w_out             out   42     To the west neighbour (3.3)
-nbr_w_in              in    42     From the west neighbour
-nbr_e_out             out   42     To the east neighbour
-nbr_e_in              in    42     From the east neighbour
+nbr_w_out             out   28     To the west neighbour (3.3)
+nbr_w_in              in    28     From the west neighbour
+nbr_e_out             out   28     To the east neighbour
+nbr_e_in              in    28     From the east neighbour
 nbr_x_out             out   21     To the tile across the spine
 nbr_x_in              in    21     From the tile across the spine
 scan_en               in    1      Scan shift enable
@@ -135,7 +135,7 @@ the same command to every tile, apart from the data of LOAD and WEIGHT.
 ====  =========  ====================================  ========================================
 Code  Command    Data                                  sts_flag after it
 ====  =========  ====================================  ========================================
-1     LOAD       [62:0] defect of local vertex v        0
+1     LOAD       [41:0] defect of local vertex v        0
 2     WEIGHT     [36:32] weight word w, [31:0] weights  0
 3     GROW       [0] first step                        an edge became full
 4     FIND       none                                  0
@@ -149,8 +149,8 @@ Code  Command    Data                                  sts_flag after it
 12    REPORT     none                                  0
 ====  =========  ====================================  ========================================
 
-WEIGHT word ``w`` (0 to 27) sets the weights of local edges ``8*w`` to ``8*w + 7``, edge
-``8*w + i`` from bits ``[4*i+3:4*i]``. Bits for edge numbers above 218 are ignored.
+WEIGHT word ``w`` (0 to 18) sets the weights of local edges ``8*w`` to ``8*w + 7``, edge
+``8*w + i`` from bits ``[4*i+3:4*i]``. Bits for edge numbers above 145 are ignored.
 
 ``sts_busy`` is high from the cycle after a command reaches the tile's input register
 until its work is done, and while the tile holds a message, has a request outstanding or
@@ -182,14 +182,14 @@ nbr_w_out (east tile)          grow    grow flag of (lr, 0, k); 0
 =============================  ======  ==================================================
 
 On the spine buses, index ``i = 7*cc + k`` names the vertex ``(0, cc, k)`` of the north
-tile and its partner ``(2, cc, k)`` in the south tile.
+tile and its partner ``(1, cc, k)`` in the south tile.
 
 =============================  ======  ==================================================
 Bus (sender)                   Mode    Bit [i]
 =============================  ======  ==================================================
 nbr_x_out (south tile)         grow    0
-                               search  T of (2, cc, k) full and (2, cc, k) in level L-1
-                               peel    (2, cc, k) a child through T with parity 1
+                               search  T of (1, cc, k) full and (1, cc, k) in level L-1
+                               peel    (1, cc, k) a child through T with parity 1
 nbr_x_out (north tile)         grow    grow flag of (0, cc, k)
                                search  (0, cc, k) in level L-1
                                peel    (0, cc, k) a child through rank 4 with parity 1
@@ -204,7 +204,7 @@ of each tile is the ``nbr_x_out`` of its partner across the spine.
 ----------------
 
 A tile reports every corrected spatial edge as ``rpt_data[31:30] = 2'b01`` with its round
-in [10:8] and data qubit in [7:0]. A north tile reports every corrected T edge of round 5 as
+in [10:8] and data qubit in [7:0]. A north tile reports every corrected T edge of round 3 as
 ``rpt_data[31:30] = 2'b11`` with the check index ``7*b + k`` in [6:0]. The collector adds
 the window number to corrections and passes the carry words to the window controller.
 
@@ -255,7 +255,7 @@ Address    Name          Access  Reset        Fields
 0x400      WEIGHT        WO      2 per edge   Tile t, word w at ``0x400 + 0x80*t + 4*w``
 =========  ============  ======  ===========  ==================================================
 
-The WEIGHT words (w from 0 to 27) hold the weights of eight local edges each, as the WEIGHT
+The WEIGHT words (w from 0 to 18) hold the weights of eight local edges each, as the WEIGHT
 command carries them (3.2), and read as 0. BUSY is high from the load of a window until its
 trailer has entered the output buffer. BUFFER_FULL is high while both halves of the round
 buffer are full.

@@ -6,7 +6,7 @@ Dunlin-UFD weighted union-find decoder
 ========
 
 Dunlin-UFD decodes the Z-check syndrome of a distance-13 rotated surface code with a
-weighted union-find decoder and returns data-qubit corrections. A window of six
+weighted union-find decoder and returns data-qubit corrections. A window of four
 measurement rounds is decoded at a time. The decoder runs at 900 MHz (1.111 ns) in ASAP7 as
 eight identical hardened tiles (``dunlin_tile``) under one top level (``dunlin_ufd``).
 Every piece of decoder state sits in flip-flops beside the unit that reads it, and no array
@@ -26,7 +26,7 @@ and the power state of the tile rail.
 2.1 Checks and rounds
 ---------------------
 
-A round holds 84 Z checks in 12 columns of 7. A check is named by its round ``r`` (0 to 5
+A round holds 84 Z checks in 12 columns of 7. A check is named by its round ``r`` (0 to 3
 inside a window), its column ``b`` (0 to 11, west to east) and its row ``k`` (0 to 6). The
 syndrome bit of check ``(b, k)`` is bit ``7*b + k`` of the round word.
 
@@ -44,12 +44,12 @@ E0      ``(r, b+1, k)``, the east boundary at b=11  every check
 E1      ``(r, b+1, k+1)``, the east boundary at b=11  k < 6
 W0      west boundary                               b = 0
 W1      west boundary                               b = 0 and k < 6
-T       ``(r+1, b, k)``, the upper time boundary at r=5  every check
+T       ``(r+1, b, k)``, the upper time boundary at r=3  every check
 ======  ==========================================  =============================
 
 Each round therefore has 169 data-qubit edges (13 to the west boundary, 143 between
 adjacent columns and 13 to the east boundary) and 84 measurement edges. The measurement
-edges of round 5 end on the upper time boundary. The window has no lower time boundary, so
+edges of round 3 end on the upper time boundary. The window has no lower time boundary, so
 round 0 connects only to round 1 in time (see 4.4).
 
 2.3 Data-qubit numbering
@@ -72,20 +72,36 @@ number of half-edge growth steps that fill the edge. After a tile reset every we
 ---------
 
 Tile ``t`` (0 to 7) has ``tile_id = t`` with column group ``c = t[1:0]`` and row
-``h = t[2]``. It holds columns ``3c`` to ``3c+2`` and rounds ``3h`` to ``3h+2``. South tiles
-(h = 0) hold rounds 0 to 2 and north tiles (h = 1) rounds 3 to 5. The sizing parameter
-``VERTICES`` is 64, so the window depth is ``R = 2*floor(64/21) = 6`` rounds.
+``h = t[2]``. It holds columns ``3c`` to ``3c+2`` and rounds ``2h`` and ``2h+1``. South tiles
+(h = 0) hold rounds 0 and 1 and north tiles (h = 1) rounds 2 and 3. The sizing parameter
+``VERTICES`` is 48, so the window depth is ``R = 2*floor(48/21) = 4`` rounds.
 
-A tile's local vertex number is ``v = 21*lr + 7*cc + k``, with local round ``lr = r - 3h``
-and local column ``cc = b - 3c``. Local vertex 63 has no check and takes part in nothing.
+A tile's local vertex number is ``v = 21*lr + 7*cc + k``, with local round ``lr = r - 2h``
+and local column ``cc = b - 3c``. Local vertices 42 to 47 have no check and take part in
+nothing.
 The global vertex id is ``{t[2:0], v[5:0]}``, nine bits.
 
-3.2 Local edge numbers
+3.2 Sizing
+----------
+
+The plan sets ``VERTICES`` at the value that brings the first synthesis nearest 26,000
+cells per tile. Only 48 and 64 map whole column groups. The counts of the first synthesis
+of the same RTL at the slow corner, with every register kept, are listed below, so
+``VERTICES`` is 48.
+
+==========  ============  ==============  =====================
+VERTICES    Window depth  Cells per tile  Against 26,000 cells
+==========  ============  ==============  =====================
+64          6 rounds      35,661          +37%
+48          4 rounds      24,299          -7%
+==========  ============  ==============  =====================
+
+3.3 Local edge numbers
 ----------------------
 
 A tile owns the edges of its own checks (2.2). Its local edge number is
-``e = 73*lr + s``, with ``s`` from the table below, so a tile has 219 edge slots. The same
-numbering addresses the weights (7.3).
+``e = 73*lr + s``, with ``s`` from the table below, so a tile has 146 edge slots. The same
+numbering addresses the weights (interface description, section 3.2).
 
 ===========  ===================  ============================
 Slot         s                    Present in
@@ -97,17 +113,18 @@ W1           ``46 + k``           tiles with c = 0 only, k < 6
 T            ``52 + 7*cc + k``    every tile
 ===========  ===================  ============================
 
-All eight tiles contain the registers of all 219 slots, because the tiles are identical.
+All eight tiles contain the registers of all 146 slots, because the tiles are identical.
 In tiles with c > 0 the W0 and W1 slots are absent: they never fill and are never reported.
 
-3.3 Seams
+3.4 Seams
 ---------
 
 An edge whose ends lie in two tiles crosses a seam and is owned by the west or lower tile.
 E0 and E1 of local column 2 cross the east seam, except in tiles with c = 3, where they end
-on the east boundary. T of local round 2 crosses the spine from a south tile to local round
+on the east boundary. T of local round 1 crosses the spine from a south tile to local round
 0 of the north tile of the same column group, and ends on the upper time boundary in north
-tiles. The vertices beside a seam exchange two bits each way on the neighbour buses (6.6).
+tiles. The vertices beside an east or west seam exchange two bits each way on the neighbour
+buses, and those beside the spine one bit each way (6.6).
 
 4 Decoding rules
 ================
@@ -167,7 +184,7 @@ child end is 1.
 4.4 Window boundary carry
 -------------------------
 
-A corrected T edge of round 5 is a measurement error that continues into the next window.
+A corrected T edge of round 3 is a measurement error that continues into the next window.
 Its check is recorded in the 84-bit carry, which toggles that check's round-0 defect in the
 next window and is then cleared. The carry is also cleared by a clk reset and when
 decoding is enabled.
@@ -176,8 +193,9 @@ decoding is enabled.
 ------------------------
 
 Every corrected spatial edge (E0, E1, W0, W1) is reported as one correction word with its
-round and data qubit (7.2). Corrected T edges are not reported. The order of the
-correction words inside a window is free, and the trailer follows the last of them.
+round and data qubit (7.2). Corrected T edges are not reported on the correction port. A
+corrected T edge of round 3 reaches the window controller as a carry word (4.4). The order
+of the correction words inside a window is free, and the trailer follows the last of them.
 
 5 Step protocol
 ===============
@@ -195,7 +213,7 @@ flight when a barrier passes. ``sts_odd`` and ``sts_flag`` are sampled when it p
 ===========  ===================================================================
 Command      Action in every tile
 ===========  ===================================================================
-LOAD         Clears the window state and takes the tile's 63 defects.
+LOAD         Clears the window state and takes the tile's 42 defects.
 GROW         Advances the counters (not in step 1), and marks the edges that
              became full. Flag: an edge became full.
 FIND         Walks both ends of every newly full inner edge to their roots with
@@ -305,7 +323,7 @@ The tile contains the units below, one module per file.
 ======================  ==========================================================
 Module                  Function
 ======================  ==========================================================
-ufd_vertex_array        Defects, weights and growth counters of the 219 edge slots,
+ufd_vertex_array        Defects, weights and growth counters of the 146 edge slots,
                         full and newly-full edges, grow flags of the neighbours
 ufd_parent_table        Parent pointers and the root-find engine with compression
 ufd_merge_arbiter       Root size, parity, neutral flag and lowest id; link grant and
@@ -380,8 +398,8 @@ description, sections 2 and 5.
 7.3 Round buffer
 ----------------
 
-The round buffer holds two windows of six 84-bit defect rounds and the 84-bit reference
-round, 1,092 bits. One half fills while the other waits for the window controller. The
+The round buffer holds two windows of four 84-bit defect rounds and the 84-bit reference
+round, 756 bits. One half fills while the other waits for the window controller. The
 controller loads a window into the tiles at once, which frees its half, so input continues
 while a window is decoded. ``syn_ready`` is low when both halves are full.
 
@@ -454,9 +472,10 @@ array_off   tile   clk 1.111 ns              scan_en = 0, rst_n = 0
 ============
 
 The block must accept one round every 900 cycles at a 0.5% physical error rate, which is
-5,400 cycles for a window. A lone defect in the middle of round 0 is six edges from the
-nearest boundary in space and in time, which at weight 8 takes about 48 steps. A step with
-no full edge takes one GROW and its barrier, about 16 cycles, and a step with links about
-120 cycles. With about 15 defects, six linking steps, 300 cycles of peeling and 100 of load
-and report, a window takes about 2,000 cycles. The design aims at 2,700 cycles for the
-slowest window of the sustained run, half the budget.
+3,600 cycles for a window of four rounds. A lone defect in the middle of round 0 is four
+edges from the upper time boundary and six from the nearest spatial boundary, which at
+weight 8 takes about 32 steps. A step with no full edge takes one GROW and its barrier,
+about 16 cycles, and a step with links about 120 cycles. With about 10 defects, five
+linking steps, 300 cycles of peeling and 100 of load and report, a window takes about
+1,500 cycles. The design aims at 1,800 cycles for the slowest window of the sustained run,
+half the budget.

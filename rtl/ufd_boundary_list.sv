@@ -52,7 +52,7 @@ module ufd_boundary_list
   // Compare key register
   // ---------------------------------------------------------------------------
   // Notices and refresh results share one bank of comparators. The key is
-  // registered so that its fan-out to the 63 comparators starts at a flop.
+  // registered so that its fan-out to the comparators starts at a flop.
   // Notices only arrive in the union and add phases, and refresh runs in a
   // phase of its own.
   logic             notice;

@@ -15,16 +15,16 @@ module ufd_peeler
   input  logic                   peel_step,
   input  logic                   report,
   input  logic [8:0]             level,
-  input  logic [62:0]            defect,
-  input  logic [218:0]           full,
-  input  logic [62:0]            cluster_neutral,
-  input  logic [62:0]            cluster_lowest,
-  input  logic [41:0]            nbr_w_in,
-  input  logic [41:0]            nbr_e_in,
-  input  logic [20:0]            nbr_x_in,
-  output logic [41:0]            nbr_w_out,
-  output logic [41:0]            nbr_e_out,
-  output logic [20:0]            nbr_x_out,
+  input  logic [TILE_CHECKS-1:0] defect,
+  input  logic [TILE_EDGES-1:0]  full,
+  input  logic [TILE_CHECKS-1:0] cluster_neutral,
+  input  logic [TILE_CHECKS-1:0] cluster_lowest,
+  input  logic [2*SEAM-1:0]      nbr_w_in,
+  input  logic [2*SEAM-1:0]      nbr_e_in,
+  input  logic [SPINE-1:0]         nbr_x_in,
+  output logic [2*SEAM-1:0]      nbr_w_out,
+  output logic [2*SEAM-1:0]      nbr_e_out,
+  output logic [SPINE-1:0]         nbr_x_out,
   output logic                   busy,
   output logic                   joined,
   output logic                   rpt_valid,
@@ -129,7 +129,7 @@ module ufd_peeler
     int s;
     table_value = '0;
     for (int slot = 0; slot < REPORT_SLOTS; slot++) begin
-      lr = (slot < BASE_T) ? 0 : (slot < 2 * BASE_T) ? 1 : 2;
+      lr = (slot / BASE_T < LAST_ROUND) ? slot / BASE_T : LAST_ROUND;
       s  = slot - BASE_T * lr;
       if (s < BASE_E1) begin
         table_value[slot].base = 6'(13 * (s / 7 + 1) + 2 * (s % 7));
@@ -593,7 +593,7 @@ module ufd_peeler
   assign qubit_offset = 8'd39 * 8'(tile_id[1:0]);
   assign check_offset = 8'd21 * 8'(tile_id[1:0]);
   assign report_value = 8'(report_field.base) + (report_field.carry ? check_offset : qubit_offset);
-  assign report_round = north ? 3'(report_field.round) + 3'd3 : 3'(report_field.round);
+  assign report_round = north ? 3'(report_field.round) + 3'(TILE_ROUNDS) : 3'(report_field.round);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

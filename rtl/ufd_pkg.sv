@@ -7,7 +7,7 @@ package ufd_pkg;
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  localparam int VERTICES        = 64;
+  localparam int VERTICES        = 48;
   localparam int ROUNDS          = 2 * (VERTICES / 21);
   localparam int TILE_ROUNDS     = ROUNDS / 2;
   localparam int TILE_CHECKS     = 21 * TILE_ROUNDS;
