@@ -8,31 +8,31 @@ Dunlin-UFD interface description
 The ports of ``dunlin_ufd`` are listed below by interface. Every input is sampled and every
 output changes on the rising edge of its clock.
 
-=================  ====  =====  =====  ========  ==============================================
-Port               Dir   Width  Clock  Edge      Function
-=================  ====  =====  =====  ========  ==============================================
-clk                in    1             SW corner Decoder clock, 900 MHz
-rst_n              in    1      clk    west      Decoder reset, active low, synchronous
-pclk               in    1             west      APB clock, 100 MHz, asynchronous to clk
-presetn            in    1      pclk   west      APB reset, active low, synchronous
-apb_psel           in    1      pclk   west      APB select
-apb_penable        in    1      pclk   west      APB enable
-apb_pwrite         in    1      pclk   west      APB write
-apb_paddr          in    12     pclk   west      APB byte address
-apb_pwdata         in    32     pclk   west      APB write data
-apb_prdata         out   32     pclk   west      APB read data
-apb_pready         out   1      pclk   west      APB ready
-apb_pslverr        out   1      pclk   west      APB error
-syn_valid          in    1      clk    west      Syndrome round valid
-syn_data           in    96     clk    west      Round index [95:84], checks [83:0]
-syn_ready          out   1      clk    west      Syndrome round taken when valid and ready
-cor_valid          out   1      clk    east      Correction or trailer word valid
-cor_data           out   32     clk    east      Correction or trailer word
-cor_ready          in    1      clk    east      Word taken when valid and ready
-scan_en            in    1             west      Scan shift enable
-scan_in            in    36            west      Scan chain inputs
-scan_out           out   36            east      Scan chain outputs
-=================  ====  =====  =====  ========  ==============================================
+=================  ====  =====  =====  =========  ==============================================
+Port               Dir   Width  Clock  Edge       Function
+=================  ====  =====  =====  =========  ==============================================
+clk                in    1             SW corner  Decoder clock, 900 MHz
+rst_n              in    1      clk    west       Decoder reset, active low, synchronous
+pclk               in    1             west       APB clock, 100 MHz, asynchronous to clk
+presetn            in    1      pclk   west       APB reset, active low, synchronous
+apb_psel           in    1      pclk   west       APB select
+apb_penable        in    1      pclk   west       APB enable
+apb_pwrite         in    1      pclk   west       APB write
+apb_paddr          in    12     pclk   west       APB byte address
+apb_pwdata         in    32     pclk   west       APB write data
+apb_prdata         out   32     pclk   west       APB read data
+apb_pready         out   1      pclk   west       APB ready
+apb_pslverr        out   1      pclk   west       APB error
+syn_valid          in    1      clk    west       Syndrome round valid
+syn_data           in    96     clk    west       Round index [95:84], checks [83:0]
+syn_ready          out   1      clk    west       Syndrome round taken when valid and ready
+cor_valid          out   1      clk    east       Correction or trailer word valid
+cor_data           out   32     clk    east       Correction or trailer word
+cor_ready          in    1      clk    east       Word taken when valid and ready
+scan_en            in    1             west       Scan shift enable
+scan_in            in    36            west       Scan chain inputs
+scan_out           out   36            east       Scan chain outputs
+=================  ====  =====  =====  =========  ==============================================
 
 Scan chains 0 to 31 are the tile chains (chain ``4*t + j`` is chain ``j`` of tile ``t``).
 Chains 32 to 35 belong to the top, and chain 35 holds the pclk registers.
@@ -130,24 +130,25 @@ tile port are cleared with that tile's reset.
 -----------------------
 
 The window controller sends the commands below, each as one cycle of ``cmd_valid``. It sends
-the same command to every tile, apart from the data of LOAD and WEIGHT.
+every command to all eight tiles at once, except WEIGHT, which goes to the addressed tile
+alone. The data of LOAD differs from tile to tile.
 
-====  =========  ====================================  ========================================
-Code  Command    Data                                  sts_flag after it
-====  =========  ====================================  ========================================
+====  =========  =====================================  =========================
+Code  Command    Data                                   sts_flag after it
+====  =========  =====================================  =========================
 1     LOAD       [41:0] defect of local vertex v        0
 2     WEIGHT     [36:32] weight word w, [31:0] weights  0
-3     GROW       [0] first step                        an edge became full
-4     FIND       none                                  0
-5     UNION      none                                  an edge is still pending
-6     ADD        none                                  0
-7     REFRESH    none                                  0
-8     BFS_INIT   none                                  0
-9     BFS        [8:0] level L                         a vertex joined level L
-10    PEEL_INIT  none                                  0
-11    PEEL       [8:0] level L                         0
-12    REPORT     none                                  0
-====  =========  ====================================  ========================================
+3     GROW       [0] first step                         an edge became full
+4     FIND       none                                   0
+5     UNION      none                                   an edge is still pending
+6     ADD        none                                   0
+7     REFRESH    none                                   0
+8     BFS_INIT   none                                   0
+9     BFS        [8:0] level L                          a vertex joined level L
+10    PEEL_INIT  none                                   0
+11    PEEL       [8:0] level L                          0
+12    REPORT     none                                   0
+====  =========  =====================================  =========================
 
 WEIGHT word ``w`` (0 to 18) sets the weights of local edges ``8*w`` to ``8*w + 7``, edge
 ``8*w + i`` from bits ``[4*i+3:4*i]``. Bits for edge numbers above 145 are ignored.
@@ -160,7 +161,7 @@ holds its value until the next command.
 3.3 Neighbour buses
 -------------------
 
-The buses carry flags of the seam vertices (3.3 of the specification). Each tile has a bus
+The buses carry flags of the seam vertices (3.4 of the specification). Each tile has a bus
 mode, set to grow by LOAD, to search by BFS_INIT and to peel by PEEL_INIT. On the east and
 west buses, seam index ``i = 7*lr + k`` names the vertex ``(lr, 0, k)`` of the tile east of
 the seam. Pair ``[2*i+1:2*i]`` of the buses is defined below. "Level L-1" is the last level
@@ -256,7 +257,12 @@ Address    Name          Access  Reset        Fields
 =========  ============  ======  ===========  ==================================================
 
 The WEIGHT words (w from 0 to 18) hold the weights of eight local edges each, as the WEIGHT
-command carries them (3.2), and read as 0. BUSY is high from the load of a window until its
+command carries them (3.2), and read as 0. A write to a read-only register ends OKAY and
+has no effect. An address that is not a multiple of 4, or a WEIGHT word from 19 to 31,
+ends with PSLVERR. A write to STATUS clears INDEX_ERROR where bit 2 is 1, and any write to
+MAX_CYCLES clears it. INDEX_GAPS wraps at 2^32. A write that changes DECODE_EN from 0 to 1
+sets it, and ROUND_INDEX then reads 0 until the next round is taken. WINDOWS and
+INDEX_GAPS are cleared only by a clk reset. BUSY is high from the load of a window until its
 trailer has entered the output buffer. BUFFER_FULL is high while both halves of the round
 buffer are full.
 
@@ -279,44 +285,55 @@ on                       0      0       1          Decoding
 
 The outcome is defined below wherever two requests can meet on one address or resource.
 
-==================================================  ===================================================
-Case                                                Outcome
-==================================================  ===================================================
-WEIGHT write while a window is decoded              PREADY stays low until the window's trailer has
-                                                    entered the output buffer. The weights are then
-                                                    applied before the next LOAD and the write ends
-                                                    OKAY.
-WEIGHT write while POWER is not on                  Ends at once with PSLVERR and has no effect, also
-                                                    right after a clk reset.
-WEIGHT write while on and no window is decoded      Applied at once, ends OKAY.
-CTRL write that clears DECODE_EN during a window    Ends OKAY. No new window starts, the window in
-                                                    decode completes and is reported.
-CTRL write that sets DECODE_EN while POWER is not   Ends with PSLVERR and has no effect.
-on
-CTRL write that sets DECODE_EN                      Buffered rounds are discarded, the difference
-                                                    reference and the carry are cleared, and the next
-                                                    round taken starts a new window.
-POWER write while DECODE_EN or BUSY is set          Ends with PSLVERR and has no effect.
-APB transfer during a clk reset                     Ends with PSLVERR, also for a transfer that starts
-                                                    within 4 pclk cycles after ``rst_n`` rises.
-APB transfer during ``presetn``                     PREADY stays low. A write whose request reached
-                                                    clk completes there, an earlier one is dropped.
-Syndrome round while DECODE_EN is clear or in reset ``syn_ready`` is low.
-Syndrome rounds faster than decoding                Taken while half of the round buffer is free,
-                                                    then ``syn_ready`` is low.
-Round index not the expected one                    Taken and decoded as usual. INDEX_ERROR is set,
-                                                    INDEX_GAPS counts it, and the round index plus 1
-                                                    is expected next.
-``cor_ready`` held low                              The 32-entry output buffer fills, then the tile
-                                                    reports wait, the window does not end, and the
-                                                    round buffer fills. No word is lost or repeated.
-A find reads a pointer that a link writes in the    The read returns the old pointer. A link that then
-same cycle                                          names a root that is no longer a root is refused
-                                                    and retried in the next union round.
-Two links on one root in one cycle                  The arbiter grants one, round-robin between the
-                                                    tile's engine and the crossbar. The other is taken
-                                                    in the next cycle and refused.
-Several adds on one root                            Applied one per cycle in a free order. The sum
-                                                    does not depend on the order.
-Several notices in one cycle                        Broadcast one per cycle, round-robin over tiles.
-==================================================  ===================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - WEIGHT write while a window is decoded
+     - PREADY stays low until the window's trailer has entered the output buffer. The
+       weights are then applied before the next LOAD and the write ends OKAY.
+   * - WEIGHT write while POWER is not on
+     - Ends at once with PSLVERR and has no effect, also right after a clk reset.
+   * - WEIGHT write while on and no window is decoded
+     - Applied at once, ends OKAY.
+   * - CTRL write that clears DECODE_EN during a window
+     - Ends OKAY. No new window starts, and the window in decode completes and is
+       reported.
+   * - CTRL write that sets DECODE_EN while POWER is not on
+     - Ends with PSLVERR and has no effect.
+   * - CTRL write that sets DECODE_EN
+     - Buffered rounds are discarded, the difference reference and the carry are
+       cleared, and the next round taken starts a new window. No LOAD starts in the
+       cycle of the write, and the carry of a window still in decode is dropped.
+   * - POWER write while DECODE_EN or BUSY is set
+     - Ends with PSLVERR and has no effect.
+   * - APB transfer during a clk reset
+     - Ends with PSLVERR, also for a transfer that starts within 4 pclk cycles after
+       ``rst_n`` rises.
+   * - APB transfer during ``presetn``
+     - PREADY stays low. A write whose request reached clk completes there, and an
+       earlier one is dropped.
+   * - Syndrome round while DECODE_EN is clear or in reset
+     - ``syn_ready`` is low.
+   * - Syndrome rounds faster than decoding
+     - Taken while half of the round buffer is free, then ``syn_ready`` is low.
+   * - Round index not the expected one
+     - Taken and decoded as usual. INDEX_ERROR is set, INDEX_GAPS counts it, and the
+       round index plus 1 is expected next.
+   * - ``cor_ready`` held low
+     - The 32-entry output buffer fills, then the tile reports wait, the window does
+       not end, and the round buffer fills. No word is lost or repeated.
+   * - A find reads a pointer that a link writes in the same cycle
+     - The read returns the old pointer. A link that then names a root that is no
+       longer a root is refused and retried in the next union round.
+   * - Two links on one root in one cycle
+     - The arbiter grants one, round-robin between the tile's engine and the
+       crossbar. The other is taken in the next cycle and refused.
+   * - Several adds on one root
+     - Applied one per cycle in a free order. The sum does not depend on the order.
+   * - Several notices in one cycle
+     - Broadcast one per cycle, round-robin over tiles.
+   * - A message to a crossbar port whose tile is in reset
+     - Taken from the buffer and discarded.

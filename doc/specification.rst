@@ -37,15 +37,15 @@ Every edge joins two checks or one check and the boundary. The edges of one chec
 ``(r, b, k)`` that it owns are listed below. The boundary is one vertex for the whole
 graph.
 
-======  ==========================================  =============================
-Slot    Other end                                   Exists for
-======  ==========================================  =============================
-E0      ``(r, b+1, k)``, the east boundary at b=11  every check
-E1      ``(r, b+1, k+1)``, the east boundary at b=11  k < 6
-W0      west boundary                               b = 0
-W1      west boundary                               b = 0 and k < 6
-T       ``(r+1, b, k)``, the upper time boundary at r=3  every check
-======  ==========================================  =============================
+======  ==================================================  =================
+Slot    Other end                                           Exists for
+======  ==================================================  =================
+E0      ``(r, b+1, k)``, the east boundary at b = 11        every check
+E1      ``(r, b+1, k+1)``, the east boundary at b = 11      k < 6
+W0      west boundary                                       b = 0
+W1      west boundary                                       b = 0 and k < 6
+T       ``(r+1, b, k)``, the upper time boundary at r = 3   every check
+======  ==================================================  =================
 
 Each round therefore has 169 data-qubit edges (13 to the west boundary, 143 between
 adjacent columns and 13 to the east boundary) and 84 measurement edges. The measurement
