@@ -188,24 +188,24 @@ def case_seam_clusters():
     weights = uniform_weights(15)
 
     # seam pair and odd cluster
-    set_weight(weights, "E0", 1, 2, 3, 2)
-    set_weight(weights, "W0", 1, 0, 1, 6)
-    set_weight(weights, "E1", 1, 0, 1, 4)
-    set_weight(weights, "E1", 1, 1, 2, 4)
+    set_weight(weights, "E0", 0, 2, 3, 2)
+    set_weight(weights, "W0", 0, 0, 1, 6)
+    set_weight(weights, "E1", 0, 0, 1, 4)
+    set_weight(weights, "E1", 0, 1, 2, 4)
 
     # three-tile chain
-    set_weight(weights, "E0", 2, 2, 3, 2)
-    set_weight(weights, "T", 2, 3, 3, 2)
-    set_weight(weights, "E0", 2, 1, 3, 2)
-    set_weight(weights, "E0", 2, 0, 3, 2)
-    set_weight(weights, "W0", 2, 0, 3, 2)
+    set_weight(weights, "E0", 1, 2, 3, 2)
+    set_weight(weights, "T", 1, 3, 3, 2)
+    set_weight(weights, "E0", 1, 1, 3, 2)
+    set_weight(weights, "E0", 1, 0, 3, 2)
+    set_weight(weights, "W0", 1, 0, 3, 2)
 
     case = Case("dr2_seam_clusters",
                 "Seam pair over tiles 0 and 1 beside a slower odd cluster, "
                 "then a three-tile chain over tiles 0, 1 and 5.",
                 weights, 15)
-    case.window([(1, 2, 3), (1, 3, 3), (1, 0, 1)])
-    case.window([(2, 2, 3), (2, 3, 3), (3, 3, 3)])
+    case.window([(0, 2, 3), (0, 3, 3), (0, 0, 1)])
+    case.window([(1, 2, 3), (1, 3, 3), (2, 3, 3)])
     return case
 
 
@@ -224,40 +224,46 @@ def case_double_join():
 
 def case_boundary_and_union():
     weights = uniform_weights(15)
-    set_weight(weights, "W0", 2, 0, 3, 2)
-    set_weight(weights, "T", 2, 0, 3, 2)
-    set_weight(weights, "E0", 3, 0, 3, 0)
+    set_weight(weights, "W0", 1, 0, 3, 2)
+    set_weight(weights, "T", 1, 0, 3, 2)
+    set_weight(weights, "E0", 2, 0, 3, 0)
     case = Case("dr4_boundary_and_union",
                 "Boundary edge and a union across the spine reach one root "
                 "in the same step.",
                 weights, 15)
-    case.window([(2, 0, 3), (3, 0, 3), (3, 1, 3)])
+    case.window([(1, 0, 3), (2, 0, 3), (2, 1, 3)])
     return case
 
 
 def seam_path():
+    # Even rounds climb the rows and odd rounds descend them, so that
+    # consecutive rounds meet at one check and the path crosses the spine once.
     path = []
-    for k in range(model.ROWS):
-        path += [(0, 3, k), (0, 2, k)]
-    for k in reversed(range(model.ROWS)):
-        path += [(1, 2, k), (1, 3, k)]
-    for k in range(model.ROWS):
-        path += [(2, 3, k), (2, 2, k)]
+    for r in range(model.ROUNDS):
+        if r % 2 == 0:
+            for k in range(model.ROWS):
+                path += [(r, 3, k), (r, 2, k)]
+        else:
+            for k in reversed(range(model.ROWS)):
+                path += [(r, 2, k), (r, 3, k)]
     return path
 
 
 def case_seam_path():
     weights = uniform_weights(15)
-    for r in range(3):
+    for r in range(model.ROUNDS):
         for k in range(model.ROWS):
             set_weight(weights, "E0", r, 2, k, 2)
             if k < model.ROWS - 1:
                 set_weight(weights, "E1", r, 2, k, 2)
-    set_weight(weights, "T", 0, 2, 6, 2)
-    set_weight(weights, "T", 1, 3, 0, 2)
+        if r < model.ROUNDS - 1:
+            if r % 2 == 0:
+                set_weight(weights, "T", r, 2, model.ROWS - 1, 2)
+            else:
+                set_weight(weights, "T", r, 3, 0, 2)
     case = Case("dr5_seam_path",
-                "Path of 42 defects zigzagging along the seam of tiles 0 and 1 "
-                "over rounds 0 to 2.",
+                "Path of 56 defects zigzagging along the seam of columns 2 and 3 "
+                "over rounds 0 to 3, in tiles 0, 1, 4 and 5.",
                 weights, 15)
     case.window(seam_path())
     return case
@@ -265,13 +271,13 @@ def case_seam_path():
 
 def case_zero_weight():
     weights = uniform_weights(15)
-    for position in [(1, 5, 3), (1, 6, 3), (4, 0, 3)]:
+    for position in [(1, 5, 3), (1, 6, 3), (2, 0, 3)]:
         set_vertex_weights(weights, *position, 0)
     case = Case("dr8_zero_weight",
                 "Defects whose edges all have weight 0, a pair inside and one "
                 "at the west boundary.",
                 weights, 15)
-    case.window([(1, 5, 3), (1, 6, 3), (4, 0, 3)])
+    case.window([(1, 5, 3), (1, 6, 3), (2, 0, 3)])
     return case
 
 
@@ -295,10 +301,10 @@ def case_largest_cluster():
                 "Every weight 0, so the whole window is one neutral cluster: "
                 "a lone defect, its carry, then a dense window.",
                 uniform_weights(0), 0)
-    case.window([(2, 5, 3)])
+    case.window([(2, 3, 3)])
     case.window([], raw=True)
     rng = random.Random(SEED_DENSE)
-    dense = [model.vertex_position(v) for v in range(model.VERTICES)
+    dense = [model.vertex_position(v) for v in range(model.WINDOW_CHECKS)
              if rng.random() < DENSE_RATE]
     case.window(dense, raw=True)
     return case
@@ -319,10 +325,10 @@ def case_dense():
 
 def case_carry():
     case = Case("carry_time_boundary",
-                "Defects A and C in round 5 with B between, uniform weight 2: "
+                "Defects A and C in round 3 with B between, uniform weight 2: "
                 "the carry toggles round 0 of the next window.",
                 uniform_weights(2), 2)
-    case.window([(5, 4, 3), (5, 6, 3)])
+    case.window([(3, 4, 3), (3, 6, 3)])
     case.window([], raw=True)
     return case
 
@@ -455,7 +461,7 @@ with ``$readmemh`` and holds one hexadecimal word per line.
 File          Content
 ============  ==============================================================
 count.hex     Rounds, expected output words and windows, one line each
-weights.hex   224 WEIGHT words, line ``28*t + w`` is word ``w`` of tile ``t``
+weights.hex   152 WEIGHT words, line ``19*t + w`` is word ``w`` of tile ``t``
 rounds.hex    One syndrome round per line, ``{index[95:84], checks[83:0]}``
 expect.hex    Expected ``cor_data`` words, window by window, corrections in
               ascending order followed by the trailer

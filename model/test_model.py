@@ -25,7 +25,7 @@ def carried(result):
 
 def endpoints_match(result, weights):
     # The corrected edges, T edges included, must end on exactly the defects.
-    toggled = [0] * model.VERTICES
+    toggled = [0] * model.WINDOW_CHECKS
     for position in model.corrected_edges(result.defects, weights):
         edge = model.EDGES[position]
         toggled[edge.owner] ^= 1
@@ -40,11 +40,11 @@ def endpoints_match(result, weights):
 class Numbering(unittest.TestCase):
 
     def test_edge_counts(self):
-        self.assertEqual(len(model.EDGES), 6 * (169 + 84))
+        self.assertEqual(len(model.EDGES), 4 * (169 + 84))
         per_tile = [0] * model.TILES
         for edge in model.EDGES:
             per_tile[edge.tile] += 1
-        self.assertEqual(per_tile, [219, 180, 180, 180, 219, 180, 180, 180])
+        self.assertEqual(per_tile, [146, 120, 120, 120, 146, 120, 120, 120])
 
     def test_data_qubits(self):
         for r in range(model.ROUNDS):
@@ -52,10 +52,16 @@ class Numbering(unittest.TestCase):
                             if edge.round == r and edge.qubit is not None)
             self.assertEqual(qubits, list(range(169)))
 
+    def test_sizes(self):
+        self.assertEqual((model.ROUNDS, model.TILE_ROUNDS), (4, 2))
+        self.assertEqual((model.TILE_EDGES, model.WEIGHT_WORDS), (146, 19))
+
     def test_hand_values(self):
         self.assertEqual(model.global_id(0, 2, 0), 14)
-        self.assertEqual(model.global_id(3, 4, 3), 5 * 64 + 7 + 3)
-        self.assertEqual(model.local_edge("T", 5, 11, 6), 73 * 2 + 52 + 14 + 6)
+        self.assertEqual(model.global_id(2, 4, 3), 5 * 64 + 7 + 3)
+        self.assertEqual(model.global_id(3, 4, 3), 5 * 64 + 21 + 7 + 3)
+        self.assertEqual(model.global_id(1, 11, 6), 3 * 64 + 41)
+        self.assertEqual(model.local_edge("T", 3, 11, 6), 73 + 52 + 14 + 6)
         self.assertEqual(model.local_edge("W1", 1, 0, 5), 73 + 51)
         self.assertEqual(model.data_qubit("E1", 11, 5), 13 * 12 + 11)
         self.assertEqual(model.data_qubit("W0", 0, 6), 12)
@@ -67,15 +73,16 @@ class Numbering(unittest.TestCase):
         self.assertEqual(slots, [("W0", (2, 0, 3)), ("W1", (2, 0, 3)),
                                  ("T", (1, 0, 3)), ("T", (2, 0, 3)),
                                  ("E0", (2, 0, 3)), ("E1", (2, 0, 3))])
-        ranks = model.RANKS[model.vertex_index(5, 11, 6)]
+        ranks = model.RANKS[model.vertex_index(3, 11, 6)]
         slots = [(model.EDGES[p].slot,
                   model.vertex_position(model.EDGES[p].owner)) for p in ranks]
-        self.assertEqual(slots, [("E1", (5, 10, 5)), ("E0", (5, 10, 6)),
-                                 ("T", (4, 11, 6)), ("T", (5, 11, 6)),
-                                 ("E0", (5, 11, 6))])
+        self.assertEqual(slots, [("E1", (3, 10, 5)), ("E0", (3, 10, 6)),
+                                 ("T", (2, 11, 6)), ("T", (3, 11, 6)),
+                                 ("E0", (3, 11, 6))])
+        self.assertEqual(model.EDGES[ranks[3]].other, model.BOUNDARY)
 
     def test_words(self):
-        self.assertEqual(model.correction_word(3, 5, 168), 0x40C005A8)
+        self.assertEqual(model.correction_word(3, 3, 168), 0x40C003A8)
         self.assertEqual(model.trailer_word(257, 12, 40), 0x8040C028)
         self.assertEqual(model.trailer_word(0, 0, 5000) & 0xFFF, 4095)
         self.assertEqual(model.round_word(4095, 1 << 83),
@@ -83,9 +90,10 @@ class Numbering(unittest.TestCase):
 
     def test_uniform_weights(self):
         words = model.weights_uniform(2)
-        self.assertEqual(len(words), 224)
+        self.assertEqual(len(words), 152)
         self.assertEqual(words[0], 0x22222222)
-        self.assertEqual(words[27], 0x00000222)
+        self.assertEqual(words[18], 0x00000022)
+        self.assertEqual(words[19], 0x22222222)
         weights = model.weights_from_words(words)
         self.assertEqual(set(weights.values()), {2})
         self.assertEqual(model.weight_words(weights), words)
@@ -112,8 +120,8 @@ class Directed(unittest.TestCase):
     def test_seam_clusters(self):
         # pair full at step 2, odd cluster neutral at step 7; chain to W0
         self.check(gen_cases.case_seam_clusters(),
-                   [([(1, 2), (1, 45)], [], 7),
-                    ([(2, 6), (2, 19), (2, 32)], [], 7)])
+                   [([(0, 2), (0, 45)], [], 7),
+                    ([(1, 6), (1, 19), (1, 32)], [], 7)])
 
     def test_double_join(self):
         self.check(gen_cases.case_double_join(),
@@ -121,29 +129,30 @@ class Directed(unittest.TestCase):
 
     def test_boundary_and_union(self):
         self.check(gen_cases.case_boundary_and_union(),
-                   [([(2, 6), (3, 19)], [], 3)])
+                   [([(1, 6), (2, 19)], [], 3)])
 
     def test_seam_path(self):
-        # the path peels into the 21 seam E0 edges of every second pair
-        expected = [(r, 39 + 2 * k) for r in range(3) for k in range(7)]
+        # the path peels into the 28 seam E0 edges of every second pair
+        expected = [(r, 39 + 2 * k) for r in range(4) for k in range(7)]
         self.check(gen_cases.case_seam_path(), [(expected, [], 2)])
 
     def test_zero_weight(self):
         self.check(gen_cases.case_zero_weight(),
-                   [([(1, 84), (4, 6)], [], 1)])
+                   [([(1, 84), (2, 6)], [], 1)])
 
     def test_many_unions(self):
         expected = [(1, q) for q in (42, 45, 57, 58, 59, 71, 72, 84, 87)]
         self.check(gen_cases.case_many_unions(), [(expected, [], 2)])
 
     def test_largest_cluster(self):
-        # lone defect goes up in time to the boundary, its carry goes west
+        # lone defect goes up in time to the boundary; its carry is four
+        # edges from the west and from the top, and goes west by rank
         results = decode(gen_cases.case_largest_cluster())
         self.assertEqual(results[0].corrections, [])
-        self.assertEqual(carried(results[0]), [7 * 5 + 3])
+        self.assertEqual(carried(results[0]), [7 * 3 + 3])
         self.assertEqual(results[0].steps, 1)
         self.assertEqual(results[1].corrections,
-                         [(0, 0), (0, 13), (0, 26), (0, 40), (0, 55), (0, 70)])
+                         [(0, 0), (0, 14), (0, 29), (0, 44)])
         self.assertEqual(carried(results[1]), [])
         self.assertEqual(results[1].steps, 1)
         self.assertEqual(results[2].steps, 1)

@@ -9,16 +9,17 @@ import sys
 # ---------------------------------------------------------------------------
 # Sizes
 # ---------------------------------------------------------------------------
-ROUNDS         = 6
+VERTICES       = 48
+ROUNDS         = 2 * (VERTICES // 21)
+TILE_ROUNDS    = ROUNDS // 2
 COLUMNS        = 12
 ROWS           = 7
 CHECKS         = COLUMNS * ROWS
-VERTICES       = ROUNDS * CHECKS
+WINDOW_CHECKS  = ROUNDS * CHECKS
 TILES          = 8
-TILE_ROUNDS    = 3
 ROUND_EDGES    = 73
-TILE_EDGES     = TILE_ROUNDS * ROUND_EDGES
-WEIGHT_WORDS   = 28
+TILE_EDGES     = ROUND_EDGES * TILE_ROUNDS
+WEIGHT_WORDS   = (TILE_EDGES + 7) // 8
 MAX_WEIGHT     = 15
 MAX_STEPS      = 4095
 MAX_COUNT      = 1023
@@ -130,7 +131,7 @@ def build_graph():
 
 def build_ranks(own):
     ranks = []
-    for index in range(VERTICES):
+    for index in range(WINDOW_CHECKS):
         r, b, k = vertex_position(index)
         table = []
 
@@ -156,7 +157,7 @@ def build_ranks(own):
 
 EDGES, OWN_EDGE = build_graph()
 RANKS = build_ranks(OWN_EDGE)
-GLOBAL_ID = [global_id(*vertex_position(index)) for index in range(VERTICES)]
+GLOBAL_ID = [global_id(*vertex_position(index)) for index in range(WINDOW_CHECKS)]
 EDGE_BY_SLOT = {(edge.tile, edge.local): position
                 for position, edge in enumerate(EDGES)}
 
@@ -233,9 +234,9 @@ def weights_by_edge(weights):
 class Clusters:
 
     def __init__(self, defects):
-        self.parent = list(range(VERTICES))
+        self.parent = list(range(WINDOW_CHECKS))
         self.odd = list(defects)
-        self.neutral = [False] * VERTICES
+        self.neutral = [False] * WINDOW_CHECKS
 
     def find(self, vertex):
         root = vertex
@@ -286,7 +287,7 @@ def grow_clusters(defects, weight, trace=None):
     pending = [position for position in range(len(EDGES)) if not full[position]]
 
     steps = 1
-    growing = [clusters.grows(v) for v in range(VERTICES)]
+    growing = [clusters.grows(v) for v in range(WINDOW_CHECKS)]
     if trace is not None:
         trace.append(growing_tiles(growing))
 
@@ -313,7 +314,7 @@ def grow_clusters(defects, weight, trace=None):
             full[position] = True
             clusters.join(EDGES[position])
 
-        growing = [clusters.grows(v) for v in range(VERTICES)]
+        growing = [clusters.grows(v) for v in range(WINDOW_CHECKS)]
         if trace is not None:
             trace.append(growing_tiles(growing))
 
@@ -330,12 +331,12 @@ def growing_tiles(growing):
 
 
 def spanning_forest(clusters, full):
-    level = [None] * VERTICES
-    tree_edge = [None] * VERTICES
+    level = [None] * WINDOW_CHECKS
+    tree_edge = [None] * WINDOW_CHECKS
 
     # level 0
     lowest = {}
-    for vertex in range(VERTICES):
+    for vertex in range(WINDOW_CHECKS):
         root = clusters.find(vertex)
         if clusters.neutral[root]:
             continue
@@ -349,7 +350,7 @@ def spanning_forest(clusters, full):
     depth = 1
     while True:
         joined = []
-        for vertex in range(VERTICES):
+        for vertex in range(WINDOW_CHECKS):
             if level[vertex] is not None:
                 continue
             for position in RANKS[vertex]:
