@@ -40,8 +40,8 @@ the reference model.
        open. Tile 0 never sees the new parity and keeps growing. Two notices in
        either order leave a list keyed to a non-root.
      - Refresh finds the current root of every touched list and takes its parity
-       and neutral flag with the answer. Notices only mark lists as touched (spec
-       5.5).
+       and neutral flag with the answer. Notices only mark lists as touched
+       (specification, section 5.5).
      - ``directed/dr2_seam_clusters`` (seam pair with a second odd cluster, and the
        three-tile chain)
    * - DR-3
@@ -74,7 +74,7 @@ the reference model.
      - Power-up in the wrong order asserts and releases the synchronous tile reset
        with the tile clock stopped, so the tile keeps its power-up state.
      - The tile clock runs while tile reset and isolation are held, then reset and
-       then isolation are released (specification, section 8.3, 6.3).
+       then isolation are released (specification, sections 8.3 and 6.3).
      - ``test=power_cycle``; four-state netlist simulation (not run yet)
    * - DR-7
      - high
