@@ -1,0 +1,40 @@
+# ---------------------------------------------------------------------------
+# tools.mk : the flow's tools and their command lines
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Tools
+# ---------------------------------------------------------------------------
+THREADS        ?= 8
+
+SYNTH          ?= gatesyn
+PNR            ?= laypnr
+SIM            ?= poppy
+EQUIV          ?= eqcheck
+OPENROAD       ?= openroad
+SIGNOFF        ?= signoff
+
+# The versions of the tools that build the layout, part of every stage's stamp.
+TOOL_STAMP     := $(shell for tool in $(SYNTH) $(PNR) $(EQUIV); do $$tool --version 2>&1 | head -1; done | tr '\n' ' ')
+
+# ---------------------------------------------------------------------------
+# Command lines
+# ---------------------------------------------------------------------------
+# Synthesis of the tile: a script that takes its inputs from the environment.
+SYNTH_TILE      = $(SYNTH) tools/synth_tile.tcl
+
+# Reference of the RTL for the equivalence check.
+SYNTH_REF       = $(SYNTH) ref --threads $(THREADS)
+
+# Layout: one OpenROAD-command script a stage, a pinned thread count.
+PNR_SCRIPT      = $(PNR) -exit -no_splash -threads $(THREADS)
+
+# Pictures and reading DEF back: OpenROAD itself, with no display.
+VIEW_SCRIPT     = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+
+# Equivalence of the placed tile netlist with its RTL.
+EQUIV_TILE      = SYNTH="$(SYNTH)" PNR="$(PNR)" EQUIV="$(EQUIV)" bash tools/hooks/eqcheck_tile.sh
+
+# Sign-off.
+SIGNOFF_RUN     = $(SIGNOFF) run
+SIGNOFF_LOCK    = $(SIGNOFF) lock
