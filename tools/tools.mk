@@ -33,8 +33,21 @@ PNR_SCRIPT      = $(PNR) -exit -no_splash -threads $(THREADS)
 VIEW_SCRIPT     = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
 # Equivalence of the placed tile netlist with its RTL.
+EQUIV_TILE_INPUTS = tools/hooks/eqcheck_tile.sh tools/hooks/eq_netlist.tcl
 EQUIV_TILE      = SYNTH="$(SYNTH)" PNR="$(PNR)" EQUIV="$(EQUIV)" bash tools/hooks/eqcheck_tile.sh
 
 # Sign-off.
 SIGNOFF_RUN     = $(SIGNOFF) run
 SIGNOFF_LOCK    = $(SIGNOFF) lock
+
+# ---------------------------------------------------------------------------
+# Presence check
+# ---------------------------------------------------------------------------
+# CI stops at once when a tool that the flow needs is not on this machine.
+TOOL_COMMANDS  = $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(OPENROAD) verilator $(SIGNOFF)
+
+.PHONY: tools-check
+tools-check:
+	@for command in $(TOOL_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "tools-check: $$command is not installed on this machine"; exit 1; }; \
+	done
