@@ -1,0 +1,97 @@
+# ---------------------------------------------------------------------------
+# Makefile : Dunlin-UFD builds, checks and continuous integration
+# ---------------------------------------------------------------------------
+
+SHELL := /bin/bash
+
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/tile/tile.mk
+-include flow/top/top.mk
+
+# ---------------------------------------------------------------------------
+# Sign-off configurations
+# ---------------------------------------------------------------------------
+LEVELS          = signoff/dunlin_tile.toml signoff/dunlin_ufd.toml
+TOP_CONFIG      = signoff/dunlin_ufd.toml
+
+# Groups that CI asks of the sign-off on both levels. Add mutants here once
+# the bench passes: make ci CI_GROUPS=lock,design,bench,mutants
+CI_GROUPS      ?= lock,design,bench
+
+# ---------------------------------------------------------------------------
+# Model, cases and bench
+# ---------------------------------------------------------------------------
+.PHONY: help model cases bench lock ci-bench top-early ci signoff clean
+
+help:
+	@echo "make tile-synth | tile-place | model | cases | bench | ci | signoff | clean"
+
+model:
+	bash model/murphi/run.sh
+
+cases:
+	python3 model/gen_cases.py
+
+# Each level runs, and the target fails if either failed.
+bench:
+	@failed=0; for config in $(LEVELS); do \
+	  $(SIGNOFF_RUN) $$config --only design,bench || failed=1; \
+	done; exit $$failed
+
+lock:
+	$(SIGNOFF_LOCK)
+
+ci-bench:
+	@failed=0; for config in $(LEVELS); do \
+	  $(SIGNOFF_RUN) $$config --only $(CI_GROUPS) || failed=1; \
+	done; exit $$failed
+
+# ---------------------------------------------------------------------------
+# Top level, early checks
+# ---------------------------------------------------------------------------
+# The top's synthesis comes from flow/top/top.mk, which names its netlist as
+# TOP_SYNTH_NETLIST.
+top-early:
+	@if [ -z "$(TOP_SYNTH_NETLIST)" ]; then \
+	  echo "top-early: flow/top/top.mk does not name TOP_SYNTH_NETLIST; the top has no synthesis yet"; \
+	  exit 1; \
+	fi
+	$(MAKE) --no-print-directory $(TOP_SYNTH_NETLIST)
+	$(SIGNOFF_RUN) $(TOP_CONFIG) --early $(TOP_SYNTH_NETLIST)
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+# Every step runs, and the run fails if any step failed.
+CI_STEPS        = lock ci-bench tile-gpl tile-place tile-equiv tile-early top-early tile-check
+
+ci:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); missed="$$missed $$step"; echo "ci: $$step FAILED"; \
+	  fi; \
+	done; \
+	[ -z "$$missed" ] || echo "ci: failed:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+signoff:
+	@echo "signoff: not built yet: the tile's clock tree, routing, GDS, LEF and"
+	@echo "Liberty views, and the top's layout. The flow ends at the tile's"
+	@echo "detailed placement (make tile-place), so no level can be signed off."
+	@exit 1
+
+# ---------------------------------------------------------------------------
+# Clean
+# ---------------------------------------------------------------------------
+clean::
+	rm -rf $(TILE_DIR) build/signoff

@@ -1,0 +1,121 @@
+# ---------------------------------------------------------------------------
+# settings.tcl : tile floorplan, grid, scan and placement settings
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+set site_name        asap7sc7p5t
+set tap_cell         TAPCELL_ASAP7_75t_R
+set port_buffer      BUFx4_ASAP7_75t_R
+set tree_buffer      BUFx4_ASAP7_75t_R
+
+# The kit allows 30 um from any cell to a tap of the same well. Taps 20 um
+# apart in a checkerboard keep every cell within 20 um of one.
+set tap_distance     20
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+# The routed tile is to be 52% full. Scan flops add about 12% to the
+# synthesized cell area, and the clock tree, repair and hold buffers about 20%
+# more, so the core is the synthesized area times 1.12 * 1.20 / 0.52.
+set growth_scan      1.12
+set growth_tree      1.20
+set routed_util      0.52
+set aspect_ratio     1.0
+
+# Core to die margins in um, a whole number of rows and sites. The north
+# margin keeps cells out from under the pin field.
+set margin_south     1.08
+set margin_north     2.16
+set margin_west      1.08
+set margin_east      1.08
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+# Every pin is on the north edge, which faces the spine in every copy (north
+# tiles are placed MX). The north edge takes vertical wires only, and of the
+# kit's pin layers M4, M5 and M6 only M5 is vertical.
+set pin_edge         north
+set pin_layer        M5
+set pin_keepout      2.0
+set pin_group_gap    8
+
+# Groups from west to east, in the order of the top's units along the spine.
+# clk takes the middle of the edge; the groups before it are laid out westward
+# from it, those after it eastward.
+set pins_west {
+  {nbr_w_out* nbr_w_in*}
+  {cmd_valid cmd_op* cmd_data*}
+  {msg_out_req_* msg_out_rsp_* msg_out_ntc_*}
+  {nbr_x_out*}
+}
+set pins_middle      clk
+set pins_east {
+  {nbr_x_in*}
+  {msg_in_req_* msg_in_rsp_* msg_in_ntc_*}
+  {rpt_* sts_*}
+  {rst_n tile_id* scan_en scan_in* scan_out*}
+  {nbr_e_in* nbr_e_out*}
+}
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# The tile routes on M1 to M6, and M7 and up belong to the top. M1 holds the
+# cell pins and rails, so signal wires start on M2.
+set signal_layers    M2-M6
+set clock_layers     M4-M6
+set top_layer        M6
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+# Inside the tile the rails are VDD and VSS. The top joins the tile's VDD pins
+# to VDD_DEC and its VSS pins to the shared VSS.
+set power_net        VDD
+set ground_net       VSS
+set rail_width       0.018
+set strap_m5_width   0.12
+set strap_m5_pitch   5.4
+set strap_m5_space   0.072
+set strap_m5_offset  1.35
+set strap_m6_width   0.288
+set strap_m6_pitch   5.4
+set strap_m6_space   0.096
+set strap_m6_offset  1.35
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+set scan_chains      4
+set scan_enable      scan_en
+set scan_input       scan_in
+set scan_output      scan_out
+
+# Flops and their scan twins, by cell name without the threshold suffix.
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+
+# First stages of synchronizers (meta_q of ufd_sync), which no chain may
+# end on.
+set sync_first_stages {*meta_q*}
+
+# Loads per buffer in the scan_en tree.
+set scan_en_fanout   24
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+# Target density of global placement, just over the placed use, so that the
+# cells and the growth nets between them spread evenly over the whole core.
+# Margins of 0.10 and 0.20 left empty corners and cost setup slack.
+set place_density_margin 0.03

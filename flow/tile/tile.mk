@@ -1,0 +1,161 @@
+# ---------------------------------------------------------------------------
+# tile.mk : decoder tile flow, synthesis to detailed placement
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+# Slow corner (SS, 0.63 V, 100 C) in the three threshold flavours, RVT first.
+FLOW_HOME        ?= /opt/orfs/flow
+KIT_DIR          ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR       = $(KIT_DIR)/lib/NLDM
+KIT_FLAVOURS      = RVT LVT SLVT
+KIT_SLOW_LIBS     = $(foreach vt,$(KIT_FLAVOURS), \
+                      $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                      $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                      $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                      $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                      $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+KIT_LEFS          = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                    $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# ---------------------------------------------------------------------------
+# Tile
+# ---------------------------------------------------------------------------
+TILE_TOP          = dunlin_tile
+TILE_DIR         ?= build/tile
+TILE_JSON         = designs/dunlin_tile.json
+TILE_RTL         ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TILE_JSON)"))["files"]))')
+TILE_SDC          = constraints/dunlin_tile.sdc
+TILE_MODE         = func
+TILE_COMMON       = flow/tile/settings.tcl flow/tile/open.tcl
+TILE_CONFIG       = signoff/dunlin_tile.toml
+
+# Everything a stage reads besides its files; it is part of each stamp.
+TILE_ENV          = TILE_TOP=$(TILE_TOP) TILE_DIR=$(TILE_DIR) TILE_SDC=$(TILE_SDC) \
+                    TILE_RTL="$(strip $(TILE_RTL))" \
+                    LEF_FILES="$(strip $(KIT_LEFS))" LIB_FILES="$(strip $(KIT_SLOW_LIBS))" \
+                    PLATFORM_DIR=$(KIT_DIR) THREADS=$(THREADS) SIGNOFF_MODE=$(TILE_MODE)
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+# A stage's stamp lists the sha256 of each input, the settings above and the
+# tools' versions. It is rewritten only when that list changes, and the stage
+# depends on the stamp alone, so a stage reruns when an input's content
+# changes, never for a date.
+# $(call tile_stamp,STAMP,FILES)
+tile_stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && \
+             printf '%s\n' '$(TILE_ENV)' '$(TOOL_STAMP)' >> $(1).new && \
+             { cmp -s $(1).new $(1) && rm -f $(1).new || mv -f $(1).new $(1); }
+
+# $(call tile_run,STAGE,COMMAND,OUTPUTS): log and wall time; a stage that
+# fails leaves none of its outputs.
+tile_run = mkdir -p $(TILE_DIR)/logs $(TILE_DIR)/reports && echo "tile: $(1)" && \
+           start=$$(date +%s) && \
+           { $(2) > $(TILE_DIR)/logs/$(1).log 2>&1 || \
+             { tail -40 $(TILE_DIR)/logs/$(1).log; rm -rf $(3); \
+               echo "tile: $(1) failed, log $(TILE_DIR)/logs/$(1).log"; exit 1; }; } && \
+           echo "$(1) $$(( $$(date +%s) - start )) s" >> $(TILE_DIR)/reports/runtime.txt
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+$(TILE_DIR)/1_synth.sum: FORCE
+	@$(call tile_stamp,$@,tools/synth_tile.tcl $(TILE_SDC) $(TILE_RTL))
+
+$(TILE_DIR)/1_synth.v: $(TILE_DIR)/1_synth.sum
+	@rm -rf $(TILE_DIR)/1_synth.stages
+	@$(call tile_run,1_synth,$(TILE_ENV) $(SYNTH_TILE),$@)
+	@cat $(TILE_DIR)/reports/1_synth.summary.rpt
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+# $(call tile_stage,STAGE,SCRIPT,INPUT): each stage reads the one before and
+# saves STAGE.odb and STAGE.def.
+define tile_stage
+$(TILE_DIR)/$(1).sum: FORCE | $(TILE_DIR)/$(3)
+	@$$(call tile_stamp,$$@,flow/tile/$(2).tcl $(TILE_COMMON) $(TILE_SDC) $(TILE_DIR)/$(3))
+
+$(TILE_DIR)/$(1).odb: $(TILE_DIR)/$(1).sum
+	@rm -f $$@ $(TILE_DIR)/$(1).def
+	@$$(call tile_run,$(1),$(TILE_ENV) $(PNR_SCRIPT) flow/tile/$(2).tcl,$$@ $(TILE_DIR)/$(1).def)
+endef
+
+$(eval $(call tile_stage,2_floorplan,floorplan,1_synth.v))
+$(eval $(call tile_stage,3_pdn,pdn,2_floorplan.odb))
+$(eval $(call tile_stage,4_scan_swap,scan_swap,3_pdn.odb))
+$(eval $(call tile_stage,5_global_place,global_place,4_scan_swap.odb))
+$(eval $(call tile_stage,6_scan_stitch,scan_stitch,5_global_place.odb))
+$(eval $(call tile_stage,7_detail_place,detail_place,6_scan_stitch.odb))
+
+# ---------------------------------------------------------------------------
+# Checks on the placed tile
+# ---------------------------------------------------------------------------
+TILE_PLACED       = $(TILE_DIR)/7_detail_place
+
+# Equivalence of the stitched, placed netlist with the RTL.
+$(TILE_DIR)/equiv.sum: FORCE | $(TILE_PLACED).odb
+	@$(call tile_stamp,$@,$(EQUIV_TILE_INPUTS) $(TILE_PLACED).odb $(TILE_DIR)/1_synth.v $(TILE_RTL))
+
+$(TILE_DIR)/equiv.pass: $(TILE_DIR)/equiv.sum
+	@rm -f $@
+	@$(call tile_run,equiv,$(TILE_ENV) TILE_STAGE=$(TILE_PLACED).odb $(EQUIV_TILE),$@)
+	@tail -3 $(TILE_DIR)/logs/equiv.log
+	@touch $@
+
+# Floorplan and scan targets.
+tile-check: $(TILE_PLACED).odb
+	@$(call tile_run,check_floorplan,$(TILE_ENV) TILE_STAGE=$(TILE_PLACED) $(VIEW_SCRIPT) scripts/check_floorplan.tcl,)
+	@cat $(TILE_DIR)/reports/check_floorplan.rpt
+
+# Sign-off's early checks of constraints and taps on the placed DEF.
+tile-early: $(TILE_PLACED).odb
+	$(SIGNOFF_RUN) $(TILE_CONFIG) --early $(TILE_PLACED).def
+
+# Abstract of the placed tile, which the top's floorplan can take
+# (TILE_LEF=$(TILE_PLACED).lef) until the routed tile writes dunlin_tile.lef.
+$(TILE_PLACED).lef: $(TILE_PLACED).odb flow/tile/abstract.tcl
+	@$(call tile_run,abstract,$(TILE_ENV) $(PNR_SCRIPT) flow/tile/abstract.tcl,$@)
+
+# Picture of the placed tile.
+$(TILE_PLACED).png: $(TILE_PLACED).odb flow/tile/image.tcl
+	@$(call tile_run,image,$(TILE_ENV) TILE_STAGE=$(TILE_PLACED) $(VIEW_SCRIPT) flow/tile/image.tcl,$@)
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-equiv tile-check tile-check-cases tile-early tile-image tile-abstract FORCE
+
+tile-synth: $(TILE_DIR)/1_synth.v
+tile-floorplan: $(TILE_DIR)/3_pdn.odb
+tile-gpl: $(TILE_DIR)/6_scan_stitch.odb
+tile-place: $(TILE_PLACED).odb
+tile-equiv: $(TILE_DIR)/equiv.pass
+tile-image: $(TILE_PLACED).png
+tile-abstract: $(TILE_PLACED).lef
+
+FORCE:
+
+# ---------------------------------------------------------------------------
+# The floorplan check on bad inputs
+# ---------------------------------------------------------------------------
+# Each recipe edits the placed DEF; the check must fail on the item that the
+# recipe's 'fails:' line names.
+TILE_CHECK_CASES  = $(wildcard tests/cases/check_floorplan_*.sed)
+
+tile-check-cases: $(TILE_PLACED).odb
+	@for recipe in $(TILE_CHECK_CASES); do \
+	  case=$(TILE_DIR)/check_cases/$$(basename $$recipe .sed); \
+	  item=$$(sed -n 's/^# fails: //p' $$recipe); \
+	  mkdir -p $$case; \
+	  sed -f $$recipe $(TILE_PLACED).def > $$case/placed.def; \
+	  if cmp -s $$case/placed.def $(TILE_PLACED).def; then echo "$$recipe: changed nothing"; exit 1; fi; \
+	  if $(TILE_ENV) TILE_STAGE=$$case/placed CHECK_REPORT=$$case/check.rpt \
+	       $(VIEW_SCRIPT) scripts/check_floorplan.tcl > $$case/check.log 2>&1; then \
+	    echo "$$recipe: the check passed a bad input"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$item " $$case/check.rpt || { echo "$$recipe: $$item did not fail"; cat $$case/check.rpt; exit 1; }; \
+	  echo "$$recipe: failed as it should:"; grep "^FAIL" $$case/check.rpt; \
+	done

@@ -1,0 +1,224 @@
+# ---------------------------------------------------------------------------
+# setup.tcl : top-level figures, views and checks for every stage
+# ---------------------------------------------------------------------------
+
+foreach name {TOP_DIR TOP_SDC LEF_FILES LIB_FILES TILE_LEF TILE_LIB PLATFORM_DIR THREADS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "setup.tcl: $name is not set"
+  }
+}
+set top_dir  $::env(TOP_DIR)
+set reports  $top_dir/reports
+set platform $::env(PLATFORM_DIR)
+file mkdir $reports
+
+set_thread_count $::env(THREADS)
+
+# ---------------------------------------------------------------------------
+# Floorplan figures, in um
+# ---------------------------------------------------------------------------
+# Four tile columns with 10 um channels, two tile rows on either side of a 50 um
+# spine. The margins keep the outer tiles off the die edge, and the halo keeps the
+# rows clear of the tile pin edges.
+set channel          10.0
+set spine            50.0
+set edge_x            6.0
+set edge_y            8.0
+set core_margin       1.08
+set tile_halo         2.16
+set site_name        asap7sc7p5t
+set site_width        0.054
+set row_height        0.270
+set tap_cell         TAPCELL_ASAP7_75t_R
+
+# Tiles stand on the common grid of the sites (0.054 um) and of the M5 tracks
+# (0.048 um), so that their M5 pins lie on the top's tracks; in y on whole rows.
+set tile_grid         0.432
+
+# The kit allows 30 um from any cell to a tap; taps 25 um apart keep every cell
+# within that.
+set tap_distance     25
+
+# Cells that repair and resizing leave alone, as in synthesis: the smallest drive
+# strengths, scan flops and clock gates (placed by name), flops without a scan twin or
+# with an asynchronous set or reset, and latches.
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  SDF* ICG*
+  DFFHQx4* DFFLQx4* DFFASRHQN*
+  DHL* DLL*
+}
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# Signals on M2 to M7, M1 holding the cell pins and rails; M8 and M9 carry the grid.
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+
+# ---------------------------------------------------------------------------
+# Reading
+# ---------------------------------------------------------------------------
+proc read_kit {} {
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+  read_lef $::env(TILE_LEF)
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+  read_liberty $::env(TILE_LIB)
+  set_dont_use $::dont_use
+}
+
+# A constraint that names nothing only warns while it is read, so any warning of the
+# constraints stops the stage. M8 and M9, which the platform leaves without resistance,
+# get the extraction rules' figures for the grid analysis.
+proc read_constraints {} {
+  tee -variable log [list read_sdc $::env(TOP_SDC)]
+  set faults [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $log]
+  if {[llength $faults]} {
+    error "constraints: [llength $faults] warnings, the first: [lindex $faults 0]"
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
+}
+
+proc open_netlist {netlist} {
+  read_kit
+  read_verilog $netlist
+  link_design dunlin_ufd
+  read_constraints
+}
+
+proc open_stage {stage} {
+  read_kit
+  read_db $::top_dir/$stage.odb
+  read_constraints
+}
+
+proc save_stage {stage} {
+  write_db  $::top_dir/$stage.odb
+  write_def $::top_dir/$stage.def
+}
+
+# ---------------------------------------------------------------------------
+# Queries
+# ---------------------------------------------------------------------------
+proc tile_instances {} {
+  set tiles {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "dunlin_tile"} {
+      lappend tiles $inst
+    }
+  }
+  if {[llength $tiles] != 8} {
+    error "found [llength $tiles] dunlin_tile instances, expected 8"
+  }
+  return $tiles
+}
+
+# The tile number is the last number in the instance name (u_tile_5).
+proc tile_index {inst} {
+  if {![regexp {(\d+)\D*$} [$inst getName] -> index] || $index > 7} {
+    error "no tile number in [$inst getName]"
+  }
+  return $index
+}
+
+# The spine is the extent of the rows, which stand only there: {left bottom right top}
+# in database units.
+proc spine_box {} {
+  set box {}
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {![llength $box]} {
+      set box [list [$row_box xMin] [$row_box yMin] [$row_box xMax] [$row_box yMax]]
+      continue
+    }
+    lassign $box left bottom right top
+    set box [list [expr {min($left, [$row_box xMin])}] [expr {min($bottom, [$row_box yMin])}] \
+                  [expr {max($right, [$row_box xMax])}] [expr {max($top, [$row_box yMax])}]]
+  }
+  return $box
+}
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+proc write_text {file text} {
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+# Every supply pin of every instance is on its net: the tiles' VDD on VDD_DEC, all else
+# on VDD and VSS.
+proc check_supplies {stage} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set power [expr {[[$inst getMaster] getName] eq "dunlin_tile" ? "VDD_DEC" : "VDD"}]
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net  [$iterm getNet]
+      set want [expr {$type eq "POWER" ? $power : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $want} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "$stage: [llength $open] supply pins are off their nets, such as [lrange $open 0 4]"
+  }
+}
+
+# Placement is legal and the tiles are where the floorplan put them.
+proc check_legal {stage} {
+  tee -variable log [list check_placement -verbose]
+  write_text $::reports/$stage.legal.rpt $log
+  if {[regexp -nocase {violation|fail|overlap} $log]} {
+    error "check_placement: the placement is not legal (see $::reports/$stage.legal.rpt)"
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Figures
+# ---------------------------------------------------------------------------
+# Setup and hold at the slow corner, with the constraints' uncertainty and derates, on
+# wires estimated from the placement; the top's own cells apart from the tiles.
+proc report_stage {stage} {
+  estimate_parasitics -placement
+  set file $::reports/$stage.timing.rpt
+  report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $file
+  report_checks -path_delay min -group_path_count 5  -fields {slew cap fanout} -digits 1 >> $file
+
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set cells 0
+  set area  0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  lassign [spine_box] left bottom right top
+  set spine_area [expr {double($right - $left) * ($top - $bottom) / $dbu / $dbu}]
+  set figures [list \
+    wns_ps       [format %.1f [sta::worst_slack -max]] \
+    tns_ps       [format %.1f [sta::total_negative_slack -max]] \
+    hold_wns_ps  [format %.1f [sta::worst_slack -min]] \
+    hold_tns_ps  [format %.1f [sta::total_negative_slack -min]] \
+    cells        $cells \
+    area_um2     [format %.1f $area] \
+    spine_um2    [format %.1f $spine_area] \
+    spine_pct    [format %.1f [expr {100.0 * $area / $spine_area}]]]
+  set summary [open $::reports/$stage.summary.rpt w]
+  foreach {name value} $figures {
+    puts $summary [format "%-12s %s" $name $value]
+    puts [format "$stage %-12s %s" $name $value]
+  }
+  close $summary
+}

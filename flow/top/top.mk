@@ -1,0 +1,155 @@
+# ---------------------------------------------------------------------------
+# top.mk : top-level flow, synthesis to detailed placement
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+# Slow corner (SS, 0.63 V, 100 C) in the RVT and LVT flavours, RVT first.
+FLOW_HOME        ?= /opt/orfs/flow
+KIT_DIR          ?= $(FLOW_HOME)/platforms/asap7
+TOP_FLAVOURS      = RVT LVT
+TOP_SLOW_LIBS     = $(foreach vt,$(TOP_FLAVOURS), \
+                      $(KIT_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                      $(KIT_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                      $(KIT_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                      $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                      $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+TOP_LEFS          = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                    $(foreach vt,R L,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# ---------------------------------------------------------------------------
+# Top level
+# ---------------------------------------------------------------------------
+TOP_DIR          ?= build/top
+TOP_JSON          = designs/dunlin_ufd.json
+TOP_RTL          ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_JSON)"))["files"]))')
+TOP_SDC           = constraints/dunlin_ufd.sdc
+TOP_COMMON        = flow/top/setup.tcl
+TOP_SYNTH_NETLIST = $(TOP_DIR)/1_synth.v
+
+# The hardened tile's abstract and slow timing view, from the tile's own flow.
+# Synthesis takes the view where it exists, and else the tile's RTL ports; layout
+# needs both.
+TOP_TILE_DIR     ?= build/tile
+TILE_LEF         ?= $(TOP_TILE_DIR)/dunlin_tile.lef
+TILE_LIB_SLOW    ?= $(TOP_TILE_DIR)/dunlin_tile_slow.lib
+TOP_TILE_LIB      = $(wildcard $(TILE_LIB_SLOW))
+
+# Bumps: pitch and pad in um.
+BUMP_PITCH        = 50
+BUMP_PAD          = 20
+
+# Everything a stage reads besides its files; it is part of each stamp. The
+# constraints run without SIGNOFF_MODE, in the flow's own mode.
+TOP_ENV           = TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) \
+                    TOP_RTL="$(strip $(TOP_RTL))" \
+                    LEF_FILES="$(strip $(TOP_LEFS))" LIB_FILES="$(strip $(TOP_SLOW_LIBS))" \
+                    TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB_SLOW) \
+                    PLATFORM_DIR=$(KIT_DIR) THREADS=$(THREADS) \
+                    BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=$(BUMP_PAD)
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+# A stage's stamp lists the sha256 of each input, the settings above and the
+# tools' versions; the stage depends on the stamp alone, so it reruns when an
+# input's content changes, never for a date.
+# $(call top_stamp,STAMP,FILES)
+top_stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && \
+            printf '%s\n' '$(TOP_ENV)' '$(TOOL_STAMP)' >> $(1).new && \
+            { cmp -s $(1).new $(1) && rm -f $(1).new || mv -f $(1).new $(1); }
+
+# $(call top_run,STAGE,COMMAND,OUTPUTS): log and wall time; a stage that fails
+# leaves none of its outputs.
+top_run = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && echo "top: $(1)" && \
+          start=$$(date +%s) && \
+          { $(2) > $(TOP_DIR)/logs/$(1).log 2>&1 || \
+            { tail -40 $(TOP_DIR)/logs/$(1).log; rm -rf $(3); \
+              echo "top: $(1) failed, log $(TOP_DIR)/logs/$(1).log"; exit 1; }; } && \
+          echo "$(1) $$(( $$(date +%s) - start )) s" >> $(TOP_DIR)/reports/runtime.txt
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+$(TOP_DIR)/1_synth.sum: FORCE
+	@$(call top_stamp,$@,tools/synth_top.tcl $(TOP_SDC) $(TOP_RTL) $(TOP_TILE_LIB))
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.sum
+	@rm -rf $(TOP_DIR)/synth.stages
+	@$(call top_run,1_synth,$(TOP_ENV) TILE_LIB=$(TOP_TILE_LIB) $(SYNTH) tools/synth_top.tcl,$@)
+	@cat $(TOP_DIR)/reports/synth.summary.rpt
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+# $(call top_stage,STAGE,SCRIPT,INPUT): each stage reads the one before and
+# saves STAGE.odb and STAGE.def.
+define top_stage
+$(TOP_DIR)/$(1).sum: FORCE | $(TOP_DIR)/$(3) $(TILE_LEF) $(TILE_LIB_SLOW)
+	@$$(call top_stamp,$$@,flow/top/$(2).tcl $(TOP_COMMON) $(TOP_SDC) $(TILE_LEF) $(TOP_DIR)/$(3))
+
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).sum
+	@rm -f $$@ $(TOP_DIR)/$(1).def
+	@$$(call top_run,$(1),$(TOP_ENV) $(PNR_SCRIPT) flow/top/$(2).tcl,$$@ $(TOP_DIR)/$(1).def)
+endef
+
+$(eval $(call top_stage,2_floorplan,floorplan,1_synth.v))
+$(eval $(call top_stage,3_macro_place,macro_place,2_floorplan.odb))
+$(eval $(call top_stage,4_pins,pins,3_macro_place.odb))
+$(eval $(call top_stage,5_pdn,pdn,4_pins.odb))
+$(eval $(call top_stage,6_global_place,global_place,5_pdn.odb))
+$(eval $(call top_stage,7_detail_place,detail_place,6_global_place.odb))
+
+TOP_PLACED        = $(TOP_DIR)/7_detail_place
+
+# Layout needs the tile's views; until the tile's flow writes them, stand-ins may
+# be named on the command line.
+$(TILE_LEF) $(TILE_LIB_SLOW):
+	@echo "top: $@ is missing; build the tile's views, or name others with TILE_LEF= and TILE_LIB_SLOW="
+	@exit 1
+
+# ---------------------------------------------------------------------------
+# Bumps and the grid-only IR drop
+# ---------------------------------------------------------------------------
+# The bump map and the feed points come from the grid of 5_pdn. The committed
+# copies (doc/bump_map.csv, signoff/dunlin_ufd.bumps.toml) are renewed by
+# make top-bump-map.
+$(TOP_DIR)/bump_map.csv: $(TOP_DIR)/5_pdn.odb scripts/gen_bumps.py
+	python3 scripts/gen_bumps.py $(TOP_DIR)/5_pdn.def --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) \
+	  --tile-lef $(TILE_LEF) --map $(TOP_DIR)/bump_map.csv --feeds $(TOP_DIR)/bump_feeds.csv \
+	  --sources $(TOP_DIR)/bump_sources.toml
+
+$(TOP_DIR)/ir_grid/summary.csv: $(TOP_DIR)/bump_map.csv flow/top/ir_grid.tcl $(TOP_COMMON)
+	@$(call top_run,ir_grid,$(TOP_ENV) $(PNR_SCRIPT) flow/top/ir_grid.tcl,$@)
+	@cat $@
+
+top-bump-map: $(TOP_DIR)/bump_map.csv
+	cp $(TOP_DIR)/bump_map.csv doc/bump_map.csv
+	cp $(TOP_DIR)/bump_sources.toml signoff/dunlin_ufd.bumps.toml
+
+# ---------------------------------------------------------------------------
+# Checks and picture
+# ---------------------------------------------------------------------------
+# Sign-off's early checks of constraints and taps on the placed DEF.
+top-early-placed: $(TOP_PLACED).odb
+	$(SIGNOFF_RUN) signoff/dunlin_ufd.toml --early $(TOP_PLACED).def
+
+$(TOP_PLACED).png: $(TOP_PLACED).odb flow/top/image.tcl
+	@$(call top_run,image,$(TOP_ENV) TOP_STAGE=$(TOP_PLACED) $(VIEW_SCRIPT) flow/top/image.tcl,$@)
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+.PHONY: top-synth top-floorplan top-place top-ir-grid top-bump-map top-early-placed top-image
+
+top-synth: $(TOP_SYNTH_NETLIST)
+top-floorplan: $(TOP_DIR)/5_pdn.odb
+top-place: $(TOP_PLACED).odb
+top-ir-grid: $(TOP_DIR)/ir_grid/summary.csv
+top-image: $(TOP_PLACED).png
+
+FORCE:
+
+clean::
+	rm -rf $(TOP_DIR)
