@@ -1,0 +1,8 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,ir_vdd_pct,ir_vdd_dec_pct,ir_vss_pct,record
+top_ir_grid,top,power grid (grid only),,,,,,,,0.61,0.72,0.82,Top level: grid-only IR drop; strap sizing
+top_synth,top,synthesis,7,0,,,,5117.4,34736,,,,Top level: first synthesis and detailed placement
+top_global_place,top,global placement,-5628.0,-18890534.5,1.3,0.098,,5110.2,34707,,,,Top level: first synthesis and detailed placement
+top_detail_place,top,detailed placement,-214.6,-305497.8,1.3,,,5337.5,37534,,,,Top level: first synthesis and detailed placement
+tile_place_v64,tile,detailed placement (64 vertex units),19.7,0.0,25.4,0,,5890.4,42830,,,,Tile: first floorplan and placement
+tile_global_place,tile,global placement,171.1,0.0,19.2,0.099,,3867.7,26903,,,,Tile: first floorplan and placement
+tile_place,tile,detailed placement,141.5,0.0,30.1,0,,3936.0,27571,,,,Tile: first floorplan and placement
