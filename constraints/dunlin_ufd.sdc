@@ -66,7 +66,11 @@ switch $sdc_mode {
     # Tile rail off: scan muxes on functional data.
     set_case_analysis 0 [get_ports scan_en]
     # POWER.ISO set: the clamps hold every tile output at 0, so no path starts in a tile.
+    # Each boundary's copy of the bit beside its clamps is held with it.
     hold_register {u_apb_regs.power_q[0]*} 1
+    for {set tile 0} {$tile < 8} {incr tile} {
+      hold_register "u_boundary_$tile.iso_q*" 1
+    }
     # POWER.TCLK_EN clear: every tile clock gate is closed.
     hold_register {u_apb_regs.power_q[2]*} 0
   }

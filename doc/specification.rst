@@ -295,7 +295,11 @@ that reaches the boundary without a link also stops growing.
 ------------------------
 
 The crossbar carries two message classes, requests and responses, each with its own input
-buffers and credits, and a notice broadcast. A tile has at most one request outstanding and
+buffers and credits, and a notice broadcast. A message crosses from one tile to another in
+five cycles without contention: the sender's port register, the crossbar's input buffer,
+its registered grant, its output register and the receiver's port register. The grant
+register was added to the plan's four cycles to close timing at the crossbar's output
+select. A tile has at most one request outstanding and
 holds a response slot for it. Responses, adds and notices are always absorbed without
 sending anything, so the response class always drains and the crossbar cannot deadlock.
 
@@ -432,7 +436,9 @@ presetn      4 pclk       The pclk side of the APB slave. A write whose request 
 tile reset   8 tile clk   Every register of the tile (6.3).
 ===========  ===========  =====================================================================
 
-The 40 clk cycles of ``rst_n`` cover its synchronizer (2 cycles) and four pclk edges, so the
+The synchronized ``rst_n`` reaches each unit of the top through one flip-flop of that
+unit's own, except in the APB block, which takes it directly. The 40 clk cycles of
+``rst_n`` cover its synchronizer (2 cycles), that flip-flop and four pclk edges, so the
 pclk side always sees the reset through its own synchronizer and ends the transfer in
 progress before the clk side leaves reset. After its reset the clk side serves no request
 until it has seen the request line low, so a request from before the reset is never
@@ -445,7 +451,10 @@ effect. No reset opens a clamp, so every clk reset must be followed by the power
 The tiles sit on VDD_DEC, which the board regulator switches off. The top is on the
 always-on VDD, and both rails run at 0.7 V with a shared VSS. Every tile output passes an
 AND clamp in the top that holds it at 0 while the isolation enable is set (the POWER
-register's ISO bit, gated off by ``scan_en``).
+register's ISO bit, gated off by ``scan_en``). The enable passes one flip-flop beside the
+clamps of each tile, which resets to 1, so the clamps follow a POWER write one cycle late.
+A POWER write is accepted only while decoding is off and the decoder is idle, so the
+delay is never seen.
 
 The power-down order is: clear CTRL.DECODE_EN, wait for STATUS.BUSY low, set ISO, set
 TRST, clear TCLK_EN, and then the rail may fall. The power-up order is: the rail rises, set

@@ -30,6 +30,7 @@ module ufd_collector
   localparam int LEVEL_W_OUT = $clog2(OUTPUT_DEPTH + 1);
   localparam int ENTRY_W     = 12;
 
+  logic                    rst_n_q;
   logic [ENTRY_W-1:0]      entry_q [TILES][CREDITS];
   logic [ENTRY_W-1:0]      entry_next [TILES][CREDITS];
   logic [CREDITS-1:0]      held_q [TILES];
@@ -53,6 +54,9 @@ module ufd_collector
   logic                    fifo_space;
   logic                    push;
   logic [31:0]             push_word;
+  logic                    push_q;
+  logic [31:0]             push_word_q;
+  logic [LEVEL_W_OUT-1:0]  level_kept;
   logic                    advance;
   logic                    pop_fifo;
   logic                    out_valid_q;
@@ -63,6 +67,16 @@ module ufd_collector
   logic                    carry_valid_q;
   logic [6:0]              carry_check_q;
   logic                    idle_q;
+
+  // ---------------------------------------------------------------------------
+  // Unit reset
+  // ---------------------------------------------------------------------------
+  // The synchronized reset passes a flop of this unit first, so that the unit's
+  // reset tree starts beside it and not at the synchronizer in the spine centre.
+  // The unit therefore enters and leaves reset one cycle after the APB block.
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
 
   // ---------------------------------------------------------------------------
   // Report input buffers
@@ -86,7 +100,7 @@ module ufd_collector
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       for (int t = 0; t < TILES; t++) begin
         held_q[t] <= '0;
         for (int e = 0; e < CREDITS; e++) begin
@@ -146,7 +160,7 @@ module ufd_collector
 
   // Last grant
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       last_q <= '0;
     end else begin
       for (int t = 0; t < TILES; t++) begin
@@ -161,7 +175,7 @@ module ufd_collector
   // Carry words to the window controller
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       carry_valid_q <= 1'b0;
       carry_check_q <= '0;
     end else begin
@@ -191,7 +205,7 @@ module ufd_collector
 
   // Window number and correction count
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       window_q <= '0;
       count_q  <= '0;
     end else if (trailer_done) begin
@@ -205,43 +219,69 @@ module ufd_collector
   // ---------------------------------------------------------------------------
   // Output buffer and port register
   // ---------------------------------------------------------------------------
-  // The port register counts as one of the 32 words, so the ring never holds
-  // more than 31 at once although all 32 rows take turns.
-  assign fifo_space = fifo_level_q + LEVEL_W_OUT'(out_valid_q) != LEVEL_W_OUT'(OUTPUT_DEPTH);
+  // A word passes a staging register before it is written into the ring, which
+  // keeps the arbitration out of the ring's write path. The staged word and the
+  // port register count among the 32 words, so the ring never holds more than
+  // 31 at once although all 32 rows take turns.
+  assign fifo_space = fifo_level_q + LEVEL_W_OUT'(out_valid_q) + LEVEL_W_OUT'(push_q)
+                    != LEVEL_W_OUT'(OUTPUT_DEPTH);
   assign advance    = ~out_valid_q | cor_ready;
   assign pop_fifo   = advance & (fifo_level_q != '0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int i = 0; i < OUTPUT_DEPTH; i++) begin
-        fifo_q[i] <= '0;
+    if (!rst_n_q) begin
+      push_q      <= 1'b0;
+      push_word_q <= '0;
+    end else begin
+      push_q <= push;
+      if (push) begin
+        push_word_q <= push_word;
       end
-    end else if (push) begin
-      fifo_q[fifo_wr_q] <= push_word;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
+      for (int i = 0; i < OUTPUT_DEPTH; i++) begin
+        fifo_q[i] <= '0;
+      end
+    end else if (push_q) begin
+      fifo_q[fifo_wr_q] <= push_word_q;
+    end
+  end
+
+  // The level is found before cor_ready arrives, which then only selects it.
+  assign level_kept = fifo_level_q + LEVEL_W_OUT'(push_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
       fifo_wr_q    <= '0;
       fifo_rd_q    <= '0;
       fifo_level_q <= '0;
-      out_valid_q  <= 1'b0;
       out_data_q   <= '0;
     end else begin
-      if (push) begin
+      if (push_q) begin
         fifo_wr_q <= fifo_wr_q + 1'b1;
       end
       if (pop_fifo) begin
         fifo_rd_q <= fifo_rd_q + 1'b1;
       end
-      fifo_level_q <= fifo_level_q + LEVEL_W_OUT'(push) - LEVEL_W_OUT'(pop_fifo);
-      if (advance) begin
-        out_valid_q <= pop_fifo;
-      end
+      fifo_level_q <= pop_fifo ? level_kept - 1'b1 : level_kept;
       if (pop_fifo) begin
         out_data_q <= fifo_q[fifo_rd_q];
       end
+    end
+  end
+
+  // cor_valid takes the synchronized reset itself, so the port falls as soon
+  // as the synchronizer shows the reset, a cycle before the rest of the unit.
+  // It also leaves reset a cycle before the ring, whose level is still zero in
+  // that cycle, so no word from before the reset is sent.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+    end else if (advance) begin
+      out_valid_q <= pop_fifo;
     end
   end
 
@@ -252,7 +292,7 @@ module ufd_collector
   // Idle flag for the barrier
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       idle_q <= 1'b1;
     end else begin
       idle_q <= ~|head_valid & ~|rpt_valid;

@@ -28,6 +28,7 @@ module ufd_ingress
 
   localparam int ROW_W = $clog2(ROUNDS);
 
+  logic              rst_n_q;
   logic              ready_q;
   logic              in_valid_q;
   logic [11:0]       in_index_q;
@@ -51,6 +52,16 @@ module ufd_ingress
   logic              index_miss;
 
   // ---------------------------------------------------------------------------
+  // Unit reset
+  // ---------------------------------------------------------------------------
+  // The synchronized reset passes a flop of this unit first, so that the unit's
+  // reset tree starts beside it and not at the synchronizer in the spine centre.
+  // The unit therefore enters and leaves reset one cycle after the APB block.
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  // ---------------------------------------------------------------------------
   // Port register and flow control
   // ---------------------------------------------------------------------------
   // syn_ready is a flop, so it looks one round ahead: it stays high only while
@@ -70,14 +81,22 @@ module ufd_ingress
   assign ready_if_take = free_rows >= 4'd2 + 4'(in_valid_q);
   assign ready_if_idle = free_rows >= 4'd1 + 4'(in_valid_q);
 
+  // syn_ready takes the synchronized reset itself, so the port closes as soon
+  // as the synchronizer shows the reset, a cycle before the rest of the unit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q     <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= decode_en & ~decode_start & (take ? ready_if_take : ready_if_idle);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
       in_valid_q  <= 1'b0;
       in_index_q  <= '0;
       in_checks_q <= '0;
     end else begin
-      ready_q    <= decode_en & ~decode_start & (take ? ready_if_take : ready_if_idle);
       in_valid_q <= take & ~decode_start;
       if (take) begin
         in_index_q  <= syn_data[95:84];
@@ -94,7 +113,7 @@ module ufd_ingress
   assign last_row = fill_row_q == ROW_W'(ROUNDS - 1);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       reference_q <= '0;
       fill_half_q <= 1'b0;
       fill_row_q  <= '0;
@@ -128,7 +147,7 @@ module ufd_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       for (int h = 0; h < 2; h++) begin
         for (int r = 0; r < ROUNDS; r++) begin
           round_q[h][r] <= '0;
@@ -154,7 +173,7 @@ module ufd_ingress
   assign index_miss = in_valid_q & expected_valid_q & (in_index_q != expected_q);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       expected_valid_q <= 1'b0;
       expected_q       <= '0;
       index_error_q    <= 1'b0;

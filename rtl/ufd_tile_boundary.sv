@@ -63,6 +63,8 @@ module ufd_tile_boundary
   output logic [TILE_CHAINS-1:0] scan_out
 );
 
+  logic                   rst_n_q;
+  logic                   iso_q;
   logic                   isolate;
   logic                   tile_rst_n_q;
   logic                   cmd_valid_q;
@@ -72,6 +74,16 @@ module ufd_tile_boundary
   logic [2:0]             sts_q;
   logic [SPINE-1:0]       nbr_x_clamped;
   logic [SPINE-1:0]       nbr_x_q;
+
+  // ---------------------------------------------------------------------------
+  // Unit reset
+  // ---------------------------------------------------------------------------
+  // The synchronized reset passes a flop of this unit first, so that the unit's
+  // reset tree starts beside it and not at the synchronizer in the spine centre.
+  // The unit therefore enters and leaves reset one cycle after the APB block.
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
 
   // ---------------------------------------------------------------------------
   // Clock and reset
@@ -86,7 +98,7 @@ module ufd_tile_boundary
   // The tile reset is also held while the top is in reset, so a tile never
   // leaves reset before the crossbar and collector ports are cleared.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       tile_rst_n_q <= 1'b0;
     end else begin
       tile_rst_n_q <= ~power_trst;
@@ -100,7 +112,7 @@ module ufd_tile_boundary
   // ---------------------------------------------------------------------------
   // No command uses bit 63, so it is tied off behind the register.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       cmd_valid_q <= 1'b0;
       cmd_op_q    <= '0;
       cmd_data_q  <= '0;
@@ -120,7 +132,19 @@ module ufd_tile_boundary
   // ---------------------------------------------------------------------------
   // Isolation clamps
   // ---------------------------------------------------------------------------
-  assign isolate = power_iso & ~scan_en;
+  // The isolation enable passes a flop beside the clamps, so that the POWER
+  // register's path across the spine ends here. The clamps then follow a POWER
+  // write one cycle late, which is harmless because POWER is written only with
+  // the array idle. The flop resets to isolated, so no reset opens a clamp.
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      iso_q <= 1'b1;
+    end else begin
+      iso_q <= power_iso;
+    end
+  end
+
+  assign isolate = iso_q & ~scan_en;
 
   ufd_iso_clamp #(.WIDTH(1 + MSG_W)) u_clamp_req (
     .data_in  ({tile_req_valid, tile_req_data}),
@@ -174,7 +198,7 @@ module ufd_tile_boundary
   // Status and neighbour bus registers
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       sts_q   <= '0;
       nbr_x_q <= '0;
     end else begin
@@ -201,7 +225,7 @@ module ufd_tile_boundary
     );
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         nbr_w_q <= '0;
       end else begin
         nbr_w_q <= nbr_w_clamped;
@@ -224,7 +248,7 @@ module ufd_tile_boundary
     );
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         nbr_e_q <= '0;
       end else begin
         nbr_e_q <= nbr_e_clamped;

@@ -53,6 +53,7 @@ module ufd_window_ctrl
     S_TRAILER
   } state_t;
 
+  logic                   rst_n_q;
   state_t                state_q;
   logic [3:0]             phase_q;
   logic [TILES-1:0]       cmd_valid_q;
@@ -69,6 +70,7 @@ module ufd_window_ctrl
   logic [31:0]            windows_q;
   logic [31:0]            last_cycles_q;
   logic [31:0]            max_cycles_q;
+  logic                   max_cycles_clear_q;
 
   logic                   all_idle;
   logic                   pass;
@@ -82,7 +84,17 @@ module ufd_window_ctrl
   logic                   to_trailer;
   logic [31:0]            cycles_next;
   logic [31:0]            max_base;
-  logic [WINDOW_BITS-1:0] load_rounds;
+  logic [WINDOW_BITS-1:0] load_rounds_q;
+
+  // ---------------------------------------------------------------------------
+  // Unit reset
+  // ---------------------------------------------------------------------------
+  // The synchronized reset passes a flop of this unit first, so that the unit's
+  // reset tree starts beside it and not at the synchronizer in the spine centre.
+  // The unit therefore enters and leaves reset one cycle after the APB block.
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
 
   // ---------------------------------------------------------------------------
   // Barrier
@@ -96,7 +108,7 @@ module ufd_window_ctrl
   assign any_odd  = |sts_odd;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       settle_q   <= '0;
       idle_run_q <= '0;
     end else if (issue) begin
@@ -207,7 +219,7 @@ module ufd_window_ctrl
 
   // Command issue and state
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       state_q     <= S_IDLE;
       phase_q     <= '0;
       cmd_valid_q <= '0;
@@ -233,9 +245,14 @@ module ufd_window_ctrl
   // ---------------------------------------------------------------------------
   // Command buses
   // ---------------------------------------------------------------------------
-  // LOAD data is read from the round buffer in the cycle the command leaves,
-  // and the half is freed at the same edge as the tile boundary takes it.
-  assign load_rounds = {window_data[WINDOW_BITS-1:CHECKS], window_data[CHECKS-1:0] ^ carry_q};
+  // The round buffer is read into a register here at the centre of the spine,
+  // so that its path from the west end and the path out to the tile boundaries
+  // take one cycle each. The register takes the half to be loaded in the cycle
+  // that issues LOAD, the command leaves with it in the next, and the half is
+  // freed at the same edge as the tile boundary takes it.
+  always_ff @(posedge clk) begin
+    load_rounds_q <= {window_data[WINDOW_BITS-1:CHECKS], window_data[CHECKS-1:0] ^ carry_q};
+  end
 
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
@@ -243,7 +260,7 @@ module ufd_window_ctrl
       if (cmd_load_q) begin
         cmd_data[t] = '0;
         for (int lr = 0; lr < TILE_ROUNDS; lr++) begin
-          cmd_data[t][21*lr +: 21] = load_rounds[CHECKS*(TILE_ROUNDS*(t/4) + lr) + 21*(t%4) +: 21];
+          cmd_data[t][21*lr +: 21] = load_rounds_q[CHECKS*(TILE_ROUNDS*(t/4) + lr) + 21*(t%4) +: 21];
         end
       end
     end
@@ -259,7 +276,7 @@ module ufd_window_ctrl
   // After DECODE_EN is set during a window, that window's carry words are
   // dropped, so the next window starts from a clean carry.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       carry_q         <= '0;
       carry_discard_q <= 1'b0;
     end else begin
@@ -281,11 +298,21 @@ module ufd_window_ctrl
   // ---------------------------------------------------------------------------
   // Steps, cycles and window counters
   // ---------------------------------------------------------------------------
+  // The clear comes from the APB block at the west end and is registered here
+  // first, for timing, so MAX_CYCLES clears one cycle after the write is taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      max_cycles_clear_q <= 1'b0;
+    end else begin
+      max_cycles_clear_q <= max_cycles_clear;
+    end
+  end
+
   assign cycles_next = (&cycles_q) ? cycles_q : cycles_q + 1'b1;
-  assign max_base    = max_cycles_clear ? '0 : max_cycles_q;
+  assign max_base    = max_cycles_clear_q ? '0 : max_cycles_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       step_q        <= '0;
       busy_q        <= 1'b0;
       cycles_q      <= '0;

@@ -35,6 +35,7 @@ module ufd_xbar
   localparam int CLASSES = 2;
   localparam int FILL_W  = $clog2(CREDITS + 1);
 
+  logic                                     rst_n_q;
   logic [CLASSES-1:0][TILES-1:0]            in_valid;
   logic [CLASSES-1:0][TILES-1:0][MSG_W-1:0] in_data;
   logic [CLASSES-1:0][TILES-1:0]            out_credit;
@@ -48,8 +49,12 @@ module ufd_xbar
 
   logic [CLASSES-1:0][TILES-1:0]            head_valid;
   logic [MSG_W-1:0]                         head [CLASSES][TILES];
+  logic [CLASSES-1:0][TILES-1:0]            next_valid;
+  logic [2:0]                               next_dst [CLASSES][TILES];
   logic [CLASSES-1:0][TILES-1:0][TILES-1:0] request;
   logic [CLASSES-1:0][TILES-1:0][TILES-1:0] grant;
+  logic [CLASSES-1:0][TILES-1:0][TILES-1:0] grant_q;
+  logic [CLASSES-1:0][TILES-1:0]            send_q;
   logic [CLASSES-1:0][TILES-1:0][TILES-2:0] mask_q;
   logic [CLASSES-1:0][TILES-1:0]            pop;
 
@@ -99,6 +104,16 @@ module ufd_xbar
     return above;
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Unit reset
+  // ---------------------------------------------------------------------------
+  // The synchronized reset passes a flop of this unit first, so that the unit's
+  // reset tree starts beside it and not at the synchronizer in the spine centre.
+  // The unit therefore enters and leaves reset one cycle after the APB block.
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   // Classes side by side
   assign in_valid   = {rsp_in_valid, req_in_valid};
   assign in_data    = {rsp_in_data, req_in_data};
@@ -107,8 +122,8 @@ module ufd_xbar
   // ---------------------------------------------------------------------------
   // Input buffers
   // ---------------------------------------------------------------------------
-  // The buffers shift towards entry 0, so every head comes straight from a
-  // flop and the arbitration path starts without a read multiplexer.
+  // The buffers shift towards entry 0, so the head and the entry behind it
+  // come straight from flops, and arbitration chooses between those two alone.
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
       for (int i = 0; i < TILES; i++) begin
@@ -138,7 +153,7 @@ module ufd_xbar
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       for (int c = 0; c < CLASSES; c++) begin
         for (int i = 0; i < TILES; i++) begin
           held_q[c][i] <= '0;
@@ -170,23 +185,29 @@ module ufd_xbar
   // ---------------------------------------------------------------------------
   // Arbitration per output and class
   // ---------------------------------------------------------------------------
-  // An output takes a message only while it holds a credit of the tile, and
-  // sends it in the next cycle, so its register never waits.
+  // The grant is registered, for timing, and the granted head leaves its buffer
+  // in the next cycle, when the output register takes it. Arbitration therefore
+  // looks at the entry that heads each buffer after that cycle's pop. An output
+  // takes a message only while it holds a credit of the tile, so its register
+  // never waits.
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
+      for (int i = 0; i < TILES; i++) begin
+        pop[c][i] = 1'b0;
+        for (int o = 0; o < TILES; o++) begin
+          pop[c][i] = pop[c][i] | grant_q[c][o][i];
+        end
+        next_valid[c][i] = ~port_reset[i] & (pop[c][i] ? held_q[c][i][1] : held_q[c][i][0]);
+        next_dst[c][i]   = pop[c][i] ? entry_q[c][i][1][MSG_DST_LSB +: 3]
+                                     : entry_q[c][i][0][MSG_DST_LSB +: 3];
+      end
       for (int o = 0; o < TILES; o++) begin
         for (int i = 0; i < TILES; i++) begin
-          request[c][o][i] = head_valid[c][i] & (head[c][i][MSG_DST_LSB +: 3] == 3'(o));
+          request[c][o][i] = next_valid[c][i] & (next_dst[c][i] == 3'(o));
         end
         grant[c][o] = '0;
         if (credit_q[c][o] != '0) begin
           grant[c][o] = round_robin(request[c][o], mask_q[c][o]);
-        end
-      end
-      for (int i = 0; i < TILES; i++) begin
-        pop[c][i] = 1'b0;
-        for (int o = 0; o < TILES; o++) begin
-          pop[c][i] = pop[c][i] | grant[c][o][i];
         end
       end
     end
@@ -195,9 +216,13 @@ module ufd_xbar
   // ---------------------------------------------------------------------------
   // Output registers and credit counters
   // ---------------------------------------------------------------------------
+  // A message granted while its output's tile is in reset is dropped, as its
+  // credit counter is cleared then.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       mask_q      <= '0;
+      grant_q     <= '0;
+      send_q      <= '0;
       out_valid_q <= '0;
       out_data_q  <= '0;
       for (int c = 0; c < CLASSES; c++) begin
@@ -206,14 +231,16 @@ module ufd_xbar
         end
       end
     end else begin
+      grant_q <= grant;
       for (int c = 0; c < CLASSES; c++) begin
         for (int o = 0; o < TILES; o++) begin
           if (grant[c][o] != '0) begin
             mask_q[c][o] <= mask_above(grant[c][o][TILES-2:0]);
           end
-          out_valid_q[c][o] <= (grant[c][o] != '0) & ~port_reset[o];
+          send_q[c][o]      <= (grant[c][o] != '0) & ~port_reset[o];
+          out_valid_q[c][o] <= send_q[c][o] & ~port_reset[o];
           for (int i = 0; i < TILES; i++) begin
-            if (grant[c][o][i]) begin
+            if (grant_q[c][o][i]) begin
               out_data_q[c][o] <= head[c][i];
             end
           end
@@ -265,7 +292,7 @@ module ufd_xbar
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       for (int i = 0; i < TILES; i++) begin
         ntc_held_q[i] <= '0;
         for (int e = 0; e < CREDITS; e++) begin
@@ -314,7 +341,7 @@ module ufd_xbar
                   | (ntc_in_valid != '0) | (ntc_head_valid != '0) | ntc_valid_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       idle_q <= 1'b1;
     end else begin
       idle_q <= ~busy_now;

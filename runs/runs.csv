@@ -6,3 +6,11 @@ top_detail_place,top,detailed placement,-214.6,-305497.8,1.3,,,5337.5,37534,,,,T
 tile_place_v64,tile,detailed placement (64 vertex units),19.7,0.0,25.4,0,,5890.4,42830,,,,Tile: first floorplan and placement
 tile_global_place,tile,global placement,171.1,0.0,19.2,0.099,,3867.7,26903,,,,Tile: first floorplan and placement
 tile_place,tile,detailed placement,141.5,0.0,30.1,0,,3936.0,27571,,,,Tile: first floorplan and placement
+top_v48_synth,top,synthesis (RTL before the timing changes),0.1,0,,,,4782.2,33039,,,,Top level: setup closure at detailed placement
+top_v48_global_place,top,global placement (RTL before the timing changes),-481.9,-52353.3,0.5,0.091,,5150.5,37180,,,,Top level: setup closure at detailed placement
+top_v48_detail_place,top,detailed placement (RTL before the timing changes),-187.4,-29541.3,0.8,,,5208.9,38216,,,,Top level: setup closure at detailed placement
+top_timing_r1,top,detailed placement (reset flop in every unit),28.5,0.0,0.9,,,5452.8,38804,,,,Top level: setup closure at detailed placement
+top_timing_r2,top,detailed placement (reset flop in the crossbar alone),-233.9,-29881.1,1.0,,,5447.0,39780,,,,Top level: setup closure at detailed placement
+top_timing_synth,top,synthesis,0.7,0,,,,5007.4,33630,,,,Top level: setup closure at detailed placement
+top_timing_global_place,top,global placement,-183.4,-641.5,1.3,0.095,,5370.8,37528,,,,Top level: setup closure at detailed placement
+top_timing_detail_place,top,detailed placement,57.0,0.0,1.4,,,5433.1,38637,,,,Top level: setup closure at detailed placement
