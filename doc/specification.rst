@@ -316,6 +316,37 @@ ADD     response  root, size, parity, neutral, lowest id       none
 
 The message format is given in the interface description, section 4.
 
+5.7 Protocol rules
+------------------
+
+The protocol was model-checked before its RTL was written (Dunlin-UFD protocol models,
+sections 2 and 3). The rules below were needed for the models to pass, or settle what the
+sections above leave open.
+
+1. The write-back of a walk stores the root in every visited local vertex whose pointer was
+   not its own when read. The vertex that ended the walk is never written, because a link
+   granted on it in the same cycle would be erased.
+2. The merge arbiter checks only the loser. A link whose winner is no longer a root is
+   granted, since every link goes from a smaller to a larger key and the next ADD walks to
+   the current root.
+3. The merge arbiter takes one link or one add per cycle. Links alternate between the
+   engine and the crossbar. A remote add goes before a local one, so the response class
+   drains, and a local add waits at most for the adds of one phase.
+4. A tile that sends an ADD, or applies an add to a local root, broadcasts the notice that
+   names the root. The tile that receives an ADD sends nothing.
+5. The arbiter takes a link only while it holds a notice credit, and a link from the
+   crossbar only while it also holds a response credit. The server takes an RD only while
+   it holds a response credit. A request waits at the head of the request input until then.
+6. A refused link is answered with LACK and granted = 0. Without the answer the requester
+   waits for ever.
+7. Answers to requests take the response output before the engine's ADD.
+8. Every union round finds both roots of a pending edge again, and every add goes to the
+   root found by a walk after the last union barrier.
+9. A barrier also waits for the crossbar's request, response and notice buffers.
+10. A lost root keeps its size, parity, neutral flag and lowest id until its add has been
+    sent in ADD.
+
+
 6 Tile
 ======
 

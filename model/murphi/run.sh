@@ -165,7 +165,7 @@ fault() {
 # ---------------------------------------------------------------------------
 # Models and fault variants
 # ---------------------------------------------------------------------------
-# Arguments name the runs to make; with none every run is made.
+# Arguments name the runs to make. Without arguments every run is made.
 selection=" $* "
 
 want() {
@@ -211,10 +211,12 @@ if want faults || want ufd_messages_faults; then
         'deadlock'
     fault ufd_messages RETRY_OLD_ROOTS=true,RING_WINDOWS=false,COVERS=false \
         'liveness property "every step ends" violated'
-    # At depth 2 three tiles with one request each never fill a response
-    # buffer, so the missing credit check shows only at depth 1.
+    # With three tiles and one request each, a response buffer of depth 2 is
+    # never full when a LINK arrives, so this fault shows only at depth 1.
     fault ufd_messages ANSWER_NO_CREDIT=true,DEPTH=1 \
         'message sent without a credit'
+    fault ufd_messages NOTICE_NO_CREDIT=true \
+        'notice sent without a credit'
     fault ufd_messages STRAY=1,RING_WINDOWS=false,COVERS=false \
         'LINK outside a union round' \
         'PTR without a read outstanding'

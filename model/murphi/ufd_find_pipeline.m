@@ -14,8 +14,8 @@ const
   HEAVY        : 4;
   MAX_ROUNDS   : 3;
 
--- Fault variants. Every one is false in the checked model; the run script
--- sets one at a time and expects the checker to report the named failure.
+-- Fault variants, all false in the checked model. The run script sets one
+-- at a time and expects the checker to report the failure it causes.
   COMPRESS_ROOT     : false;
   NO_ROOT_CHECK     : false;
   ARBITER_BOTH      : false;
@@ -133,12 +133,12 @@ begin
   return v < LOCAL;
 end;
 
--- S_LOSER: tile {0 -> 1 -> 2} sizes 3, remote roots 3 and 4 of size 4;
---          tile edges (0, 3), (1, 4); remote edges (3, 0), (4, 3).
--- S_ADDS:  all roots, sizes 1, 1, 4, 1, 2;
---          tile edges (0, 1), (1, 3), (2, 4); remote edges (3, 2), (4, 2).
--- S_RACE:  0 -> 3 -> 1 across the seam, sizes 1, 1, 4, 1, 5;
---          tile edges (2, 4), (0, 2); remote edges (3, 4), (4, 2).
+-- S_LOSER  0 -> 1 -> 2, weights 1, 1, 1, 4, 4
+--          tile edges (0, 3), (1, 4), remote edges (3, 0), (4, 3)
+-- S_ADDS   all roots, weights 1, 1, 4, 1, 2
+--          tile edges (0, 1), (1, 3), (2, 4), remote edges (3, 2), (4, 2)
+-- S_RACE   0 -> 3 -> 1 across the seam, weights 1, 1, 4, 1, 5
+--          tile edges (2, 4), (0, 2), remote edges (3, 4), (4, 2)
 -- Each start state is also run with either remote vertex made HEAVY
 -- heavier, which turns some losers into winners.
 function BaseWeight(v : Vertex) : Size;
@@ -320,7 +320,7 @@ end;
 -- ---------------------------------------------------------------------------
 
 -- Both the merge arbiter and the remote tile decide on the pointer at the
--- start of the cycle; the write lands at the end of it.
+-- start of the cycle, and the write lands at the end of it.
 procedure Link(l : Vertex; w : Vertex; var granted : boolean);
 begin
   granted := false;
@@ -449,7 +449,7 @@ end;
 
 -- The walk has reached root r (of size, when it is a union walk). The
 -- write-back stores r in every visited vertex of the engine's own tile in
--- this cycle; r itself is written only in the COMPRESS_ROOT variant.
+-- this cycle. The root itself is written only in the COMPRESS_ROOT variant.
 procedure EndWalk(var e : EngineState; mine_local : boolean; r : Vertex;
                   size : Size);
 var
@@ -571,7 +571,7 @@ begin
   endswitch;
 end;
 
--- Remote pointers are followed in one action: the remote tile's own timing
+-- Remote pointers are followed in one action. The remote tile's own timing
 -- is not modelled, only its messages to and from this tile.
 procedure RemoteStep();
 var

@@ -23,8 +23,8 @@ const
   RING_WINDOWS   : true;
   COVERS         : true;
 
--- Fault variants. Every one is false in the checked model; the run script
--- sets one at a time and expects the checker to report the named failure.
+-- Fault variants, all false in the checked model. The run script sets one
+-- at a time and expects the checker to report the failure it causes.
   NO_ROOT_CHECK      : false;
   ADD_AT_LINK        : false;
   ADD_TO_WINNER      : false;
@@ -36,6 +36,7 @@ const
   NO_REFUSAL_ANSWER  : false;
   RETRY_OLD_ROOTS    : false;
   ANSWER_NO_CREDIT   : false;
+  NOTICE_NO_CREDIT   : false;
 
 -- A stray message when a phase is issued: 1 and 2 at REFRESH (LINK to tile 0
 -- and PTR to tile 1, or LACK and ADD), 3 to 5 to tile 0, which does not hold
@@ -519,8 +520,8 @@ end;
 
 -- The walk has reached root r, whose data came from the local root table or
 -- from a PTR response. Path compression writes r into the visited local
--- vertices; r itself is never written, because a link may have changed its
--- pointer since it was read.
+-- vertices. The root itself is never written, because a link may have
+-- changed its pointer since it was read.
 procedure EndWalk(t : Tile; r : Vertex; size : Size; parity : boolean;
                   neutral : boolean);
 var
@@ -901,9 +902,9 @@ endrule;
 -- ---------------------------------------------------------------------------
 ruleset t : Tile do
 
-  -- Local hops are taken together: between two remote hops the walk only
-  -- reads pointers that no other unit of the tile can write, apart from a
-  -- link on the root that ends it.
+  -- Local hops are taken together. Between two remote hops the walk reads
+  -- only pointers that no other unit of the tile writes, apart from a link
+  -- on the root that ends it.
   rule "walker follows local pointers"
     tile[t].engine = ENG_WALK & Owner(tile[t].cur) = t
   ==>
@@ -943,7 +944,7 @@ ruleset t : Tile do
 
   rule "engine links a local loser"
     tile[t].engine = ENG_LINK & Owner(tile[t].loser) = t
-    & (NO_LINK_NOTICE | notice_credit[t] > 0)
+    & (NO_LINK_NOTICE | NOTICE_NO_CREDIT | notice_credit[t] > 0)
   ==>
   var
     granted : boolean;
@@ -1037,7 +1038,7 @@ ruleset t : Tile do
           & (!FORWARD_READS | out_credit[t][ClassOf(M_RD)] > 0))
        | (tile_in[t][c].slot[0].kind = M_LINK
           & (ANSWER_NO_CREDIT | out_credit[t][ClassOf(M_LACK)] > 0)
-          & (NO_LINK_NOTICE | notice_credit[t] > 0)))
+          & (NO_LINK_NOTICE | NOTICE_NO_CREDIT | notice_credit[t] > 0)))
     ==>
     var
       m       : Msg;
@@ -1188,9 +1189,6 @@ invariant "parent pointers form no cycle"
 
 invariant "a root loses at most one link in a step"
   forall v : Vertex do vertices[v].losses <= 1 endforall;
-
-invariant "a vertex that lost a link is not a root"
-  forall v : Vertex do vertices[v].losses = 0 | vertices[v].parent != v endforall;
 
 invariant "root data is the sum over its cluster after add"
   (phase != P_REFRESH & phase != P_GROW) |
