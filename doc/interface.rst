@@ -311,7 +311,8 @@ The outcome is defined below wherever two requests can meet on one address or re
      - Ends with PSLVERR and has no effect.
    * - APB transfer during a clk reset
      - Ends with PSLVERR, also for a transfer that starts within 4 pclk cycles after
-       ``rst_n`` rises.
+       ``rst_n`` rises. A transfer whose access clk finished before ``rst_n`` fell may end
+       OKAY, at most 4 pclk cycles after it fell.
    * - APB transfer during ``presetn``
      - PREADY stays low. A write whose request reached clk completes there, and an
        earlier one is dropped.

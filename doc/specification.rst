@@ -467,6 +467,9 @@ presetn      4 pclk       The pclk side of the APB slave. A write whose request 
 tile reset   8 tile clk   Every register of the tile (6.3).
 ===========  ===========  =====================================================================
 
+A transfer whose access the clk side finished before ``rst_n`` fell may still end OKAY,
+because its acknowledge crosses into pclk as the reset does. It ends at most 4 pclk cycles
+after ``rst_n`` falls, and every later end of a transfer that meets the reset is PSLVERR.
 The synchronized ``rst_n`` reaches each unit of the top through one flip-flop of that
 unit's own, except in the APB block, which takes it directly. The 40 clk cycles of
 ``rst_n`` cover its synchronizer (2 cycles), that flip-flop and four pclk edges, so the
