@@ -257,7 +257,7 @@ module dunlin_tile
     .notice_in_root     (notice_in_root),
     .server_index       (server_index),
     .server_pointer     (server_pointer),
-    .server_root        (root[server_index]),
+    .server_root        ((server_index < 6'(TILE_CHECKS)) && root[server_index]),
     .server_stats       (server_stats),
     .remote_link_valid  (remote_link_valid),
     .remote_link_loser  (remote_link_loser),

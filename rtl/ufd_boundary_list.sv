@@ -173,7 +173,7 @@ module ufd_boundary_list
     end
   end
 
-  assign touched_tag = tag[touched_index];
+  assign touched_tag = (touched_index < 6'(TILE_CHECKS)) ? tag[touched_index] : '0;
 
   assign odd = |grow_flag;
 

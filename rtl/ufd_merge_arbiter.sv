@@ -84,7 +84,7 @@ module ufd_merge_arbiter
   assign loser  = take_remote ? remote_link_loser : local_link_loser;
   assign winner = take_remote ? remote_link_winner : local_link_winner;
 
-  assign link_granted     = root[loser];
+  assign link_granted     = (loser < 6'(TILE_CHECKS)) && root[loser];
   assign local_link_done  = take_local;
   assign remote_link_done = take_remote;
 
@@ -112,7 +112,7 @@ module ufd_merge_arbiter
   logic [TILE_CHECKS-1:0] lost;
 
   function automatic logic [STATS_W-1:0] stats_of(logic [5:0] v);
-    return {size[v], parity[v], neutral[v], lowest[v]};
+    return (v < 6'(TILE_CHECKS)) ? {size[v], parity[v], neutral[v], lowest[v]} : '0;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -208,8 +208,10 @@ module ufd_merge_arbiter
   // ---------------------------------------------------------------------------
   // Read ports
   // ---------------------------------------------------------------------------
-  assign engine_stats = stats_of(engine_index);
-  assign server_stats = stats_of(server_index);
+  always_comb begin
+    engine_stats = stats_of(engine_index);
+    server_stats = stats_of(server_index);
+  end
 
   // ---------------------------------------------------------------------------
   // Lowest lost root

@@ -142,8 +142,8 @@ module ufd_parent_table
   logic               target_local;
 
   assign walking    = state == ENGINE_WALK;
-  assign hop        = parent[cur[5:0]];
-  assign local_root = walking && cur_local && root[cur[5:0]];
+  assign hop        = (cur[5:0] < 6'(TILE_CHECKS)) ? parent[cur[5:0]] : '0;
+  assign local_root = walking && cur_local && ((cur[5:0] < 6'(TILE_CHECKS)) && root[cur[5:0]]);
 
   // The walk ends in the cycle before FOUND, and the write-back lands in
   // FOUND from registers, which keeps its fan-out off the hop path.
@@ -191,7 +191,7 @@ module ufd_parent_table
     end
   end
 
-  assign server_pointer = parent[server_index];
+  assign server_pointer = (server_index < 6'(TILE_CHECKS)) ? parent[server_index] : '0;
 
   // ---------------------------------------------------------------------------
   // Root data reads

@@ -358,7 +358,7 @@ module ufd_vertex_array
   logic [13:0] list_entry;
   logic [2:0]  far_tile;
 
-  assign list_entry = end_table[list_index];
+  assign list_entry = (list_index < 8'(TILE_EDGES)) ? end_table[list_index] : '0;
 
   always_comb begin
     case (list_entry[13:12])
@@ -425,6 +425,7 @@ module ufd_vertex_array
   assign mark_padded = {{(16*MARK_GROUPS-TILE_CHECKS){1'b0}}, mark};
 
   always_comb begin
+    mark_offset = '{default: '0};
     for (int g = 0; g < MARK_GROUPS; g++) begin
       mark_offset_pick = lowest16(mark_padded[16*g +: 16]);
       mark_group[g]    = mark_offset_pick[4];
