@@ -34,20 +34,12 @@ $SYNTH ref --top "$TILE_TOP" "${libs[@]}" --remove-port scan_out \
 TILE_NETLIST="$work/$inputs/net.v" \
   $PNR -exit -no_splash -threads "$THREADS" tools/hooks/eq_netlist.tcl
 
-# Where the RTL leaves values open (x, undriven nets, full_case,
-# parallel_case), the netlist may take any of them: dont_care then lets an x
-# of the reference take any value, and the findings are printed, because the
-# proof then says less. z is refused.
-golden_x=free
+# The proof is strict: the netlist must agree whatever an x of the
+# reference holds. A z is written there as x as well, and is refused.
 if grep -Eq '^z\b' "$work/$inputs/ref.findings"; then
   echo "eqcheck_tile.sh: the reference has z values:" >&2
   grep -E '^z\b' "$work/$inputs/ref.findings" >&2
   exit 1
-fi
-if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$work/$inputs/ref.findings"; then
-  golden_x=dont_care
-  echo "eqcheck_tile.sh: open values in the RTL, compared as dont_care:"
-  grep -E '^(x|undriven|full_case|parallel_case)\b' "$work/$inputs/ref.findings"
 fi
 
 # ---------------------------------------------------------------------------
@@ -61,7 +53,7 @@ fi
   echo "verilog_design2_top: '$TILE_TOP'"
   echo "liberty_files: [$(printf "'%s', " $LIB_FILES | sed 's/, $//')]"
   echo "mode: replace"
-  echo "golden_x: $golden_x"
+  echo "golden_x: free"
   echo "coarse_cells: true"
   echo "clock: ['clk']"
   echo "constants: {scan_en: 0}"
