@@ -14,3 +14,4 @@ top_timing_r2,top,detailed placement (reset flop in the crossbar alone),-233.9,-
 top_timing_synth,top,synthesis,0.7,0,,,,5007.4,33630,,,,Top level: setup closure at detailed placement
 top_timing_global_place,top,global placement,-183.4,-641.5,1.3,0.095,,5370.8,37528,,,,Top level: setup closure at detailed placement
 top_timing_detail_place,top,detailed placement,57.0,0.0,1.4,,,5433.1,38637,,,,Top level: setup closure at detailed placement
+tile_defined_reads_detail_place,tile,detailed placement (array reads defined for every index),128.3,0.0,24.8,,,3934.5,27716,,,,Tile: array reads defined for the strict equivalence proof
