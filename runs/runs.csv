@@ -15,3 +15,10 @@ top_timing_synth,top,synthesis,0.7,0,,,,5007.4,33630,,,,Top level: setup closure
 top_timing_global_place,top,global placement,-183.4,-641.5,1.3,0.095,,5370.8,37528,,,,Top level: setup closure at detailed placement
 top_timing_detail_place,top,detailed placement,57.0,0.0,1.4,,,5433.1,38637,,,,Top level: setup closure at detailed placement
 tile_defined_reads_detail_place,tile,detailed placement (array reads defined for every index),128.3,0.0,24.8,,,3934.5,27716,,,,Tile: array reads defined for the strict equivalence proof
+top_scan_synth,top,synthesis,4.0,0,,,,5000.7,34242,,,,Top level: scan chains and the placed tile's views
+top_scan_global_place,top,global placement,-330.1,-11875.7,13.7,0.093,,6356.5,42106,,,,Top level: scan chains and the placed tile's views
+top_scan_stitch,top,scan stitch,-343.1,-14850.4,26.6,,,6426.5,42789,,,,Top level: scan chains and the placed tile's views
+top_scan_s0,top,detailed placement (repair_design only),-229.3,-8642.6,-8.5,,,6545.3,44840,,,,Top level: scan chains and the placed tile's views
+top_scan_s1,top,detailed placement (setup repair with logic rebuilt),173.2,0.0,-8.5,,,6454.5,43287,,,,Top level: scan chains and the placed tile's views
+top_scan_s2,top,detailed placement (setup repair with logic kept),122.9,0.0,-8.3,,,6440.2,43198,,,,Top level: scan chains and the placed tile's views
+top_scan_detail_place,top,detailed placement,133.1,0.0,16.3,,,6454.0,43397,,,,Top level: scan chains and the placed tile's views

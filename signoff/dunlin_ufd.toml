@@ -11,10 +11,14 @@ design  = "designs/dunlin_ufd.json"
 patience = 4
 
 # The flow ends at detailed placement for now; final.def and final.gds are the names
-# that the routed stages will write.
+# that the routed stages will write. Meanwhile -D layout=9_detail_place points the
+# layout checks at the placed design.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/top/1_synth.v"
-def   = "build/top/final.def"
+def   = "build/top/$layout.def"
 gds   = "build/top/final.gds"
 
 # ---------------------------------------------------------------------------
@@ -124,10 +128,11 @@ workload = "test=peak_workload"
 # Scan
 # ---------------------------------------------------------------------------
 # The tile chains 0 to 31 are wired in the RTL through the tiles. The top's chains 32 to
-# 35 are tied in the RTL and stitched in the layout.
+# 35 are tied in the RTL and stitched in the layout, with the scan_en tree that drives
+# the top's scan flops.
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]",
           "scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]"]
 stage  = "layout"
-reason = "scan flops replace the top's flops after the floorplan and its four chains are stitched by location after global placement; the RTL leaves scan_in[35:32] unread and ties scan_out[35:32] low"
+reason = "scan flops replace the top's flops after the floorplan; after global placement they are stitched by location into chains 32 to 34 of the clk registers and chain 35 of the pclk registers, and scan_en reaches them through a buffer tree; the RTL leaves scan_in[35:32] unread and ties scan_out[35:32] low"

@@ -119,6 +119,22 @@ tile-early: $(TILE_PLACED).odb
 $(TILE_PLACED).lef: $(TILE_PLACED).odb flow/tile/abstract.tcl
 	@$(call tile_run,abstract,$(TILE_ENV) $(PNR_SCRIPT) flow/tile/abstract.tcl,$@)
 
+# Views of the placed tile under the names that the top and the sign-off read:
+# the abstract, and a timing view for each corner on placement parasitics, each
+# written in a session with that corner's Liberty alone.
+TILE_VIEW_LEF     = $(TILE_DIR)/$(TILE_TOP).lef
+TILE_VIEW_CORNERS = slow typical fast
+TILE_VIEW_LIBS    = $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_DIR)/$(TILE_TOP)_$(corner).lib)
+KIT_VIEW_LIBS_slow    = $(KIT_SLOW_LIBS)
+KIT_VIEW_LIBS_typical = $(subst _SS_,_TT_,$(KIT_SLOW_LIBS))
+KIT_VIEW_LIBS_fast    = $(subst _SS_,_FF_,$(KIT_SLOW_LIBS))
+
+$(TILE_VIEW_LEF): $(TILE_PLACED).lef
+	cp $(TILE_PLACED).lef $@
+
+$(TILE_DIR)/$(TILE_TOP)_%.lib: $(TILE_PLACED).odb flow/tile/views.tcl $(TILE_SDC)
+	@$(call tile_run,views_$*,$(TILE_ENV) LIB_FILES="$(strip $(KIT_VIEW_LIBS_$*))" VIEW_CORNER=$* $(PNR_SCRIPT) flow/tile/views.tcl,$@)
+
 # Picture of the placed tile.
 $(TILE_PLACED).png: $(TILE_PLACED).odb flow/tile/image.tcl
 	@$(call tile_run,image,$(TILE_ENV) TILE_STAGE=$(TILE_PLACED) $(VIEW_SCRIPT) flow/tile/image.tcl,$@)
@@ -126,7 +142,7 @@ $(TILE_PLACED).png: $(TILE_PLACED).odb flow/tile/image.tcl
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-equiv tile-check tile-check-cases tile-early tile-image tile-abstract FORCE
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-equiv tile-check tile-check-cases tile-early tile-image tile-abstract tile-views FORCE
 
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-floorplan: $(TILE_DIR)/3_pdn.odb
@@ -135,6 +151,7 @@ tile-place: $(TILE_PLACED).odb
 tile-equiv: $(TILE_DIR)/equiv.pass
 tile-image: $(TILE_PLACED).png
 tile-abstract: $(TILE_PLACED).lef
+tile-views: $(TILE_VIEW_LEF) $(TILE_VIEW_LIBS)
 
 FORCE:
 

@@ -4,7 +4,7 @@
 
 source flow/top/setup.tcl
 
-open_stage 6_global_place
+open_stage 8_scan_stitch
 
 estimate_parasitics -placement
 
@@ -16,21 +16,28 @@ estimate_parasitics -placement
 repair_design -max_wire_length 150 -slew_margin 10 -cap_margin 10
 
 # ---------------------------------------------------------------------------
+# Setup repair
+# ---------------------------------------------------------------------------
+# Sizing and buffering on the ideal clock. Registers are never copied, so each one
+# still pairs with its RTL register in the equivalence and RTL checks.
+repair_timing -setup -skip_pin_swap -copy_registers off
+
+# ---------------------------------------------------------------------------
 # Legal placement
 # ---------------------------------------------------------------------------
 detailed_placement
 optimize_mirroring
 
-check_legal 7_detail_place
+check_legal 9_detail_place
 # Cells that placement and repair added join their supplies.
 global_connect
-check_supplies 7_detail_place
+check_supplies 9_detail_place
 
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
-report_stage 7_detail_place
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_detail_place.electrical.rpt
-report_checks -path_delay max -group_path_count 10 -format end >> $reports/7_detail_place.timing.rpt
+report_stage 9_detail_place
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_detail_place.electrical.rpt
+report_checks -path_delay max -group_path_count 10 -format end >> $reports/9_detail_place.timing.rpt
 
-save_stage 7_detail_place
+save_stage 9_detail_place

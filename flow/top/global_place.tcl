@@ -4,7 +4,7 @@
 
 source flow/top/setup.tcl
 
-open_stage 5_pdn
+open_stage 6_scan_swap
 
 set block [ord::get_db_block]
 
@@ -140,6 +140,6 @@ foreach region [$block getRegions] {
 
 # Cells that placement and repair added join their supplies.
 global_connect
-check_supplies 6_global_place
-report_stage 6_global_place
-save_stage 6_global_place
+check_supplies 7_global_place
+report_stage 7_global_place
+save_stage 7_global_place

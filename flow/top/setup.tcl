@@ -50,6 +50,40 @@ set dont_use {
 }
 
 # ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+# Chains 0 to 31 run through the tiles as the RTL wires them. The top's own
+# flops form chains 32 to 34 on clk and chain 35 on pclk, so that no chain
+# changes clock.
+set scan_enable      scan_en
+set scan_input       scan_in
+set scan_output      scan_out
+set clk_chains       {32 33 34}
+set pclk_chain       35
+
+# Flops and their scan twins, by cell name without the threshold suffix.
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+
+# First stages of synchronizers (meta_q of ufd_sync), which no chain may end on.
+set sync_first_stages {*meta_q*}
+
+# A chain walks its band in columns of this width, in um, turning at each
+# column's end.
+set scan_column      2.16
+
+# Buffers of the ports and of the scan_en tree, and loads per tree buffer.
+set port_buffer      BUFx4_ASAP7_75t_R
+set tree_buffer      BUFx4_ASAP7_75t_R
+set scan_en_fanout   24
+
+# ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 # Signals on M2 to M7, M1 holding the cell pins and rails; M8 and M9 carry the grid.
@@ -171,6 +205,45 @@ proc check_supplies {stage} {
   }
   if {[llength $open]} {
     error "$stage: [llength $open] supply pins are off their nets, such as [lrange $open 0 4]"
+  }
+}
+
+# Every register pin and port is timed: unconstrained endpoints, missing port delays,
+# unclocked registers and loops all stop the stage. The board resets are bounded by
+# set_max_delay without an input delay, and scan_en is left free in the flow's mode, so
+# these ports and the pins that only they reach are the only ones that may be listed.
+set open_ports     {rst_n presetn scan_en}
+set open_endpoints {u_sync_rst.meta_q*/D u_sync_preset.meta_q*/D */SE}
+
+proc check_constraints {stage} {
+  tee -variable log [list check_setup -verbose]
+  write_text $::reports/$stage.setup.rpt $log
+  set faults  {}
+  set allowed {}
+  foreach line [split $log \n] {
+    if {[regexp {^Warning: (.*)$} $line -> warning]} {
+      switch -glob -- $warning {
+        "*input ports missing set_input_delay*" { set allowed $::open_ports }
+        "*unconstrained endpoints*"             { set allowed $::open_endpoints }
+        default {
+          lappend faults $warning
+          set allowed {}
+        }
+      }
+      continue
+    }
+    if {![regexp {^\s+(\S+)\s*$} $line -> item]} continue
+    set known 0
+    foreach pattern $allowed {
+      if {[string match $pattern $item]} {
+        set known 1
+        break
+      }
+    }
+    if {!$known} { lappend faults $item }
+  }
+  if {[llength $faults]} {
+    error "check_setup: [llength $faults] faults, such as [lrange $faults 0 4] (see $::reports/$stage.setup.rpt)"
   }
 }
 

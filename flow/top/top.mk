@@ -28,9 +28,9 @@ TOP_SDC           = constraints/dunlin_ufd.sdc
 TOP_COMMON        = flow/top/setup.tcl
 TOP_SYNTH_NETLIST = $(TOP_DIR)/1_synth.v
 
-# The hardened tile's abstract and slow timing view, from the tile's own flow.
-# Synthesis takes the view where it exists, and else the tile's RTL ports; layout
-# needs both.
+# The hardened tile's abstract and slow timing view, from the tile's own flow
+# (make tile-views), which layout makes first where they are missing. Synthesis
+# takes the view where it exists, and else the tile's RTL ports.
 TOP_TILE_DIR     ?= build/tile
 TILE_LEF         ?= $(TOP_TILE_DIR)/dunlin_tile.lef
 TILE_LIB_SLOW    ?= $(TOP_TILE_DIR)/dunlin_tile_slow.lib
@@ -87,7 +87,7 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.sum
 # saves STAGE.odb and STAGE.def.
 define top_stage
 $(TOP_DIR)/$(1).sum: FORCE | $(TOP_DIR)/$(3) $(TILE_LEF) $(TILE_LIB_SLOW)
-	@$$(call top_stamp,$$@,flow/top/$(2).tcl $(TOP_COMMON) $(TOP_SDC) $(TILE_LEF) $(TOP_DIR)/$(3))
+	@$$(call top_stamp,$$@,flow/top/$(2).tcl $(TOP_COMMON) $(TOP_SDC) $(TILE_LEF) $(TILE_LIB_SLOW) $(TOP_DIR)/$(3))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).sum
 	@rm -f $$@ $(TOP_DIR)/$(1).def
@@ -98,16 +98,12 @@ $(eval $(call top_stage,2_floorplan,floorplan,1_synth.v))
 $(eval $(call top_stage,3_macro_place,macro_place,2_floorplan.odb))
 $(eval $(call top_stage,4_pins,pins,3_macro_place.odb))
 $(eval $(call top_stage,5_pdn,pdn,4_pins.odb))
-$(eval $(call top_stage,6_global_place,global_place,5_pdn.odb))
-$(eval $(call top_stage,7_detail_place,detail_place,6_global_place.odb))
+$(eval $(call top_stage,6_scan_swap,scan_swap,5_pdn.odb))
+$(eval $(call top_stage,7_global_place,global_place,6_scan_swap.odb))
+$(eval $(call top_stage,8_scan_stitch,scan_stitch,7_global_place.odb))
+$(eval $(call top_stage,9_detail_place,detail_place,8_scan_stitch.odb))
 
-TOP_PLACED        = $(TOP_DIR)/7_detail_place
-
-# Layout needs the tile's views; until the tile's flow writes them, stand-ins may
-# be named on the command line.
-$(TILE_LEF) $(TILE_LIB_SLOW):
-	@echo "top: $@ is missing; build the tile's views, or name others with TILE_LEF= and TILE_LIB_SLOW="
-	@exit 1
+TOP_PLACED        = $(TOP_DIR)/9_detail_place
 
 # ---------------------------------------------------------------------------
 # Bumps and the grid-only IR drop
