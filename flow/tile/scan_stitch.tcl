@@ -200,7 +200,7 @@ while {1} {
       set x [expr {int([::tcl::mathop::+ {*}[lmap member $group { lindex $member 1 }]] / [llength $group])}]
       set y [expr {int([::tcl::mathop::+ {*}[lmap member $group { lindex $member 2 }]] / [llength $group])}]
     }
-    set buffer [new_buffer "scan_en_tree_${level}_$index" $x $y]
+    set buffer [new_buffer "scan_en_buffer_${level}_$index" $x $y]
     set net [odb::dbNet_create $block "scan_en_tree_${level}_$index"]
     foreach member $group {
       set iterm [lindex $member 0]
