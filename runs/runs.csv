@@ -22,3 +22,4 @@ top_scan_s0,top,detailed placement (repair_design only),-229.3,-8642.6,-8.5,,,65
 top_scan_s1,top,detailed placement (setup repair with logic rebuilt),173.2,0.0,-8.5,,,6454.5,43287,,,,Top level: scan chains and the placed tile's views
 top_scan_s2,top,detailed placement (setup repair with logic kept),122.9,0.0,-8.3,,,6440.2,43198,,,,Top level: scan chains and the placed tile's views
 top_scan_detail_place,top,detailed placement,133.1,0.0,16.3,,,6454.0,43397,,,,Top level: scan chains and the placed tile's views
+top_ir_grid_real_tile,top,power grid (grid only; die 424.8 um wide on the tile's own outline),,,,,,,,0.47,0.75,0.71,Top level: grid-only IR drop; strap sizing

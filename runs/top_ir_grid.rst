@@ -68,3 +68,18 @@ The run did not use the tile's real abstract, nor any workload's power distribut
 Current density was not judged; the kit sets no limits for it. The tile's own drop (its
 0.4% share) is analysed in the tile's run and adds to these figures. The sign-off
 command's ir check, which needs a routed layout and the workload's power, has not run.
+
+Rerun on the tile's own outline
+===============================
+
+With the tile's own abstract (95.688 x 97.2 um) the die is 424.8 um wide, and the bump map
+and feed points were made again from the new grid (``make top-bump-map top-ir-grid``, at
+commit 9efda43). The chosen straps then drop as listed below, with the same loads.
+
+=======  ===========  ========  ========  =======
+Rail     Feed points  Power mW  Worst mV  Worst
+=======  ===========  ========  ========  =======
+VDD      27           10.0      3.32      0.47%
+VDD_DEC  108          120.0     5.25      0.75%
+VSS      108          130.0     5.00      0.71%
+=======  ===========  ========  ========  =======
