@@ -511,8 +511,88 @@ array_off   top    clk 1.111 ns, pclk 10 ns  scan_en = 0, ISO = 1, TCLK_EN = 0
 array_off   tile   clk 1.111 ns              scan_en = 0, rst_n = 0
 ==========  =====  ========================  ==============================================
 
-9 Throughput
-============
+9 Floorplan
+===========
+
+9.1 Tile
+--------
+
+The tile's outline is sized from its synthesized cell area, grown by 12% for the scan
+flops and by 20% for the clock tree, repair and hold buffers, so that the routed tile
+lands at 52% utilization. The derivation at the first synthesis with every array read
+defined is listed below.
+
+==============================================  ==================
+Figure                                          Value
+==============================================  ==================
+Synthesized cell area                           3,383.8 um2
+Grown by 1.12 and 1.20, over 0.52               8,746 um2 of core
+Core, near-square in whole sites and rows       93.528 x 93.960 um
+Die, with the margins and the pin band          95.688 x 97.2 um
+Utilization placed, and projected after tree    44.8%, 53.8%
+==============================================  ==================
+
+Every signal pin stands on M5 along the north edge, which faces the spine in both rows,
+grouped by interface from west to east in the order of the top's units. The west
+neighbour bus is at the west end and the east neighbour bus at the east end, and clk is at
+the middle of the edge. Routing uses M1 to M6.
+
+9.2 Top
+-------
+
+The spine runs along the middle of the die, with the ingress and the APB block at the
+west end, the crossbar and window controller at the centre and the collector at the east
+end. Four tiles stand south of it at R0 and four north of it mirrored about the x axis, so
+that every tile's pin edge faces the spine. The sizes are listed below.
+
+==============================================  ==================
+Figure                                          Value
+==============================================  ==================
+Die                                             424.8 x 260.6 um
+Channels between tiles (limit 12 um)            9.72 to 10.15 um
+Spine rows                                      107.46 to 153.09 um
+Top routing layers                              M1 to M7
+==============================================  ==================
+
+The syndrome and APB pins are on the west edge, the correction pins on the east edge and
+clk at the south-west corner. The channels hold only wires and straps.
+
+10 Clocking
+===========
+
+``clk`` enters at the south-west corner. A buffered trunk runs north to the spine and
+east along it to the centre, and a balanced tree along the spine feeds the eight tile
+clock gates and the top's registers. The longest trunk, to the clock pin of the
+north-east tile, is about 540 um on M7 with a non-default rule. The insertion from the
+corner to any flop must stay within 595 ps at SS, and the skew across the hierarchy
+within 100 ps. The plan's estimate is 450 to 530 ps of insertion. No tree has been built
+yet.
+
+11 Power grid
+=============
+
+The static drop limit of 3% of 0.7 V per rail, at 1.25 times the peak workload's power, is
+shared as 0.5% in the tile and 2.5% in the top, because the top's grid carries each tile's
+current from a few bumps while the tile's straps are short. At the measured workload these
+are 0.4% and 2.0%. The grids are listed below.
+
+=====================  ==================================================================
+Grid                   Layers and sizes
+=====================  ==================================================================
+Tile                   M1 and M2 rails, M5 straps 0.12 um and M6 straps 0.288 um every
+                       5.4 um, supply pins on M6
+Top                    M7 straps 0.544 um every 5.4 um, M8 and M9 straps 2.0 um every
+                       10 um, VDD straps 0.5 um on M9 under the spine's bumps
+Bumps                  50 um pitch over the whole block, VDD over the spine, VDD_DEC and
+                       VSS in a checkerboard over the tiles
+=====================  ==================================================================
+
+The top's straps were sized by a grid-only analysis before the first placement, with
+15 mW on each tile and 10 mW in the spine. On the tile's own outline it gives 0.47% on
+VDD, 0.75% on VDD_DEC and 0.71% on VSS.
+
+12 Throughput
+=============
 
 The block must accept one round every 900 cycles at a 0.5% physical error rate, which is
 3,600 cycles for a window of four rounds. A lone defect in the middle of round 0 is four
