@@ -151,7 +151,7 @@ module ufd_peeler
   localparam report_table_t REPORT_TABLE = build_report_table();
 
   // ---------------------------------------------------------------------------
-  // Priority helpers
+  // Priority functions
   // ---------------------------------------------------------------------------
   function automatic logic [2:0] first_rank(logic [7:0] candidates);
     logic [2:0] rank;

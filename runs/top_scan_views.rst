@@ -23,7 +23,7 @@ The clocks are ideal at both levels.
 
 The abstract is the placed tile's LEF, copied to the name that the top and the sign-off
 read. The timing views are written by ``write_timing_model`` from the placed tile
-database on placement parasitics, in the tile's func mode, one corner a session with that
+database on placement parasitics, in the tile's func mode, one corner a run with that
 corner's Liberty alone. The constraints are read without their ``set_driving_cell`` line,
 because the model would count that driver into every arc and the top adds its own. The
 placed tile has no clock tree, so every arc is measured from an ideal clock, and the

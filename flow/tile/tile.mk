@@ -121,7 +121,7 @@ $(TILE_PLACED).lef: $(TILE_PLACED).odb flow/tile/abstract.tcl
 
 # Views of the placed tile under the names that the top and the sign-off read:
 # the abstract, and a timing view for each corner on placement parasitics, each
-# written in a session with that corner's Liberty alone.
+# written by a run of the router with that corner's Liberty alone.
 TILE_VIEW_LEF     = $(TILE_DIR)/$(TILE_TOP).lef
 TILE_VIEW_CORNERS = slow typical fast
 TILE_VIEW_LIBS    = $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_DIR)/$(TILE_TOP)_$(corner).lib)

@@ -12,7 +12,7 @@ if {$corner ni {slow typical fast}} {
 set view $tile_dir/$::env(TILE_TOP)_$corner.lib
 
 # LIB_FILES holds this corner's Liberty alone, so the view holds its delays
-# alone. Each corner is written in a session of its own: with several loaded,
+# alone. Each corner is written by a run of its own: with several loaded,
 # every view gets the slow clock-to-output.
 read_kit
 read_db $tile_dir/7_detail_place.odb
