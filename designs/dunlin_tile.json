@@ -46,7 +46,9 @@
       "+test=power_cycle",
       "+test=backpressure",
       "+test=index_gap",
-      "+test=apb_conflicts"
+      "+test=apb_conflicts",
+      "+test=edge_slots",
+      "+test=random_weights"
     ]
   },
   "spec": "doc/specification.rst",

@@ -385,6 +385,235 @@ def case_peak(windows=4):
     return case
 
 
+# ---------------------------------------------------------------------------
+# Edge and boundary slots
+# ---------------------------------------------------------------------------
+SEED_RANDOM     = 3003
+LONE_PAIRS      = [("E0", 0, 0, 4), ("E1", 1, 2, 2), ("T", 1, 5, 3), ("E0", 3, 10, 6)]
+RANDOM_RATES    = [0.02, 0.04, 0.06, 0.08, 0.10, 0.15, 0.20, 0.30]
+LOW_RATES       = [0.03, 0.06, 0.10, 0.15, 0.25, 0.40]
+
+
+def inner_edges():
+    return [position for position, edge in enumerate(model.EDGES)
+            if edge.other != model.BOUNDARY]
+
+
+def neighbours():
+    table = [set() for _ in range(model.WINDOW_CHECKS)]
+    for edge in model.EDGES:
+        if edge.other != model.BOUNDARY:
+            table[edge.owner].add(edge.other)
+            table[edge.other].add(edge.owner)
+    return table
+
+
+def pair_windows(edges):
+    # Greedy induced matchings: no edge joins defects of two pairs, so at
+    # uniform weight 2 every pair closes through its own edge at step 2.
+    near = neighbours()
+    left = list(edges)
+    windows = []
+    while left:
+        defects = set()
+        chosen = []
+        rest = []
+        for position in left:
+            edge = model.EDGES[position]
+            ends = (edge.owner, edge.other)
+            blocked = any(v in defects or (near[v] - set(ends)) & defects for v in ends)
+            if blocked:
+                rest.append(position)
+            else:
+                defects.update(ends)
+                chosen.append(position)
+        windows.append(chosen)
+        left = rest
+    return windows
+
+
+def edge_ends(position):
+    edge = model.EDGES[position]
+    return [model.vertex_position(edge.owner), model.vertex_position(edge.other)]
+
+
+def case_edge_pairs():
+    case = Case("edge_pairs",
+                "Isolated defect pairs at uniform weight 2 closing at step 2, "
+                "first alone and then over every inner edge slot.",
+                uniform_weights(2), 2)
+    for slot, r, b, k in LONE_PAIRS:
+        case.window(edge_ends(model.edge_number(slot, r, b, k)))
+    # Taking the slots kind by kind packs the pairs into 19 windows.
+    order = sorted(inner_edges(), key=lambda position: (model.EDGES[position].slot,
+                                                        model.EDGES[position].round,
+                                                        model.EDGES[position].owner))
+    for chosen in pair_windows(order):
+        case.window([end for position in chosen for end in edge_ends(position)])
+    return case
+
+
+def boundary_weights(swap):
+    # Column 0 takes W0 or W1 by row parity, column 11 E0 or E1, and columns
+    # 1 to 10 of round 3 their T edge to the upper time boundary.
+    weights = uniform_weights(15)
+    for r in range(model.ROUNDS):
+        for k in range(model.ROWS):
+            second = (k % 2 == 1) != swap and k < model.ROWS - 1
+            set_weight(weights, "W1" if second else "W0", r, 0, k, 2)
+            set_weight(weights, "E1" if second else "E0", r, model.COLUMNS - 1, k, 2)
+    for b in range(1, model.COLUMNS - 1):
+        for k in range(model.ROWS):
+            set_weight(weights, "T", model.ROUNDS - 1, b, k, 2)
+    return weights
+
+
+def case_boundary_slots(swap):
+    if swap:
+        name = "boundary_slots_b"
+        title = "As boundary_slots_a with the row parity of W0, W1, E0 and E1 swapped."
+    else:
+        name = "boundary_slots_a"
+        title = ("Lone defects on every boundary slot, W0 or W1 and E0 or E1 by "
+                 "row parity and T in round 3, then the carry.")
+    case = Case(name, title, boundary_weights(swap), 15)
+    sides = [(r, b, k) for r in range(model.ROUNDS) for b in (0, model.COLUMNS - 1)
+             for k in range(model.ROWS)]
+    case.window(sides)
+    case.window([(model.ROUNDS - 1, b, k) for b in range(model.COLUMNS)
+                 for k in range(model.ROWS)])
+    case.window([], raw=True)
+    return case
+
+
+def case_two_stage_boundary():
+    # A defect joins its upper neighbour through a T edge of weight 1 at step 2
+    # and reaches the boundary through it at step 4, so its list follows the
+    # root through two refreshes.
+    weights = uniform_weights(15)
+    defects = []
+    for r in (0, 2):
+        for k in range(model.ROWS):
+            second = k % 2 == 1
+            for b, west in ((0, True), (model.COLUMNS - 1, False)):
+                set_weight(weights, "T", r, b, k, 1)
+                slot = ("W1" if second else "W0") if west else ("E1" if second else "E0")
+                set_weight(weights, slot, r + 1, b, k, 2)
+                defects.append((r, b, k))
+    case = Case("two_stage_boundary",
+                "Defects of columns 0 and 11 join the vertex above at step 2 "
+                "and reach the boundary through it at step 4.",
+                weights, 15)
+    case.window(defects)
+    return case
+
+
+def case_spine_children():
+    # Round-1 defects reach a boundary only through the north tile, so each
+    # south vertex is a child through its T edge across the spine.
+    weights = uniform_weights(15)
+    for b in range(model.COLUMNS):
+        for k in range(model.ROWS):
+            set_weight(weights, "T", 1, b, k, 1)
+            second = k % 2 == 1
+            if b == 0:
+                set_weight(weights, "W1" if second else "W0", 2, b, k, 1)
+            elif b == model.COLUMNS - 1:
+                set_weight(weights, "E1" if second else "E0", 2, b, k, 1)
+            else:
+                set_weight(weights, "T", 2, b, k, 1)
+                set_weight(weights, "T", 3, b, k, 1)
+    case = Case("spine_children",
+                "Every check of round 1 reaches a boundary through the north "
+                "tile, west, east or up in time, then the carry.",
+                weights, 15)
+    case.window([(1, b, k) for b in range(model.COLUMNS) for k in range(model.ROWS)])
+    case.window([], raw=True)
+    return case
+
+
+def case_neutral_roots():
+    # Each check of column 1 is joined at load to its west neighbour, which
+    # loses the link and later fills W0 or W1, so the root in column 1 turns
+    # neutral through an add.
+    weights = uniform_weights(15)
+    defects = []
+    for r in range(model.ROUNDS):
+        for k in range(model.ROWS):
+            second = k % 2 == 1
+            set_weight(weights, "E0", r, 0, k, 0)
+            set_weight(weights, "W1" if second else "W0", r, 0, k, 2)
+            defects.append((r, 1, k))
+    case = Case("neutral_roots",
+                "Every check of column 1 is joined at load to column 0 and "
+                "turns neutral at step 3 through the add of a boundary union.",
+                weights, 15)
+    case.window(defects)
+    return case
+
+
+def case_cycle_roots():
+    # In each square A, B, C, D, with A lowest and C one column east and one
+    # row up from A, the root is C, which took an extra vertex E at load. The
+    # defects A and D close the square at step 2, and the path that peeling
+    # corrects depends on the lowest vertex A, which the adds carry to C.
+    weights = uniform_weights(15)
+    defects = []
+    for r in range(model.ROUNDS):
+        for c in range(4):
+            b = 3 * c + 1
+            for k in (1, 3, 5):
+                set_weight(weights, "E0", r, b - 1, k, 0)
+                set_weight(weights, "E0", r, b - 1, k - 1, 1)
+                set_weight(weights, "E1", r, b - 1, k - 1, 1)
+                set_weight(weights, "E1", r, b, k - 1, 1)
+                set_weight(weights, "E0", r, b, k, 1)
+                defects += [(r, b - 1, k - 1), (r, b + 1, k)]
+    case = Case("cycle_roots",
+                "Squares of full edges whose root is not the lowest vertex, in "
+                "every tile: the corrected path follows the lowest vertex.",
+                weights, 15)
+    case.window(defects)
+    return case
+
+
+def random_weight_map(rng, zero_share, highest):
+    weights = {}
+    for t in range(model.TILES):
+        for e in range(model.TILE_EDGES):
+            if rng.random() < zero_share:
+                weights[(t, e)] = 0
+            else:
+                weights[(t, e)] = rng.randint(1, highest)
+    return weights
+
+
+def random_windows(case, rng, rates):
+    for rate in rates:
+        case.window([model.vertex_position(v) for v in range(model.WINDOW_CHECKS)
+                     if rng.random() < rate])
+
+
+def case_random_weights():
+    rng = random.Random(SEED_RANDOM)
+    case = Case("random_weights",
+                "Random weights 0 to 15 on every slot, absent ones included, "
+                "and random defects at 2 to 30 percent.",
+                random_weight_map(rng, 1.0 / 16.0, 15), 0)
+    random_windows(case, rng, RANDOM_RATES)
+    return case
+
+
+def case_low_weights():
+    rng = random.Random(SEED_RANDOM + 1)
+    case = Case("low_weights",
+                "Random weights with a quarter at 0 and the rest 1 to 4, so "
+                "clusters join at load and hold cycles, defects at 3 to 40 percent.",
+                random_weight_map(rng, 0.25, 4), 0)
+    random_windows(case, rng, LOW_RATES)
+    return case
+
+
 def all_cases():
     return [
         case_sustained(),
@@ -400,6 +629,15 @@ def all_cases():
         case_dense(),
         case_carry(),
         case_boundary_without_link(),
+        case_edge_pairs(),
+        case_boundary_slots(False),
+        case_boundary_slots(True),
+        case_two_stage_boundary(),
+        case_spine_children(),
+        case_neutral_roots(),
+        case_cycle_roots(),
+        case_random_weights(),
+        case_low_weights(),
     ]
 
 
@@ -475,7 +713,8 @@ each window first.
 
 In the noise cases (sustained_0p5, peak_1p0 and dense_10p) the absent W0 and
 W1 slots of tiles with c > 0 hold weight 0, which must never fill. In the
-directed cases they hold the case's base weight.
+directed cases they hold the case's base weight, and in the two random-weight
+cases (random_weights and low_weights) a random weight like every other slot.
 
 ``weights_uniform_2.hex`` holds the WEIGHT words of the reset state (weight 2
 on every slot) for checks after a reset.
