@@ -16,9 +16,10 @@ include flow/tile/tile.mk
 LEVELS          = signoff/dunlin_tile.toml signoff/dunlin_ufd.toml
 TOP_CONFIG      = signoff/dunlin_ufd.toml
 
-# Groups that CI asks of the sign-off on both levels. Add mutants here once
-# the bench passes: make ci CI_GROUPS=lock,design,bench,mutants
-CI_GROUPS      ?= lock,design,bench
+# Groups that CI asks of the sign-off on both levels, and the cores that each
+# sign-off run may use.
+CI_GROUPS      ?= lock,design,bench,mutants
+SIGNOFF_JOBS   ?= 12
 
 # ---------------------------------------------------------------------------
 # Model, cases and bench
@@ -45,7 +46,7 @@ lock:
 
 ci-bench:
 	@failed=0; for config in $(LEVELS); do \
-	  $(SIGNOFF_RUN) $$config --only $(CI_GROUPS) || failed=1; \
+	  $(SIGNOFF_RUN) $$config --only $(CI_GROUPS) -j $(SIGNOFF_JOBS) || failed=1; \
 	done; exit $$failed
 
 # ---------------------------------------------------------------------------
