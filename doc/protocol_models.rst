@@ -470,8 +470,11 @@ specification is silent, and must be stated in the specification.
 =============
 
 Each counterexample of section 6, and each scenario of sections 2.3 and 3.2,
-is turned into a case for the top-level bench below. A check is named
-``(r, b, k)`` as in the specification, section 2.1. Every weight not listed is
+is described below as a case for the top-level bench. The cases are not yet in
+the bench. They were written for the six-round window of the first plan, in
+which south tiles hold rounds 0 to 2, and must be placed again into the
+four-round window before they are added. A check is named ``(r, b, k)`` as in
+the specification, section 2.1. Every weight not listed is
 15, and an edge of weight 0 is full at load, so step 1 forms the clusters. A
 weight-1 edge with a growing end fills in step 2. Expected corrections come
 from the reference model, and in every case the window must close.
