@@ -1,6 +1,6 @@
-=====================================
+======================================
 Bench: mutants at the tile and the top
-=====================================
+======================================
 
 1 Runs
 ======
