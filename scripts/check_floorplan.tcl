@@ -45,10 +45,10 @@ proc level {layer_name} {
 # Flow settings
 # ---------------------------------------------------------------------------
 # Targets of the specification: 52% routed use, M1 to M6, 4 chains a tile,
-# pins on the spine edge; growth factors of the plan.
+# pins on the spine edge; layout growth as measured at RTL freeze.
 verdict routed_use [expr {$routed_util == 0.52}] "flow aims at [expr {100 * $routed_util}]% routed use, target 52%"
-verdict growth [expr {$growth_scan == 1.12 && $growth_tree == 1.20}] \
-  "outline grows the synthesized area by $growth_scan for scan and $growth_tree for tree, repair and hold"
+verdict growth [expr {$layout_growth == 1.18 && $tree_growth == 1.02}] \
+  "outline grows the synthesized area by $layout_growth, of which $tree_growth after placement"
 
 set highest [level M6]
 set layers_ok 1
@@ -81,9 +81,9 @@ foreach inst [$block getInsts] {
   if {[$master getType] eq "CORE_WELLTAP"} { incr taps }
 }
 set use  [expr {100.0 * $area / ($core_width * $core_height)}]
-set goal [expr {100.0 * $routed_util / $growth_tree}]
+set goal [expr {100.0 * $routed_util / $tree_growth}]
 verdict use [expr {abs($use - $goal) <= 4.0}] \
-  [format "placed use %.1f%%, goal %.1f%% (routed %.1f%% after the tree's growth)" $use $goal [expr {$use * $growth_tree}]]
+  [format "placed use %.1f%%, goal %.1f%% (routed %.1f%% after the tree's growth)" $use $goal [expr {$use * $tree_growth}]]
 verdict taps [expr {$taps > 0}] "$taps taps"
 
 # ---------------------------------------------------------------------------

@@ -25,13 +25,12 @@ if {$site eq "NULL"} {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# Core from the synthesized area, grown for scan, tree, repair and hold, at
-# the routed use; near-square, whole sites and an even number of rows.
+# Core from the synthesized area, grown as layout grew it, at the routed use;
+# near-square with an even number of rows, then whole sites.
 set synth_area [cell_area]
-set core_goal  [expr {$synth_area * $growth_scan * $growth_tree / $routed_util}]
-set sites      [expr {int(ceil(sqrt($core_goal / $aspect_ratio) / $site_width))}]
-set rows       [expr {int(ceil($core_goal / ($sites * $site_width) / $row_height))}]
-set rows       [expr {$rows + $rows % 2}]
+set core_goal  [expr {$synth_area * $layout_growth / $routed_util}]
+set rows       [expr {2 * int(round(sqrt($core_goal * $aspect_ratio) / $row_height / 2))}]
+set sites      [expr {int(ceil($core_goal / ($rows * $row_height) / $site_width))}]
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
@@ -43,15 +42,13 @@ initialize_floorplan -site $site_name \
   -core_area [list $margin_west $margin_south \
                    [expr {$margin_west + $core_width}] [expr {$margin_south + $core_height}]]
 
-set placed_use [expr {$synth_area * $growth_scan / ($core_width * $core_height)}]
-set routed_use [expr {$placed_use * $growth_tree}]
+set routed_use [expr {$synth_area * $layout_growth / ($core_width * $core_height)}]
 set outline [open $reports/2_floorplan.outline.rpt w]
 foreach channel [list stdout $outline] {
   puts $channel [format "synth_area_um2   %10.1f" $synth_area]
   puts $channel [format "core_goal_um2    %10.1f" $core_goal]
   puts $channel [format "core_um          %10.3f x %.3f (%d sites, %d rows)" $core_width $core_height $sites $rows]
   puts $channel [format "die_um           %10.3f x %.3f" $die_width $die_height]
-  puts $channel [format "placed_use_pct   %10.1f" [expr {100.0 * $placed_use}]]
   puts $channel [format "routed_use_pct   %10.1f" [expr {100.0 * $routed_use}]]
 }
 close $outline

@@ -17,11 +17,13 @@ set tap_distance     20
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
-# The routed tile is to be 52% full. Scan flops add about 12% to the
-# synthesized cell area, and the clock tree, repair and hold buffers about 20%
-# more, so the core is the synthesized area times 1.12 * 1.20 / 0.52.
-set growth_scan      1.12
-set growth_tree      1.20
+# The routed tile is to be 52% full. At RTL freeze layout grew the synthesized
+# cell area by 18% (3,383.8 um2 synthesized, 3,999 um2 of routed cells and
+# taps), so the core is the synthesized area times 1.18 / 0.52. Of that, the
+# clock tree, repair and hold buffers after placement added 2% (44.8% placed,
+# 45.5% routed).
+set layout_growth    1.18
+set tree_growth      1.02
 set routed_util      0.52
 set aspect_ratio     1.0
 
@@ -135,10 +137,12 @@ set tree_wire_layer  M5
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
-# Margins in ps. Hold inside the tile reads a few ps worse in flat timing
-# than alone, and setup loses some to the detailed routes.
+# Margins in ps. The design keeps 10 ps of hold at FF at every level. The
+# sign-off read hold 1.5 ps below the flow on the routed tile, and flat timing
+# reads it a few ps worse inside the tile than alone, so the flow repairs to
+# 15. Setup loses some to the detailed routes.
 set setup_margin     20
-set hold_margin      10
+set hold_margin      15
 
 # ---------------------------------------------------------------------------
 # Routing and finishing
