@@ -148,8 +148,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ---------------------------------------------------------------------------
 # Tile grid
 # ---------------------------------------------------------------------------
-# The tiles bring VDD and VSS on M6; M7 straps join them to the mesh.
-define_pdn_grid -name tile -macro -cells {^dunlin_tile$} -voltage_domains Core -halo 0
+# The tiles bring VDD and VSS on M6; M7 straps join them to the mesh. The spine's
+# M5 and M6 straps stop a tile halo short of each tile, since a strap ending at the
+# pin edge blocks the one M5 track out of any tile pin beneath it.
+define_pdn_grid -name tile -macro -cells {^dunlin_tile$} -voltage_domains Core -halo $tile_halo
 add_pdn_stripe -grid tile -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 1.0 -nets {VDD_DEC VSS}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tile -layers {M7 M8} -cut_pitch 0.080
