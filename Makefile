@@ -13,6 +13,7 @@ include flow/checks.mk
 include flow/flat_timing.mk
 include flow/scan_flush.mk
 include flow/four_state.mk
+include flow/handoff.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off configurations

@@ -1,0 +1,531 @@
+==============================
+Dunlin-UFD integration notes
+==============================
+
+1 Block
+=======
+
+Dunlin-UFD (``dunlin_ufd``) is delivered to the chip as one hard block in ASAP7. It holds
+eight hardened decoder tiles (``dunlin_tile``) on the switched rail VDD_DEC and the top
+level on the always-on VDD, routed to GDS with the tiles' layouts streamed in. The block
+has no macros besides its own tiles. Each table below names the run that gave its figures.
+The layout figures are those of the routed top of the run "Top: first whole sign-off run"
+and of the routed tile of the run "Tile: first whole sign-off run" (both in runs/), read
+from their LEF abstracts and sign-off reports.
+
+1.1 Outline
+-----------
+
+The outline and placement figures of the block are listed below.
+
+=============================  ===========================================================
+Figure                         Value
+=============================  ===========================================================
+Outline                        424.764 x 260.550 um, 110,672 um2
+Outline in rows and sites      965 rows of 0.270 um by 7,866 sites of 0.054 um
+Orientation                    R0 as delivered, for which the edges in these notes are given
+Tiles                          4 south of the spine at R0 and 4 north of it mirrored about
+                               the x axis (MX), each 95.688 x 97.200 um
+Spine                          49.95 um between the tile rows, across the full width
+Channels between tiles         9.72 to 10.15 um
+=============================  ===========================================================
+
+1.2 Pins
+--------
+
+Every signal pin stands on the west or east edge of the outline, within the spine's
+height, except clk. The pins are listed below by interface from the abstract of the routed
+top, with their positions in um above the south edge. M4 pins are 0.084 x 0.024 um and M6
+pins 0.069 x 0.032 um, at least two tracks apart.
+
+==============  ===============================  ====  =====  ======  ==============
+Interface       Ports                            Pins  Edge   Layers  Position (um)
+==============  ===============================  ====  =====  ======  ==============
+Clock           clk                              1     west   M6      10.0
+Decoder reset   rst_n                            1     west   M4      121.3
+Syndrome input  syn_valid, syn_data, syn_ready   98    west   M4, M6  121.4 to 129.0
+APB             pclk, presetn, apb_*             83    west   M4, M6  130.3 to 140.3
+Scan enable     scan_en                          1     west   M4      130.0
+Scan inputs     scan_in[35:0]                    36    west   M4, M6  107.5 to 153.1
+Corrections     cor_valid, cor_data, cor_ready   34    east   M4, M6  117.6 to 138.3
+Scan outputs    scan_out[35:0]                   36    east   M4, M6  107.5 to 153.1
+Supplies        VDD, VDD_DEC, VSS                3     over   M9      section 2.1
+==============  ===============================  ====  =====  ======  ==============
+
+The west edge carries 220 signal pins and the east edge 70. The tile has all its signal
+pins on M5 along the edge that faces the spine and its supply pins on M6 straps. Ports and
+their functions are given in the interface description, sections 1 and 3.
+
+1.3 Keep-outs and layers
+------------------------
+
+The abstract blocks M1 to M9 over the whole outline, so the chip routes no wire over the
+block and reaches every signal pin from outside the west and east edges. The block sets no
+halo of its own. Inside the outline the top keeps its cells 2.16 um from every tile edge,
+and the tile keeps its pins 2.0 um from its corners.
+
+The use of each routing layer is listed below, with the signal wire length on each layer
+from the top's whole sign-off run.
+
+=========  ====================================================  ===========  =============
+Layer      Use in the block                                      Top wire     Chip
+=========  ====================================================  ===========  =============
+M1         Cell pins and rails                                   0 um         no wire over
+M2, M3     Signal wires, rails (M2)                              214,061 um   no wire over
+M4         Signal wires, top pins                                186,572 um   no wire over
+M5, M6     Signal wires, tile pins (M5), tile straps, top pins   201,648 um   no wire over
+M7         Top signal wires, clock trunk, top straps             27,151 um    no wire over
+M8, M9     Supply mesh only, supply pins on M9                   0 um         bumps only
+=========  ====================================================  ===========  =============
+
+Signal routing therefore uses M1 to M7 in the top and M1 to M6 in the tiles. M8 and M9 carry
+power only, and the chip meets them only through the bumps of section 2.2.
+
+2 Supplies
+==========
+
+2.1 Rails
+---------
+
+The block has three supply pins, listed below. Both rails run at 0.7 V over one common
+ground, and the block contains no power switch.
+
+=========  =======  ==========================================  ==================  =========
+Rail       Voltage  Feeds                                       State               Pins
+=========  =======  ==========================================  ==================  =========
+VDD        0.7 V    Top level, clamps, tile clock gates          always on           M9 straps
+VDD_DEC    0.7 V    The eight tiles                              off in array_off    M9 straps
+VSS        0 V      Both                                         always on           M9 straps
+=========  =======  ==========================================  ==================  =========
+
+VDD_DEC is switched off by the board regulator, never inside the chip. The tiles name their
+own supply pins VDD and VSS, and the top joins them to VDD_DEC and VSS.
+
+2.2 Bump map
+------------
+
+Bumps stand at a 50 um pitch over the whole block, with 20 um pads, in 5 rows of 9.
+Positions are pad centres in um from the south-west corner of the outline, and column ``c``
+(0 to 8) is at x = 12.382 + 50c. The nets of each row are listed below, from the bump map of
+the top's grid in its whole sign-off run. ``dunlin_ufd_bumps.csv`` in the hand-off gives
+every bump with its position and net.
+
+===  ========  ==========================================  ========  ========  ========
+Row  y (um)    Nets                                        VDD       VDD_DEC   VSS
+===  ========  ==========================================  ========  ========  ========
+0    30.275    VDD_DEC at even columns, VSS at odd         0         5         4
+1    80.275    VSS at even columns, VDD_DEC at odd         0         4         5
+2    130.275   VDD at every column (over the spine)        9         0         0
+3    180.275   VSS at even columns, VDD_DEC at odd         0         4         5
+4    230.275   VDD_DEC at even columns, VSS at odd         0         5         4
+===  ========  ==========================================  ========  ========  ========
+
+Over the tiles VDD_DEC and VSS alternate in a checkerboard, so every tile has VDD_DEC bumps
+in both of its bump rows. The block counts 9 VDD, 18 VDD_DEC and 18 VSS bumps.
+
+2.3 Peak power
+--------------
+
+The power of the peak workload (the syndrome stream at 1%, every tile growing on every
+step) is listed below by rail, from the power check of the top's whole sign-off run on
+the final netlist with its parasitics. The static drop of section 2.4 is analysed at 1.25
+times these figures.
+
+=========  ======================  ====================
+Rail       Peak workload           1.25 times
+=========  ======================  ====================
+VDD        14.06 mW                17.57 mW
+VDD_DEC    65.87 mW (8.23 a tile)  82.30 mW (10.29 a tile)
+VSS        79.92 mW                99.90 mW
+=========  ======================  ====================
+
+The power in array_off, with the tiles off and clk running, was not simulated.
+
+2.4 Static IR drop
+------------------
+
+The limit is 3% of 0.7 V a rail at 1.25 times the peak power, divided as 0.5% inside the
+tile and 2.5% in the top grid (specification, section 11). The drop of the worst tile
+copy is added to the top's worst drop on the same rail. The figures below come from the
+per-rail IR check (``make checks-ir``) on the routed layouts of both whole sign-off runs.
+
+=========  =================  =================  =================  =======
+Rail       Tile               Top                Sum                Limit
+=========  =================  =================  =================  =======
+VDD        none               3.42 mV, 0.489%    3.42 mV, 0.489%    3%
+VDD_DEC    0.57 mV, 0.082%    3.60 mV, 0.514%    4.17 mV, 0.596%    3%
+VSS        0.56 mV, 0.081%    5.09 mV, 0.727%    5.65 mV, 0.808%    3%
+=========  =================  =================  =================  =======
+
+The top grid was fed at the bumps of section 2.2 (27 feed points on VDD and 108 each on
+VDD_DEC and VSS). The chip's own drop up to the bump pads is not part of these figures.
+
+2.5 Power intent
+----------------
+
+``dunlin_ufd.upf`` describes the block in its own scope. The chip's intent loads it in the
+scope of the block's instance and connects its supply ports VDD, VDD_DEC and VSS to the
+chip's always-on supply, the board-switched decoder supply and ground. The file is read as
+follows.
+
+- PD_TOP holds the whole block on VDD and VSS. PD_DEC holds the eight tile instances on
+  VDD_DEC and VSS, and the file connects the tiles' pins VDD and VSS to those nets.
+- The strategies ``iso_tile_0`` to ``iso_tile_7`` describe the AND clamps that are already
+  in the netlist (``ufd_iso_clamp`` in each ``ufd_tile_boundary``, on VDD, clamp value 0,
+  enable ``u_boundary_t/isolate`` active high). No tool may insert further isolation cells
+  for them.
+- Every output of the block is driven on VDD, so the chip needs no isolation at them. The
+  block isolates none of its inputs, so the chip keeps every input driven while VDD is on.
+- The block's power states are ``on`` (both rails on) and ``array_off`` (VDD on, VDD_DEC
+  off). The chip's power states must never hold VDD_DEC on while VDD is off.
+- VDD_DEC may be off only while the POWER register holds the array-off state
+  (section 5.2), which the intent cannot express. The chip's power sequence keeps that
+  rule.
+
+3 Clocks
+========
+
+3.1 clk
+-------
+
+clk is the 900 MHz decoder clock (1.111 ns at SS, 0.63 V, 100 C). It enters at the west
+edge 10.0 um above the south-west corner, where the chip's clock receiver drives it. A
+buffered trunk on M7 runs north to the spine and east along it, and a balanced tree feeds
+the eight tile clock gates and the top's registers. The insertion delay from the clk port
+to every flop of the block, tiles included, and the skew across the hierarchy are listed
+below from flat timing across the hierarchy (``make flat-timing``) on the routed layouts
+of both whole sign-off runs, in mode func.
+
+======  ====================  ========  ===============================
+Corner  Insertion             Skew      Limit
+======  ====================  ========  ===============================
+SS      405.9 to 495.4 ps     20.7 ps   595 ps insertion, 100 ps skew
+FF      244.9 to 305.7 ps     21.4 ps   none at FF
+======  ====================  ========  ===============================
+
+The mean arrival at the top's registers is 460.4 ps at SS, 349.6 ps at TT and 287.4 ps at FF
+(top's whole sign-off run). A chip register that talks to the block's ports is clocked near
+that arrival, because the port budgets of section 4 count from it. clk must run whenever
+the block is used, also in array_off, because every APB register lives on clk.
+
+3.2 pclk
+--------
+
+pclk is the 100 MHz APB clock and is asynchronous to clk, so the chip need not balance it
+with clk. Its mean arrival at the top's registers is 66.3 ps at SS (top's whole sign-off
+run). Every path between the two clocks ends in a two-flop synchronizer or is held by a
+synchronized handshake, and the constraints bound it to one clk period with no hold check.
+
+3.3 Scan shift
+--------------
+
+In scan shift both clocks run at 100 MHz (10 ns). scan_en opens every tile clock gate and
+releases the clamps, so the tile chains reach the ports.
+
+4 Port timing
+=============
+
+4.1 Conventions
+---------------
+
+Every port budget is an external delay counted from the mean clock arrival at the block's
+registers. An input budget is the time that the chip's side of the path takes from that
+arrival to the pin, and an output budget the time that the chip takes from the pin to its
+capturing register, so the block keeps the rest of the period less the uncertainty. The
+constraints take the reference as ``-reference_pin`` on the register nearest the mean,
+from the procedure ``at_mean_arrival`` that the sign-off installation provides
+(``/opt/signoff/sdc.tcl``, which both constraint files source).
+
+The other conditions that the constraints set are listed below.
+
+==========================  ==============================================================
+Item                        Value
+==========================  ==============================================================
+Driving cell                BUFx2_ASAP7_75t_R on every input
+Load                        5 fF on every output
+Uncertainty                 33 ps setup, 8 ps hold, on both clocks
+On-chip variation           0.95 early and 1.05 late, cell and net delays
+Periods                     clk 1.111 ns in func and array_off and 10 ns in shift, pclk 10 ns
+==========================  ==============================================================
+
+4.2 Budgets of the block
+------------------------
+
+The budgets of the block's ports are listed below by interface and mode. Every minimum
+delay is 0.
+
+==============================  =========  ============  ============  ============
+Ports                           Clock      func          shift         array_off
+==============================  =========  ============  ============  ============
+syn_valid, syn_data, syn_ready  clk        500 ps        500 ps        500 ps
+cor_valid, cor_data, cor_ready  clk        445 ps        445 ps        445 ps
+apb_*                           pclk       4.5 ns        4.5 ns        4.5 ns
+scan_in[34:0], scan_out[34:0]   clk        hold only     4.5 ns        hold only
+scan_in[35], scan_out[35]       pclk       hold only     4.5 ns        hold only
+rst_n, presetn                  clk, pclk  1.111 ns max  1.111 ns max  1.111 ns max
+scan_en                         none       held at 0     held at 1     held at 0
+==============================  =========  ============  ============  ============
+
+Outside shift the chains carry no data, so the scan ports are checked for hold only. rst_n
+and presetn enter two-flop synchronizers and are bounded by a maximum delay without a
+hold check, so the chip may assert and release them at any time. scan_en is held by case
+analysis in every mode and is not timed, so the chip changes it with both clocks stopped.
+
+4.3 Budgets of the tile
+-----------------------
+
+The tile's own constraints, in the hand-off with its views, give the top's share of each
+tile port as a part of the period. They are listed below for reference, because the chip
+times the tiles through their Liberty views.
+
+==============================  ============  ==================
+Ports                           Share         func, array_off
+==============================  ============  ==================
+nbr_w_*, nbr_e_*, nbr_x_*       30%           333 ps
+rst_n, tile_id                  30%           333 ps
+cmd_*, msg_*, rpt_*, sts_*      50%           555 ps
+scan_en, scan_in, scan_out      50%           555 ps (5 ns in shift)
+==============================  ============  ==================
+
+5 Resets and power
+==================
+
+5.1 Resets
+----------
+
+All resets are synchronous, because the kit's scan flops have no asynchronous reset, so
+the clocks must run through every reset. The minimum lengths are listed below
+(specification, section 8.2).
+
+===========  ============  ==================================================================
+Reset        Min. length   Source and effect
+===========  ============  ==================================================================
+rst_n        40 clk        Port, active low. Clears every clk register of the top and returns
+                           POWER to the array-off state.
+presetn      4 pclk        Port, active low. Clears the pclk side of the APB slave.
+tile reset   8 tile clk    POWER.TRST with the tile clock running. Clears every tile register.
+===========  ============  ==================================================================
+
+No reset opens a clamp. Every rst_n must therefore be followed by the power-up order of
+section 5.2, even where VDD_DEC stayed on.
+
+5.2 Power-down and power-up
+---------------------------
+
+The tile rail is switched under the POWER register (address 0x008, interface description,
+section 5.2). Its value 0x4 is on (TCLK_EN alone), 0x5 adds ISO, 0x7 adds TRST and 0x3 is
+the array-off state (ISO and TRST, clock stopped). Each step below is one APB write, and
+consecutive POWER writes are at least 18 clk cycles apart, which holds the tile reset for
+its minimum length.
+
+======  ===========================  =====  ================================================
+Step    Action                       POWER  Effect
+======  ===========================  =====  ================================================
+Down 1  CTRL = 0x0                   0x4    No new window starts, and the one in decode
+                                            completes
+Down 2  Read STATUS until BUSY = 0   0x4    The last trailer is in the output buffer
+Down 3  POWER = 0x5                  0x5    Tile outputs clamped to 0
+Down 4  POWER = 0x7                  0x7    Tiles in reset, clock running
+Down 5  POWER = 0x3                  0x3    Tile clocks stopped
+Down 6  VDD_DEC may fall             0x3    Array off
+Up 1    VDD_DEC rises and settles    0x3    The chip waits for the regulator
+Up 2    POWER = 0x7                  0x7    Tile clocks run with reset and clamps held
+Up 3    POWER = 0x5                  0x5    Tile reset released
+Up 4    POWER = 0x4                  0x4    Clamps released
+Up 5    152 WEIGHT writes            0x4    Weights reloaded (section 5.4)
+Up 6    CTRL = 0x1                   0x4    Decoding enabled
+======  ===========================  =====  ================================================
+
+A POWER write ends with PSLVERR while DECODE_EN or BUSY is set, and a WEIGHT write or a
+write that sets DECODE_EN ends with PSLVERR while POWER is not on. The block has no monitor
+of VDD_DEC, so step Up 2 must wait until the regulator reports the rail in regulation.
+
+5.3 Ports in each mode
+----------------------
+
+What the block's outputs show in each mode is listed below.
+
+===============  =========================  ===========  =================================
+Outputs          func                       shift        array_off
+===============  =========================  ===========  =================================
+syn_ready        Flow control               Scan data    0, because DECODE_EN is clear
+cor_*            Corrections and trailers   Scan data    Words left in the output buffer,
+                                                         then cor_valid at 0
+APB outputs      APB responses              Scan data    APB responses
+scan_out[31:0]   Last flop of each tile     Tile chains  0, clamped
+                 chain
+scan_out[35:32]  Last flop of each top      Top chains   Last flop of each top chain
+                 chain
+===============  =========================  ===========  =================================
+
+In shift every output toggles with the shifted data and carries no meaning, and VDD_DEC
+must be on, because scan_en releases the clamps. In array_off no output is unknown. The
+four-state simulation of the final netlist (``make top-four-state``, top's whole sign-off
+run) showed no unknown value on any top output or top flop in 77,186 checked cycles, 6,470
+of them with the tile rail off. After power-up, reset and weight reload it compared 18
+decoded windows with the reference model's corrections.
+
+5.4 Weight reload
+-----------------
+
+The edge weights live in the tiles, so they are lost with VDD_DEC and set to 2 by every
+tile reset. After every power-up, and so after every rst_n, all 152 WEIGHT words are
+written again (tile ``t``, word ``w`` from 0 to 18 at ``0x400 + 0x80*t + 4*w``, interface
+description, section 5.1) before DECODE_EN is set. Windows decoded before the reload use
+weight 2 on every edge.
+
+6 Test
+======
+
+6.1 Chains
+----------
+
+The block has 36 scan chains with one scan_en. Chain ``4t + j`` is chain ``j`` of tile
+``t``, chains 32 to 34 hold the top's clk flops and chain 35 the top's pclk flops, so no
+chain changes clock. The chains are listed below from the scan flush of the final
+netlists (``make top-scan-flush``, top's whole sign-off run), which shifted a pattern
+through every chain. Polarity says whether a chain's output equals its input (true) or
+its inverse (inverted).
+
+==================  =====  =====  ==========
+Chains              Clock  Flops  Polarity
+==================  =====  =====  ==========
+4t, 4t+1, 4t+2      clk    1,304  true
+4t+3                clk    1,305  inverted
+32                  clk    2,901  inverted
+33, 34              clk    2,902  true
+35                  pclk   95     inverted
+==================  =====  =====  ==========
+
+The block holds 50,536 scan flops. The longest chain takes 2,902 shift cycles, 29.0 us at
+100 MHz. All 36 chains passed the flush.
+
+6.2 Test modes
+--------------
+
+The modes in which the block was timed are listed below, from the whole sign-off runs of
+both levels at SS, TT and FF.
+
+==========  =======  ========================  ======================================
+Mode        scan_en  Clocks                    Use
+==========  =======  ========================  ======================================
+func        0        clk 1.111 ns, pclk 10 ns  Decoding, and the capture of a scan test
+shift       1        clk and pclk 10 ns        Scan load and unload, with VDD_DEC on
+array_off   0        clk 1.111 ns, pclk 10 ns  Tile rail off, ISO = 1, TCLK_EN = 0
+==========  =======  ========================  ======================================
+
+No test patterns were generated. The chains were only flushed in simulation.
+
+7 Hand-off
+==========
+
+7.1 make handoff
+----------------
+
+``make handoff`` collects the views of the final databases into ``build/handoff``. It runs
+after ``make signoff``, whose power checks give the IR table its load, so
+``make signoff handoff`` rebuilds everything from a clean checkout. It runs these steps in
+order, and stops at the first that fails.
+
+1. ``make top-handoff``, which builds both levels through ``make tile-handoff`` wherever
+   an input has changed, and writes their hand-off folders (``build/tile/handoff``,
+   ``build/top/handoff``).
+2. The top's abstract (``build/top/final.lef``) from its final database, and the bump map
+   (``build/top/bump_map.csv``) from its grid.
+3. ``make checks-ir``, the per-rail static drop at 1.25 times the peak power.
+4. The collection (``scripts/handoff_manifest.py``), which writes the constraints of each
+   mode and the manifest. It fails and writes nothing when any input is missing.
+
+``make handoff-collect`` runs step 4 alone, and ``make handoff-cases`` shows it failing on
+the missing input of each recipe ``tests/cases/handoff_*.txt``. Nothing that these
+targets write is committed.
+
+The files of the hand-off are listed below.
+
+=======================================  ====================  =============================
+File                                     View                  Corner or mode
+=======================================  ====================  =============================
+dunlin_ufd/dunlin_ufd.gds                Layout, tiles in it   none
+dunlin_ufd/dunlin_ufd.lef                Abstract              none
+dunlin_ufd/dunlin_ufd.def                Layout                none
+dunlin_ufd/dunlin_ufd.v                  Netlist               none
+dunlin_ufd/dunlin_ufd.spef               Parasitics            SS, TT and FF alike
+dunlin_ufd/dunlin_ufd_MODE.sdc           Constraints           func, shift, array_off
+dunlin_ufd/dunlin_ufd.upf                Power intent          none
+dunlin_ufd/dunlin_ufd_bumps.csv          Bump map              none
+dunlin_ufd/dunlin_ufd_ir_rails.csv       IR drop per rail      1.25 times peak
+dunlin_ufd/dunlin_ufd_ir_rails.rpt       IR verdicts           1.25 times peak
+dunlin_tile/dunlin_tile.gds              Layout                none
+dunlin_tile/dunlin_tile.lef              Abstract              none
+dunlin_tile/dunlin_tile_CORNER.lib       Timing                slow (SS), typical (TT),
+                                                               fast (FF)
+dunlin_tile/dunlin_tile.v                Netlist               none
+dunlin_tile/dunlin_tile.spef             Parasitics            SS, TT and FF alike
+dunlin_tile/dunlin_tile_MODE.sdc         Constraints           func, shift, array_off
+manifest.csv                             Manifest              none
+=======================================  ====================  =============================
+
+The kit's extraction rules hold one process model, so the flow extracts one RC corner
+and each level has one SPEF that serves SS, TT and FF. Each constraints file of a mode is
+the level's constraints file with ``SIGNOFF_MODE`` set to that mode in its first command.
+
+The flow writes no timing model of the top, so the hand-off holds no Liberty of
+``dunlin_ufd``. The router warns that the tied inputs of the edge tiles may hide gates
+that switch together inside such a model, and the view script stops on that warning. The
+chip times the block from ``dunlin_ufd.v`` and ``dunlin_ufd.spef`` with the tiles' Liberty
+views, as the top's sign-off does.
+
+7.2 Manifest
+------------
+
+``manifest.csv`` begins with comment lines (``#``) that give the commit of the checkout and
+the verdict of each level's sign-off report, followed by one row a file with the columns
+below.
+
+==========  ====================================================================
+Column      Content
+==========  ====================================================================
+file        Path inside the hand-off folder
+sha256      SHA-256 of the file as written
+bytes       Size
+level       dunlin_ufd or dunlin_tile
+view        layout, abstract, timing, netlist, parasitics, constraints, power
+            intent, bump map or IR drop per rail
+corner      Corner of a timing view or SPEF, empty elsewhere
+mode        Mode of a constraints file, empty elsewhere
+signed_off  The sign-off input with the same SHA-256 (for a constraints file, that
+            of its source), empty where no sign-off read the file
+generator   Script and make target that wrote the file
+source      File that was copied, or the source of a constraints file
+==========  ====================================================================
+
+The copies are checked against the manifest with the command below, in the hand-off
+folder.
+
+.. code-block:: text
+
+   grep -v '^#' manifest.csv | tail -n +2 | awk -F, '{print $2 "  " $1}' | sha256sum -c
+
+8 Limits of the checks
+======================
+
+The items below were not checked, or rest on a model narrower than the chip will see.
+
+- The kit has no LVS deck. The sign-off's LVS traced the metal of each GDS to the cells'
+  pins and checked that every pin and port is on its net, with the tile's inside left to
+  the tile's own run. No device-level comparison was made.
+- The kit's DRC deck ran on sampled windows, 36 of 100 in the tile and 233 of 1,161 in the
+  top. They held no violation besides 15,224 and 274,604 markers in 9 and 14 rules that the
+  kit's stock blocks also break. The rest of the area was not checked.
+- The kit has no antenna rules, so no antenna check was made.
+- The kit's cell simulation models hold RVT cells only. The netlist simulations (scan
+  flush, four-state) map the LVT and SLVT cells onto the RVT models after showing that
+  their Liberty functions are the same.
+- One RC model serves every corner, so the spread of wire resistance and capacitance
+  between SS and FF is not in the timing.
+- The drop was analysed static only. Dynamic drop and electromigration were not analysed.
+- Power comes from simulated activity of the bench's peak workload. The array_off power
+  was not simulated.
+- No check compared the top's abstract with its GDS.
+- Hold at FF is met with +8.6 ps in the tile and +10.6 ps in the top, and +10.2 ps in flat
+  timing across the hierarchy, which leaves little room for an ECO.
