@@ -2,7 +2,7 @@
 # dunlin_ufd.toml : sign-off of the top level with its eight tiles
 # ---------------------------------------------------------------------------
 
-# The bump feed points are generated from the power grid (make top-bumps).
+# The bump feed points are generated from the power grid (make top-bump-map).
 include = ["signoff/dunlin_ufd.limits.toml", "signoff/dunlin_ufd.bumps.toml"]
 design  = "designs/dunlin_ufd.json"
 
