@@ -14,6 +14,7 @@ include flow/flat_timing.mk
 include flow/scan_flush.mk
 include flow/four_state.mk
 include flow/handoff.mk
+include flow/cell_report.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off configurations
