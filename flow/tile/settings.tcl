@@ -138,7 +138,7 @@ set tree_wire_layer  M5
 # Repair
 # ---------------------------------------------------------------------------
 # Margins in ps. The design keeps 10 ps of hold at FF at every level. The
-# sign-off read hold 1.5 ps below the flow on the routed tile, and flat timing
+# sign-off read hold 1.8 ps below the flow on the routed tile, and flat timing
 # reads it a few ps worse inside the tile than alone, so the flow repairs to
 # 15. Setup loses some to the detailed routes.
 set setup_margin     20
