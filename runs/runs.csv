@@ -27,5 +27,5 @@ tile_signoff,tile,whole sign-off,176.0,0,8.6,0,0,3958.8,26519,,,,Tile: first who
 top_signoff,top,whole sign-off,94.3,0,10.6,0,0,6395.9,42075,0.560,0.573,0.754,Top: first whole sign-off run
 tile_52_hold10,tile,final (flow report; hold margin 10 ps),177.0,0.0,10.4,0,0,4000.4,26663,,,,Tile and top on the 52% tile outline
 tile_52,tile,sign-off without bench and decks (hold margin 15 ps),179.8,0,13.6,0,,3965.8,26758,,,,Tile and top on the 52% tile outline
-top_52_a,top,detailed route (failed; global route figures),-17.5,-311.3,-3.4,888,55,6545.6,44883,,,,Tile and top on the 52% tile outline
+top_52_a,top,detailed route (failed; global route figures),-17.5,-311.3,-3.4,,55,6545.6,44883,,,,Tile and top on the 52% tile outline
 top_52,top,sign-off without bench and decks (top power alone),101.7,0,11.1,888,,6486.7,42122,0.614,0,0.647,Tile and top on the 52% tile outline
