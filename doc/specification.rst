@@ -424,6 +424,34 @@ ufd_clock_gate        Integrated clock gate cell
 ufd_sync              Two-flop synchronizer
 ====================  ============================================================
 
+The top's synthesized cells are listed below by unit, from the synthesis report of the
+top on the 52% tile's views (run "Tile and top on the 52% tile outline"). The eight tiles
+count as one cell each and are left out. The round buffer and the collector's output
+buffer are split from their units by tracing the same netlist (``scripts/unit_cells.py``):
+a logic cell counts with a buffer when it feeds only the buffer's registers or is fed only
+by them and their read select.
+
+==============================  ======  ==================================================
+Unit                            Cells   Content
+==============================  ======  ==================================================
+Crossbar (ufd_xbar)             19,072  4,587 flip-flops
+Collector output buffer         2,254   1,024 flip-flops of the 32-entry buffer
+Collector, rest                 2,748   report inputs, window number, trailer
+Tile boundaries (8)             3,828   1,561 clamp cells, 8 clock gates, tile reset and
+                                        bus registers
+Round buffer                    1,795   672 flip-flops of the two windows and the
+                                        reference round
+Ingress, rest                   841     input registers, index check, differencing
+Window control                  2,483   632 flip-flops
+APB registers                   681     181 flip-flops
+Top level                       22      reset synchronizers, ties and inverters
+Total                           33,724  against 34,000 planned
+==============================  ======  ==================================================
+
+Layout adds repair, hold, tree, scan and port buffers to these, 42,122 cells in all
+outside the tiles. The additions are given by kind and region in the run "Top cells by
+kind and region".
+
 7.2 Formats
 -----------
 
