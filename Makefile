@@ -23,18 +23,19 @@ LEVELS          = signoff/dunlin_tile.toml signoff/dunlin_ufd.toml
 TOP_CONFIG      = signoff/dunlin_ufd.toml
 
 # Groups that CI asks of the sign-off on both levels, and the cores that each
-# sign-off run may use.
+# sign-off run may use. CI runs the two levels' groups side by side.
 CI_GROUPS      ?= lock,design,bench,coverage,mutants
-SIGNOFF_JOBS   ?= 12
+SIGNOFF_JOBS   ?= 8
 SIGNOFF_WHOLE_JOBS ?= 4
 
 # ---------------------------------------------------------------------------
 # Model, cases and bench
 # ---------------------------------------------------------------------------
-.PHONY: help model cases bench lock ci-bench top-early ci signoff clean
+.PHONY: help model cases bench lock ci-bench ci-bench-tile ci-bench-top top-early ci checks \
+        signoff signoff-tile signoff-top clean
 
 help:
-	@echo "make tile-synth | tile-place | model | cases | bench | ci | signoff | clean"
+	@echo "make tile-synth | tile-place | model | cases | bench | ci | checks | signoff | clean"
 
 model:
 	bash model/murphi/run.sh
@@ -51,9 +52,15 @@ bench:
 lock:
 	$(SIGNOFF_LOCK)
 
+ci-bench-tile:
+	$(SIGNOFF_RUN) signoff/dunlin_tile.toml --only $(CI_GROUPS) -j $(SIGNOFF_JOBS)
+
+ci-bench-top:
+	$(SIGNOFF_RUN) $(TOP_CONFIG) --only $(CI_GROUPS) -j $(SIGNOFF_JOBS)
+
 ci-bench:
-	@failed=0; for config in $(LEVELS); do \
-	  $(SIGNOFF_RUN) $$config --only $(CI_GROUPS) -j $(SIGNOFF_JOBS) || failed=1; \
+	@failed=0; for level in tile top; do \
+	  $(MAKE) --no-print-directory ci-bench-$$level || failed=1; \
 	done; exit $$failed
 
 # ---------------------------------------------------------------------------
@@ -70,39 +77,100 @@ top-early:
 	$(SIGNOFF_RUN) $(TOP_CONFIG) --early $(TOP_SYNTH_NETLIST)
 
 # ---------------------------------------------------------------------------
+# Steps
+# ---------------------------------------------------------------------------
+# ci, checks and signoff run their steps through the two calls below. Every
+# step runs whatever the ones before it gave, each in a make of its own, with
+# its output in STEPS_DIR/TARGET/STEP.log, printed whole once the step ends,
+# and its verdict and wall time in STEP.result. The target fails when a step
+# failed or left no result.
+STEPS_DIR       = build/steps
+
+# $(call run_steps,TARGET,STEPS)
+run_steps = for step in $(2); do \
+              flock $(STEPS_DIR)/$(1)/print echo "$(1): $$step started"; \
+              start=$$(date +%s); \
+              if $(MAKE) --no-print-directory $$step > $(STEPS_DIR)/$(1)/$$step.log 2>&1; then \
+                verdict=passed; else verdict=FAILED; fi; \
+              echo "$$step $$verdict $$(( $$(date +%s) - start ))" > $(STEPS_DIR)/$(1)/$$step.result; \
+              flock $(STEPS_DIR)/$(1)/print sh -c \
+                "cat $(STEPS_DIR)/$(1)/$$step.log; echo '$(1): $$step $$verdict'"; \
+            done
+
+# $(call step_table,TARGET,STEPS): a line a step, then the count.
+step_table = passed=0; failed=0; missed=""; \
+             echo "$(1): steps, verdicts and wall times"; \
+             for step in $(2); do \
+               verdict=FAILED; seconds=-; \
+               [ -f $(STEPS_DIR)/$(1)/$$step.result ] && read name verdict seconds < $(STEPS_DIR)/$(1)/$$step.result; \
+               printf '  %-24s %-7s %6s s\n' $$step $$verdict $$seconds; \
+               if [ "$$verdict" = passed ]; then passed=$$((passed + 1)); \
+               else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+             done; \
+             [ -z "$$missed" ] || echo "$(1): failed:$$missed"; \
+             echo "$(1): $$passed passed, $$failed failed in $$(( $$(date +%s) - $(3) )) s"; \
+             [ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-# Every step runs, and the run fails if any step failed.
-CI_STEPS        = lock ci-bench tile-handoff tile-equiv tile-equiv-final tile-early tile-check \
-                  tile-check-cases top-handoff top-early tile-scan-flush top-scan-flush \
-                  scan-flush-cases top-four-state four-state-cases checks-partitions \
-                  checks-partitions-cases checks-upf checks-upf-cases flat-timing flat-timing-cases
+# The bench groups of both levels, the tile placed with the checks of every
+# stage, its equivalence, early sign-off of both levels, the floorplan check,
+# and the bad-input cases of the checks that need no routed layout. The top's
+# early sign-off reads its synthesized netlist. The two lanes run side by
+# side, because the top's bench groups take about as long as all the rest.
+CI_LANE_BENCH   = lock ci-bench-top
+CI_LANE_LAYOUT  = ci-bench-tile tile-synth tile-place tile-equiv tile-early tile-check \
+                  tile-check-cases top-synth top-early checks-upf-cases checks-ir-power-case
+CI_STEPS        = $(CI_LANE_BENCH) $(CI_LANE_LAYOUT)
 
 ci:
-	@passed=0; failed=0; missed=""; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); missed="$$missed $$step"; echo "ci: $$step FAILED"; \
-	  fi; \
-	done; \
-	[ -z "$$missed" ] || echo "ci: failed:$$missed"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@rm -rf $(STEPS_DIR)/ci; mkdir -p $(STEPS_DIR)/ci
+	@begin=$$(date +%s); \
+	{ $(call run_steps,ci,$(CI_LANE_BENCH)); } & bench=$$!; \
+	{ $(call run_steps,ci,$(CI_LANE_LAYOUT)); } & layout=$$!; \
+	wait $$bench; wait $$layout; \
+	$(call step_table,ci,$(CI_STEPS),$$begin)
+
+# ---------------------------------------------------------------------------
+# Checks on the routed layouts
+# ---------------------------------------------------------------------------
+# The project's own checks of what the sign-off command does not judge, on
+# both levels' final layouts and netlists, each with the bad-input cases that
+# need them. Flat timing and the per-rail IR drop read the whole sign-off
+# runs where they exist.
+CHECK_STEPS     = tile-equiv-final tile-scan-flush top-scan-flush scan-flush-cases \
+                  top-four-state four-state-cases flat-timing flat-timing-cases \
+                  checks-partitions checks-partitions-cases checks-ir checks-ir-cases checks-upf \
+                  handoff-cases
+
+checks:
+	@rm -rf $(STEPS_DIR)/checks; mkdir -p $(STEPS_DIR)/checks
+	@begin=$$(date +%s); \
+	$(call run_steps,checks,$(CHECK_STEPS)); \
+	$(call step_table,checks,$(CHECK_STEPS),$$begin)
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# Both levels built to their hand-off views, then the whole sign-off of the tile
-# and, once it has passed, of the top, one whole run at a time.
-signoff: top-handoff
+# Both levels built to their hand-off views, then the whole sign-off of the
+# tile and of the top, one whole run at a time, and the checks above.
+SIGNOFF_STEPS   = signoff-tile signoff-top checks
+
+signoff-tile:
 	$(SIGNOFF_RUN) signoff/dunlin_tile.toml -j $(SIGNOFF_WHOLE_JOBS)
+
+signoff-top:
 	$(SIGNOFF_RUN) $(TOP_CONFIG) -j $(SIGNOFF_WHOLE_JOBS)
+
+signoff: top-handoff
+	@rm -rf $(STEPS_DIR)/signoff; mkdir -p $(STEPS_DIR)/signoff
+	@begin=$$(date +%s); \
+	$(call run_steps,signoff,$(SIGNOFF_STEPS)); \
+	$(call step_table,signoff,$(SIGNOFF_STEPS),$$begin)
 
 # ---------------------------------------------------------------------------
 # Clean
 # ---------------------------------------------------------------------------
 clean::
-	rm -rf $(TILE_DIR) build/signoff
+	rm -rf $(TILE_DIR) build/signoff $(STEPS_DIR)

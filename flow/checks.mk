@@ -29,8 +29,8 @@ IR_TOP_REPORT     ?= build/signoff/dunlin_ufd/report.json
 IR_BUMPS           = signoff/dunlin_ufd.bumps.toml
 IR_DIR             = $(CHECK_DIR)/ir
 
-CHECK_TARGETS      = checks checks-cases checks-partitions checks-partitions-cases \
-                     checks-ir checks-ir-cases checks-upf checks-upf-cases
+CHECK_TARGETS      = checks-cases checks-partitions checks-partitions-cases \
+                     checks-ir checks-ir-cases checks-ir-power-case checks-upf checks-upf-cases
 
 # The checks read finished stages and never build them, so their thread count
 # reaches no stage's stamp.
@@ -38,8 +38,7 @@ $(CHECK_TARGETS): THREADS = $(CHECK_THREADS)
 
 .PHONY: $(CHECK_TARGETS)
 
-checks: checks-partitions checks-ir checks-upf
-checks-cases: checks-partitions-cases checks-ir-cases checks-upf-cases
+checks-cases: checks-partitions-cases checks-ir-cases checks-ir-power-case checks-upf-cases
 
 # ---------------------------------------------------------------------------
 # Partition figures
@@ -100,8 +99,7 @@ checks-ir:
 	@$(call check_ir,$(IR_DIR),$(CHECK_TOP_DEF),$(CHECK_TILE_DEF)) || \
 	  { for log in $(IR_DIR)/top.log $(IR_DIR)/tile.log; do [ -f $$log ] && tail -5 $$log; done; exit 1; }
 
-# A layout recipe must fail the named rail, and the sign-off's power must be
-# there once it is asked for.
+# A layout recipe must fail the named rail.
 checks-ir-cases:
 	@for recipe in $(wildcard tests/cases/check_ir_*.sed); do \
 	  case=$(CHECK_DIR)/cases/$$(basename $$recipe .sed); \
@@ -115,6 +113,10 @@ checks-ir-cases:
 	  grep -q "^FAIL $$item " $$case/ir_rails.rpt || { echo "$$recipe: $$item did not fail"; tail $$case/check.log; exit 1; }; \
 	  echo "$$recipe: failed as it should:"; grep "^FAIL" $$case/ir_rails.rpt; \
 	done
+
+# The sign-off's power must be there once it is asked for. This case reads no
+# layout, so CI runs it.
+checks-ir-power-case:
 	@case=$(CHECK_DIR)/cases/check_ir_no_power_run; rm -rf $$case; mkdir -p $$case; \
 	if python3 scripts/check_ir.py prepare --dir $$case --power signoff --bumps $(IR_BUMPS) \
 	     --tile-report $$case/none.json --top-report $$case/none.json > $$case/check.log 2>&1; then \
