@@ -545,19 +545,21 @@ array_off   tile   clk 1.111 ns              scan_en = 0, rst_n = 0
 9.1 Tile
 --------
 
-The tile's outline is sized from its synthesized cell area, grown by 12% for the scan
-flops and by 20% for the clock tree, repair and hold buffers, so that the routed tile
-lands at 52% utilization. The derivation at the first synthesis with every array read
-defined is listed below.
+The tile's outline is sized from its synthesized cell area, grown as layout grew it, so
+that the routed tile lands at 52% utilization. The first pass grew the area by 12% for
+scan and 20% for the tree and repair, and its routed tile held 3,999 um2 of cells and taps
+(45.5%), 18% over the synthesized area. The outline is now derived from that measured
+growth, as listed below (run "Tile and top on the 52% tile outline").
 
 ==============================================  ==================
 Figure                                          Value
 ==============================================  ==================
 Synthesized cell area                           3,383.8 um2
-Grown by 1.12 and 1.20, over 0.52               8,746 um2 of core
-Core, near-square in whole sites and rows       93.528 x 93.960 um
-Die, with the margins and the pin band          95.688 x 97.2 um
-Utilization placed, and projected after tree    44.8%, 53.8%
+Grown by 1.18, over 0.52                        7,679 um2 of core
+Core, near-square, even rows, whole sites       87.804 x 87.480 um
+Die, with the margins and the pin band          89.964 x 90.720 um
+Die area (goal 8,180 um2)                       8,161.5 um2
+Utilization after routing                       52.1%
 ==============================================  ==================
 
 Every signal pin stands on M5 along the north edge, which faces the spine in both rows,
@@ -571,14 +573,15 @@ the middle of the edge. Routing uses M1 to M6.
 The spine runs along the middle of the die, with the ingress and the APB block at the
 west end, the crossbar and window controller at the centre and the collector at the east
 end. Four tiles stand south of it at R0 and four north of it mirrored about the x axis, so
-that every tile's pin edge faces the spine. The sizes are listed below.
+that every tile's pin edge faces the spine. The sizes are listed below, from the same run.
 
 ==============================================  ==================
 Figure                                          Value
 ==============================================  ==================
-Die                                             424.8 x 260.6 um
-Channels between tiles (limit 12 um)            9.72 to 10.15 um
-Spine rows                                      107.46 to 153.09 um
+Die                                             401.868 x 247.590 um
+Die area (goal 99,800 um2)                      99,498 um2
+Channels between tiles (limit 12 um)            9.83 to 10.26 um
+Spine rows                                      100.98 to 146.61 um
 Top routing layers                              M1 to M7
 ==============================================  ==================
 
@@ -588,13 +591,31 @@ clk at the south-west corner. The channels hold only wires and straps.
 10 Clocking
 ===========
 
-``clk`` enters at the south-west corner. A buffered trunk runs north to the spine and
-east along it to the centre, and a balanced tree along the spine feeds the eight tile
-clock gates and the top's registers. The longest trunk, to the clock pin of the
-north-east tile, is about 540 um on M7 with a non-default rule. The insertion from the
-corner to any flop must stay within 595 ps at SS, and the skew across the hierarchy
-within 100 ps. The plan's estimate is 450 to 530 ps of insertion. No tree has been built
-yet.
+``clk`` enters at the south-west corner. A placed trunk of BUFx16f buffers on M6 and M7
+runs north to the spine and east along it to four taps, and half-spine nets from the taps
+feed the eight tile clock gates and the leaf trees of the top's registers. Balance
+buffers at the taps delay the top's registers by the tiles' own insertion, as the tile
+views give it, so that both sides of every tile edge are clocked together. ``pclk`` has
+a tree of its own. Inside the tile a tree of LVT buffers, rooted at one BUFx16f beside the
+clock pin at the middle of the pin edge, is built to a skew of 20 ps.
+
+The insertion from the corner to any flop must stay within 595 ps at SS, and the skew
+across the hierarchy within 100 ps. Flat timing across the hierarchy measures both, and
+its figures are listed below (run "Second whole sign-off of both levels").
+
+===========================================  ==================  ==================
+Figure                                       SS                  FF
+===========================================  ==================  ==================
+Insertion, clk port to any flop              394.3 to 482.5 ps   237.9 to 296.0 ps
+Skew across the hierarchy                    26.2 ps             19.3 ps
+Tile, clk pin to its flops                   185.8 to 191.2 ps
+===========================================  ==================  ==================
+
+Hold is repaired at FF to 15 ps in the tile and 10 ps in the top, and every level keeps at
+least 5 ps at FF in its own sign-off and in flat timing. The margin covers two effects seen
+on the routed layouts: the sign-off reads hold up to 2 ps below the flow's own report, and
+flat timing counts the syndrome port's budget from the mean arrival of all registers, the
+tiles' included, which moves its reference a few ps earlier than in the top alone.
 
 11 Power grid
 =============
