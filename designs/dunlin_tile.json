@@ -45,7 +45,7 @@
       "+test=reset_both",
       "+test=power_cycle",
       "+test=backpressure",
-      "+test=index_gap",
+      "+test=protocol",
       "+test=apb_conflicts",
       "+test=edge_slots",
       "+test=random_weights"

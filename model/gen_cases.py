@@ -577,6 +577,249 @@ def case_cycle_roots():
     return case
 
 
+# ---------------------------------------------------------------------------
+# Protocol model cases
+# ---------------------------------------------------------------------------
+# The cases of the protocol models, placed into the four-round window: a
+# round of the six-round plan moves one round down, so that the rounds on
+# either side of the spine stay on either side of it.
+SEED_WALK_RACE  = 21
+WALK_RACE_WINDOWS = 4
+
+
+def case_dr3_chain():
+    weights = uniform_weights(15)
+
+    # A over tiles 0, 1 and 5, B in tile 1, C in tile 5
+    set_weight(weights, "E0", 1, 2, 3, 0)
+    set_weight(weights, "T", 1, 3, 3, 0)
+    set_weight(weights, "E0", 1, 3, 4, 0)
+    set_weight(weights, "E0", 1, 4, 4, 0)
+    set_weight(weights, "T", 0, 5, 4, 0)
+    set_weight(weights, "E0", 3, 3, 3, 0)
+
+    # edges that fill in step 2
+    set_weight(weights, "E1", 1, 2, 3, 1)
+    set_weight(weights, "E1", 1, 3, 3, 1)
+    set_weight(weights, "T", 2, 3, 3, 1)
+
+    # the cluster of 9 reaches the upper time boundary at step 3
+    set_weight(weights, "T", 3, 3, 3, 2)
+    case = Case("dr3_chain_three_tiles",
+                "Clusters of 3, 4 and 2 over tiles 0, 1 and 5: C loses to A and "
+                "A to B in one step, over two edges between A and B.",
+                weights, 15)
+    case.window([(1, 2, 3), (1, 4, 4), (3, 3, 3)])
+    return case
+
+
+def case_loser_named_twice():
+    weights = uniform_weights(15)
+    set_weight(weights, "E0", 0, 4, 3, 0)
+    set_weight(weights, "T", 0, 2, 3, 0)
+    set_weight(weights, "E0", 0, 3, 3, 1)
+    set_weight(weights, "E0", 0, 2, 3, 1)
+
+    # the cluster of 5 reaches the west boundary at step 5
+    set_weight(weights, "E0", 0, 1, 3, 2)
+    set_weight(weights, "E0", 0, 0, 3, 1)
+    set_weight(weights, "W0", 0, 0, 3, 1)
+    case = Case("loser_named_twice",
+                "Singleton P in tile 1 between two clusters whose edges to it, "
+                "one in tile 0 and one in tile 1, fill in one step.",
+                weights, 15)
+    case.window([(0, 3, 3), (0, 4, 3), (0, 2, 3)])
+    return case
+
+
+def case_link_chain():
+    weights = uniform_weights(15)
+    set_weight(weights, "E0", 0, 1, 2, 0)
+    set_weight(weights, "E0", 0, 2, 2, 0)
+
+    # the cluster of 3 reaches the west boundary at step 3
+    set_weight(weights, "E0", 0, 0, 2, 1)
+    set_weight(weights, "W0", 0, 0, 2, 1)
+    case = Case("link_chain_one_step",
+                "Three singletons over tiles 0 and 1 joined at load: the middle "
+                "one wins the first link and loses the second.",
+                weights, 15)
+    case.window([(0, 1, 2)])
+    return case
+
+
+def case_lone_boundary():
+    weights = uniform_weights(15)
+    set_weight(weights, "W0", 0, 0, 3, 1)
+    case = Case("lone_boundary_defect",
+                "Lone defect whose W0 edge fills at step 2 without a link, then "
+                "a window without defects.",
+                weights, 15)
+    case.window([(0, 0, 3)])
+    case.window([])
+    return case
+
+
+def case_cluster_beside_boundary():
+    weights = uniform_weights(15)
+    set_weight(weights, "E0", 0, 0, 3, 0)
+    set_weight(weights, "W0", 0, 0, 3, 2)
+    case = Case("cluster_beside_boundary",
+                "Pair of checks joined at load in tile 0, whose loser is touched "
+                "only by the link notice, reaches the boundary at step 3.",
+                weights, 15)
+    case.window([(0, 0, 3)])
+    return case
+
+
+def case_pointer_chain():
+    weights = uniform_weights(15)
+    set_weight(weights, "E0", 1, 2, 3, 1)
+    set_weight(weights, "T", 1, 3, 3, 1)
+    case = Case("pointer_chain_three_tiles",
+                "Singletons in tiles 0, 1 and 5 link in one step, so the add walk "
+                "of tile 0 reads a pointer in tile 1 that leads to tile 5.",
+                weights, 15)
+    case.window([(1, 2, 3), (2, 3, 3)])
+    return case
+
+
+def case_seven_finds():
+    # At step 1 every root is the highest id of its cluster, so a cluster
+    # over the seam has its root in tile 1. X takes its part in tile 1 by size
+    # at step 2, so its root is in tile 0 and that of Y in tile 1, and at step
+    # 3 the walks of each tile read pointers in the other.
+    weights = uniform_weights(15)
+    for k in range(model.ROWS):
+        for r, columns in ((0, (0, 1, 3)), (1, (1, 3, 4))):
+            for b in columns:
+                set_weight(weights, "E0", r, b, k, 0)
+                if k < model.ROWS - 1:
+                    set_weight(weights, "E1", r, b, k, 0)
+        set_weight(weights, "T", 0, 2, k, 3)
+        set_weight(weights, "T", 0, 3, k, 3)
+    set_weight(weights, "E0", 0, 2, 0, 1)
+    set_weight(weights, "E0", 1, 2, 6, 1)
+    case = Case("seven_finds_each_way",
+                "Clusters of 35 over the seam of tiles 0 and 1 in rounds 0 and 1, "
+                "with roots in either tile, joined by 14 edges at step 3.",
+                weights, 15)
+    case.window([(0, 2, 0), (1, 3, 6)])
+    return case
+
+
+# The loser of loser_named_twice with Q above P, so that the edge P-Q is a T
+# slot of tile 1, which its engine takes after the E0 and E1 slots of round 0.
+# The core's other edges have weight 4, so that none of them fills at step 2.
+RACE_CORE = [(0, 3, 3), (1, 3, 3), (1, 4, 3), (0, 2, 3), (1, 2, 3)]
+
+
+def walk_race_window(rng):
+    # Random surroundings in tiles 0 and 1 put a varying number of work items
+    # ahead of the core's edges in each engine.
+    core = set(model.vertex_index(*position) for position in RACE_CORE)
+    near = neighbours()
+    fenced = set(core)
+    for vertex in core:
+        fenced |= near[vertex]
+    defects = [(0, 3, 3), (1, 4, 3), (0, 2, 3)]
+    density = rng.choice([0.05, 0.1, 0.15, 0.2])
+    for r in range(model.TILE_ROUNDS):
+        for b in range(6):
+            for k in range(model.ROWS):
+                if model.vertex_index(r, b, k) not in fenced and rng.random() < density:
+                    defects.append((r, b, k))
+    return defects
+
+
+def case_walk_race():
+    rng = random.Random(SEED_WALK_RACE)
+    weights = uniform_weights(15)
+    for t in (0, 1):
+        for e in range(model.TILE_EDGES):
+            weights[(t, e)] = rng.randint(1, 3)
+    for position in RACE_CORE:
+        set_vertex_weights(weights, *position, 4)
+    set_weight(weights, "E0", 1, 3, 3, 0)
+    set_weight(weights, "T", 0, 2, 3, 0)
+    set_weight(weights, "T", 0, 3, 3, 1)
+    set_weight(weights, "E0", 0, 2, 3, 1)
+    case = Case("link_during_walk",
+                "Singleton P in tile 1 named as the loser by tiles 0 and 1, in "
+                "random surroundings that move the cycle in which the two meet.",
+                weights, 15)
+    for _ in range(WALK_RACE_WINDOWS):
+        case.window(walk_race_window(rng))
+    return case
+
+
+# ---------------------------------------------------------------------------
+# Queued requests
+# ---------------------------------------------------------------------------
+# C spans the seven tiles beside tile 0: row 3 of round 1 from column 3 to 9,
+# and one check of row 3 in round 2 for each north tile.
+HUB_C_EDGES = ([("E0", 1, b, 3) for b in range(3, 9)]
+               + [("T", 1, 3, 3), ("T", 1, 6, 3), ("T", 1, 9, 3), ("E0", 2, 2, 3)])
+
+# One edge from C to Y in each of the seven tiles, owned there
+HUB_LINKS = [("E1", 1, 3, 3), ("E1", 1, 6, 3), ("E1", 1, 9, 3), ("E1", 2, 2, 3),
+             ("E1", 2, 3, 3), ("E1", 2, 6, 3), ("E1", 2, 9, 3)]
+
+# Rows whose pair in tile 0 has a third check, one pointer hop further
+HUB_LONG_ROWS = (0, 1, 2)
+HUB_WINDOWS   = [range(7), range(6)]
+
+
+def case_queued_requests():
+    # A, round 1 of tile 0, wins C at step 2, so the root of A in tile 0 is
+    # the root of a cluster in all eight tiles. At step 3 each of the seven
+    # other tiles finds that root the loser to the larger Y, and sends its
+    # LINK to tile 0 in the same union round, while the engine of tile 0
+    # links pairs of its own. A LINK that meets a local link waits at the
+    # head of the request input, and the next request queues behind it.
+    weights = uniform_weights(15)
+
+    # A: round 1 of tile 0, joined at load, odd
+    for b in range(2):
+        for k in range(model.ROWS):
+            set_weight(weights, "E0", 1, b, k, 0)
+            if k < model.ROWS - 1:
+                set_weight(weights, "E1", 1, b, k, 0)
+
+    # C, even, joined at load and to A at step 2
+    for slot, r, b, k in HUB_C_EDGES:
+        set_weight(weights, slot, r, b, k, 0)
+    set_weight(weights, "E0", 1, 2, 3, 1)
+
+    # Y: row 4 of rounds 1 to 3, larger than A and C together, even
+    for b in range(3, model.COLUMNS - 1):
+        set_weight(weights, "E0", 1, b, 4, 0)
+    set_weight(weights, "T", 1, model.COLUMNS - 1, 4, 0)
+    for r in (2, 3):
+        for b in range(model.COLUMNS - 1):
+            set_weight(weights, "E0", r, b, 4, 0)
+    set_weight(weights, "T", 2, 0, 4, 0)
+    for slot, r, b, k in HUB_LINKS:
+        set_weight(weights, slot, r, b, k, 1)
+
+    # pairs of round 0 in tile 0, full at step 3
+    for k in range(model.ROWS):
+        set_weight(weights, "E0", 0, 0, k, 4)
+    for k in HUB_LONG_ROWS:
+        set_weight(weights, "E0", 0, 1, k, 0)
+
+    # the merged cluster turns neutral at step 4
+    set_weight(weights, "W0", 1, 0, 0, 3)
+
+    case = Case("queued_requests",
+                "Seven tiles send a LINK on one root of tile 0 in one union round "
+                "while tile 0 links pairs of its own.",
+                weights, 15)
+    for rows in HUB_WINDOWS:
+        case.window([(1, 0, 0)] + [(0, b, k) for k in rows for b in (0, 1)])
+    return case
+
+
 def random_weight_map(rng, zero_share, highest):
     weights = {}
     for t in range(model.TILES):
@@ -638,6 +881,15 @@ def all_cases():
         case_cycle_roots(),
         case_random_weights(),
         case_low_weights(),
+        case_dr3_chain(),
+        case_loser_named_twice(),
+        case_link_chain(),
+        case_lone_boundary(),
+        case_cluster_beside_boundary(),
+        case_pointer_chain(),
+        case_seven_finds(),
+        case_walk_race(),
+        case_queued_requests(),
     ]
 
 
@@ -683,11 +935,12 @@ Decoder test cases
 1 Origin
 ========
 
-Every file in this folder is generated by ``model/gen_cases.py`` from the
-reference model ``model/ufd_model.py``. The files are rewritten by running
-``python3 model/gen_cases.py`` from the repository root. The generator uses
-fixed seeds, so two runs give identical files. None of the files is edited by
-hand.
+The case folders, ``weights_uniform_2.hex`` and this README are generated by
+``model/gen_cases.py`` from the reference model ``model/ufd_model.py``. They
+are rewritten by running ``python3 model/gen_cases.py`` from the repository
+root. The generator uses fixed seeds, so two runs give identical files, and
+none of these files is edited by hand. The recipes of section 5 are written by
+hand, and the generator only lists them.
 
 2 Files
 =======
@@ -728,18 +981,134 @@ differencing and carry, and the steps are those of the slowest window.
 """
 
 
-def write_readme(root, rows):
-    lines = README_HEAD.splitlines()
+README_TAIL = """\
+4 Protocol model cases
+======================
+
+The bench cases of the Dunlin-UFD protocol models, section 8, were written for
+the six-round window of the first plan, in which south tiles hold rounds 0 to
+2. A case whose checks lie in rounds 0 and 1 keeps them in the four-round
+window. A case that crosses the spine moves one round down, so that every check
+keeps its tile and every spine edge stays a spine edge. Every weight that a
+case does not name is 15, as in the models, so only the named edges fill up to
+the step of the collision. The placement of each case is listed below.
+
+=========================  =======  ===================================================
+Case                       Section  Placement
+=========================  =======  ===================================================
+dr3_chain_three_tiles      8.1      One round down, A over tiles 0, 1 and 5, B in tile
+                                    1 and C in tile 5, of sizes 3, 4 and 2
+loser_named_twice          8.2      As written, in rounds 0 and 1
+link_chain_one_step        8.3      As written, in round 0
+lone_boundary_defect       8.4      As written, then a window without defects, in
+                                    which step 1 goes from GROW to BFS_INIT
+cluster_beside_boundary    8.5      As written, in round 0
+pointer_chain_three_tiles  8.6      One round down, over tiles 0, 1 and 5
+seven_finds_each_way       8.7      Rounds 0 and 1, with X over columns 0 to 4 and Y
+                                    over columns 1 to 5 (35 checks each), each joined
+                                    over the seam at step 2 and to the other by 14
+                                    edges at step 3
+link_during_walk           8.8      The clusters of 8.2 with Q above P, in four windows
+                                    of random surroundings in tiles 0 and 1
+queued_requests            none     A request queued behind a waiting LINK at the
+                                    request input of tile 0, in two windows
+=========================  =======  ===================================================
+
+The odd clusters of sections 8.1 to 8.3 would grow over edges of weight 15
+for 16 to 46 steps after their collision. Each case therefore names a short
+way to a boundary, which fills only after the collision: T of (3, 3, 3) of
+weight 2 in dr3_chain_three_tiles (step 3), E0 of (0, 1, 3) of weight 2 and
+E0 and W0 of (0, 0, 3) of weight 1 in loser_named_twice (step 5), and E0 and
+W0 of (0, 0, 2) of weight 1 in link_chain_one_step (step 3).
+
+At step 1 every root is the highest id of its cluster, so the clusters of
+section 8.7 as written would both have their root in tile 1, and tile 1 would
+send no read to tile 0. In seven_finds_each_way X therefore takes its part in
+tile 1, and Y its part in tile 0, by size at step 2. In link_during_walk the
+edge P-Q is the T slot of P, which the engine of tile 1 takes after the E0 and
+E1 slots of round 0, and the surroundings (weights 1 to 3, defects at 5 to 20
+percent outside P, Q, R and their neighbours, whose other edges have weight 4)
+put a varying number of work items ahead of the edges of P in both engines.
+
+In queued_requests a cluster A in round 1 of tile 0 takes a cluster C over
+the seven other tiles at step 2, so that one root in tile 0 is the root of
+checks in every tile. At step 3 each of the seven tiles finds that root the
+loser to a larger cluster Y and sends its LINK to tile 0 in the same union
+round, while the engine of tile 0 links seven pairs of its own in round 0
+(six in the second window). Three of the pairs have a third check one
+pointer hop further, which moves the local links onto the cycles in which the
+LINKs arrive. The cluster turns neutral through W0 of (1, 0, 0) at step 4.
+
+``model/test_model.py`` checks for every case that the edges named above fill
+in their steps and no other edge does.
+"""
+
+
+# Make targets of the hand-written recipes, by file name prefix
+RECIPE_TARGETS = [
+    ("check_floorplan_", "make tile-check-cases", "the floorplan and scan check"),
+    ("check_partitions_", "make checks-partitions-cases", "the partition check"),
+    ("check_ir_", "make checks-ir-cases", "the per-rail IR check"),
+    ("check_upf_", "make checks-upf-cases", "the UPF check"),
+    ("scan_flush_", "make scan-flush-cases", "the scan shift simulation"),
+    ("four_state_", "make four-state-cases", "the four-state simulation"),
+    ("flat_timing_", "make flat-timing-cases", "flat timing across the hierarchy"),
+    ("handoff_", "make handoff-cases", "the hand-off check"),
+]
+
+RECIPE_HEAD = """\
+5 Recipes for the checks
+========================
+
+Each recipe below edits a good input of one of the project's own checks so
+that the check must fail, on the item that the recipe's ``fails:`` line names.
+The recipes are written by hand, and their first comment line gives the edit.
+Every recipe of a group is applied by the make target listed below.
+
+"""
+
+
+def recipe_rows(root, generated):
+    # Every file that the generator does not write is a recipe, and must
+    # carry its banner and belong to a group with a make target.
+    rows = [("Recipe", "Target", "Edit")]
+    for name in sorted(os.listdir(root)):
+        if name in generated:
+            continue
+        group = [entry for entry in RECIPE_TARGETS if name.startswith(entry[0])]
+        if not group:
+            raise SystemExit("%s: file in the case folder of no known group" % name)
+        with open(os.path.join(root, name)) as handle:
+            lines = handle.read().splitlines()
+        title = lines[1] if len(lines) > 1 else ""
+        prefix = "# %s : " % name
+        if not title.startswith(prefix):
+            raise SystemExit("%s: no banner line '%s...'" % (name, prefix))
+        rows.append((name, group[0][1], title[len(prefix):]))
+    return rows
+
+
+def table(rows):
     widths = [max(len(row[i]) for row in rows) for i in range(len(rows[0]))]
     rule = "  ".join("=" * width for width in widths)
-    lines.append(rule)
+    lines = [rule]
     for number, row in enumerate(rows):
         lines.append("  ".join(cell.ljust(width)
                                for cell, width in zip(row, widths)).rstrip())
         if number == 0:
             lines.append(rule)
     lines.append(rule)
+    return lines
+
+
+def write_readme(root, rows, recipes):
+    lines = README_HEAD.splitlines()
+    lines.extend(table(rows))
     lines.append("")
+    lines.extend(README_TAIL.splitlines())
+    lines.append("")
+    lines.extend(RECIPE_HEAD.splitlines())
+    lines.extend(table(recipes))
     write_lines(os.path.join(root, "README.rst"), lines)
 
 
@@ -752,7 +1121,9 @@ def main():
     os.makedirs(root, exist_ok=True)
 
     rows = [("Case", "Rounds", "Windows", "Defects", "Steps", "Content")]
+    generated = {"README.rst", "weights_uniform_2.hex"}
     for case in all_cases():
+        generated.add(case.name)
         results = write_case(case, root)
         defects, steps = summary(results)
         rows.append((case.name, str(len(case.rounds())), str(len(results)),
@@ -762,7 +1133,7 @@ def main():
 
     write_lines(os.path.join(root, "weights_uniform_2.hex"),
                 ["%08x" % word for word in model.weights_uniform(2)])
-    write_readme(root, rows)
+    write_readme(root, rows, recipe_rows(root, generated))
     return 0
 
 

@@ -169,6 +169,168 @@ class Directed(unittest.TestCase):
 
 
 # ---------------------------------------------------------------------------
+# Protocol model cases
+# ---------------------------------------------------------------------------
+def load_clusters(case, window=0):
+    # Clusters joined at load, as sizes keyed by one of their checks.
+    result = decode(case)[window]
+    weight = model.weights_by_edge(case.weights)
+    clusters = model.Clusters(model.flatten_defects(result.defects))
+    for position, edge in enumerate(model.EDGES):
+        if weight[position] == 0:
+            clusters.join(edge)
+    sizes = {}
+    for vertex in range(model.WINDOW_CHECKS):
+        root = clusters.find(vertex)
+        sizes[root] = sizes.get(root, 0) + 1
+    return lambda position: sizes[clusters.find(model.vertex_index(*position))]
+
+
+def filled_by_step(case, window=0):
+    # Edges that become full in each step from step 2 on, as (slot, r, b, k)
+    # of their owner, by the growth rule of the model.
+    result = decode(case)[window]
+    weight = model.weights_by_edge(case.weights)
+    clusters = model.Clusters(model.flatten_defects(result.defects))
+    counter = [0] * len(model.EDGES)
+    pending = []
+    for position, edge in enumerate(model.EDGES):
+        if weight[position] == 0:
+            clusters.join(edge)
+        else:
+            pending.append(position)
+    steps = []
+    growing = [clusters.grows(v) for v in range(model.WINDOW_CHECKS)]
+    while any(growing):
+        full = []
+        left = []
+        for position in pending:
+            edge = model.EDGES[position]
+            step = growing[edge.owner]
+            if edge.other != model.BOUNDARY:
+                step += growing[edge.other]
+            counter[position] = min(weight[position], counter[position] + step)
+            if counter[position] >= weight[position]:
+                full.append(position)
+            else:
+                left.append(position)
+        pending = left
+        for position in full:
+            clusters.join(model.EDGES[position])
+        steps.append(set((model.EDGES[position].slot,)
+                         + model.vertex_position(model.EDGES[position].owner)
+                         for position in full))
+        growing = [clusters.grows(v) for v in range(model.WINDOW_CHECKS)]
+    return steps
+
+
+class Protocol(unittest.TestCase):
+
+    def check_fills(self, case, expected, window=0):
+        # The edges named by the case fill alone in their steps.
+        filled = filled_by_step(case, window)
+        for step, edges in expected.items():
+            self.assertEqual(filled[step - 2], set(edges), "step %d" % step)
+
+    def check(self, case, expected):
+        results = decode(case)
+        self.assertEqual(len(results), len(expected))
+        for result, (corrections, carry, steps) in zip(results, expected):
+            self.assertEqual(result.corrections, sorted(corrections))
+            self.assertEqual(carried(result), carry)
+            self.assertEqual(result.steps, steps)
+
+    def test_collision_steps(self):
+        self.check_fills(gen_cases.case_dr3_chain(),
+                         {2: [("E1", 1, 2, 3), ("E1", 1, 3, 3), ("T", 2, 3, 3)],
+                          3: [("T", 3, 3, 3)]})
+        self.check_fills(gen_cases.case_loser_named_twice(),
+                         {2: [("E0", 0, 2, 3), ("E0", 0, 3, 3)],
+                          3: [("E0", 0, 1, 3)], 4: [("E0", 0, 0, 3)],
+                          5: [("W0", 0, 0, 3)]})
+        self.check_fills(gen_cases.case_link_chain(),
+                         {2: [("E0", 0, 0, 2)], 3: [("W0", 0, 0, 2)]})
+        self.check_fills(gen_cases.case_lone_boundary(), {2: [("W0", 0, 0, 3)]})
+        self.check_fills(gen_cases.case_cluster_beside_boundary(),
+                         {2: [], 3: [("W0", 0, 0, 3)]})
+        self.check_fills(gen_cases.case_pointer_chain(),
+                         {2: [("E0", 1, 2, 3), ("T", 1, 3, 3)]})
+        self.check_fills(gen_cases.case_seven_finds(),
+                         {2: [("E0", 0, 2, 0), ("E0", 1, 2, 6)],
+                          3: [("T", 0, b, k) for b in (2, 3)
+                              for k in range(model.ROWS)]})
+        case = gen_cases.case_queued_requests()
+        for window, rows in enumerate(gen_cases.HUB_WINDOWS):
+            self.check_fills(case,
+                             {2: [("E0", 1, 2, 3)],
+                              3: [tuple(edge) for edge in gen_cases.HUB_LINKS]
+                                 + [("E0", 0, 0, k) for k in rows],
+                              4: [("W0", 1, 0, 0)]}, window)
+
+    def test_walk_race_edges(self):
+        # both edges at P fill at step 2 in every window
+        case = gen_cases.case_walk_race()
+        for window in range(gen_cases.WALK_RACE_WINDOWS):
+            filled = filled_by_step(case, window)[0]
+            self.assertTrue({("T", 0, 3, 3), ("E0", 0, 2, 3)} <= filled)
+
+    def test_boundary_routes(self):
+        self.check(gen_cases.case_dr3_chain(), [([(1, 45), (1, 59)], [24], 3)])
+        self.check(gen_cases.case_loser_named_twice(),
+                   [([(0, 6), (0, 19), (0, 32), (0, 58)], [], 5)])
+        self.check(gen_cases.case_link_chain(), [([(0, 4), (0, 17)], [], 3)])
+
+    def test_lone_boundary(self):
+        # W0 of (0, 0, 3) at step 2, then a window without defects
+        self.check(gen_cases.case_lone_boundary(),
+                   [([(0, 6)], [], 2), ([], [], 1)])
+
+    def test_cluster_beside_boundary(self):
+        self.check(gen_cases.case_cluster_beside_boundary(),
+                   [([(0, 6)], [], 3)])
+
+    def test_pointer_chain(self):
+        # the T edge across the spine peels uncorrected on the port
+        self.check(gen_cases.case_pointer_chain(), [([(1, 45)], [], 2)])
+
+    def test_dr3_sizes(self):
+        size = load_clusters(gen_cases.case_dr3_chain())
+        self.assertEqual([size((1, 2, 3)), size((1, 4, 4)), size((3, 3, 3))],
+                         [3, 4, 2])
+        self.assertEqual(size((1, 2, 3)), size((2, 3, 3)))
+
+    def test_loser_sizes(self):
+        size = load_clusters(gen_cases.case_loser_named_twice())
+        self.assertEqual([size((0, 3, 3)), size((0, 4, 3)), size((0, 2, 3))],
+                         [1, 2, 2])
+
+    def test_seven_finds_sizes(self):
+        # X takes its tile-1 part by size, Y its tile-0 part
+        size = load_clusters(gen_cases.case_seven_finds())
+        self.assertEqual([size((0, 0, 0)), size((0, 3, 0)), size((1, 1, 0)),
+                          size((1, 3, 0))], [21, 14, 14, 21])
+        self.assertEqual(decode(gen_cases.case_seven_finds())[0].steps, 3)
+
+    def test_queued_requests_sizes(self):
+        # A beats C at step 2, and Y beats A and C together at step 3
+        case = gen_cases.case_queued_requests()
+        for window in range(len(gen_cases.HUB_WINDOWS)):
+            size = load_clusters(case, window)
+            a, c, y = size((1, 0, 0)), size((1, 3, 3)), size((1, 4, 4))
+            self.assertGreater(a, c)
+            self.assertGreater(y, a + c)
+            self.assertEqual(size((2, 9, 3)), c)
+
+    def test_walk_race_core(self):
+        # every window keeps P, Q and R as in loser_named_twice
+        case = gen_cases.case_walk_race()
+        for window in range(gen_cases.WALK_RACE_WINDOWS):
+            size = load_clusters(case, window)
+            self.assertEqual([size((0, 3, 3)), size((1, 4, 3)), size((0, 2, 3))],
+                             [1, 2, 2])
+
+
+# ---------------------------------------------------------------------------
 # Stream cases
 # ---------------------------------------------------------------------------
 class Streams(unittest.TestCase):
