@@ -157,11 +157,14 @@ checks:
 # tile and of the top, one whole run at a time, and the checks above.
 SIGNOFF_STEPS   = signoff-tile signoff-top checks
 
+# SIGNOFF_WHOLE_FLAGS=--record writes a run's figures to runs/signoff.csv.
+SIGNOFF_WHOLE_FLAGS ?=
+
 signoff-tile:
-	$(SIGNOFF_RUN) signoff/dunlin_tile.toml -j $(SIGNOFF_WHOLE_JOBS)
+	$(SIGNOFF_RUN) signoff/dunlin_tile.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_WHOLE_FLAGS)
 
 signoff-top:
-	$(SIGNOFF_RUN) $(TOP_CONFIG) -j $(SIGNOFF_WHOLE_JOBS)
+	$(SIGNOFF_RUN) $(TOP_CONFIG) -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_WHOLE_FLAGS)
 
 signoff: top-handoff
 	@rm -rf $(STEPS_DIR)/signoff; mkdir -p $(STEPS_DIR)/signoff
