@@ -428,10 +428,9 @@ after ``make signoff``, whose power checks give the IR table its load, so
 order, and stops at the first that fails.
 
 1. ``make top-handoff``, which builds both levels through ``make tile-handoff`` wherever
-   an input has changed, and writes their hand-off folders (``build/tile/handoff``,
-   ``build/top/handoff``).
-2. The top's abstract (``build/top/final.lef``) from its final database, and the bump map
-   (``build/top/bump_map.csv``) from its grid.
+   an input has changed, writes the top's abstract and timing views (section 7.2), and
+   writes both hand-off folders (``build/tile/handoff``, ``build/top/handoff``).
+2. The bump map (``build/top/bump_map.csv``) from the top's grid.
 3. ``make checks-ir``, the per-rail static drop at 1.25 times the peak power.
 4. The collection (``scripts/handoff_manifest.py``), which writes the constraints of each
    mode and the manifest. It fails and writes nothing when any input is missing.
@@ -447,6 +446,8 @@ File                                     View                  Corner or mode
 =======================================  ====================  =============================
 dunlin_ufd/dunlin_ufd.gds                Layout, tiles in it   none
 dunlin_ufd/dunlin_ufd.lef                Abstract              none
+dunlin_ufd/dunlin_ufd_CORNER.lib         Timing, mode func     slow (SS), typical (TT),
+                                                               fast (FF)
 dunlin_ufd/dunlin_ufd.def                Layout                none
 dunlin_ufd/dunlin_ufd.v                  Netlist               none
 dunlin_ufd/dunlin_ufd.spef               Parasitics            SS, TT and FF alike
@@ -469,13 +470,96 @@ The kit's extraction rules hold one process model, so the flow extracts one RC c
 and each level has one SPEF that serves SS, TT and FF. Each constraints file of a mode is
 the level's constraints file with ``SIGNOFF_MODE`` set to that mode in its first command.
 
-The flow writes no timing model of the top, so the hand-off holds no Liberty of
-``dunlin_ufd``. The router warns that the tied inputs of the edge tiles may hide gates
-that switch together inside such a model, and the view script stops on that warning. The
-chip times the block from ``dunlin_ufd.v`` and ``dunlin_ufd.spef`` with the tiles' Liberty
-views, as the top's sign-off does.
+7.2 Views of the block
+----------------------
 
-7.2 Manifest
+``make top-handoff`` writes the abstract (``flow/top/abstract.tcl``) and one timing view a
+corner (``flow/top/views.tcl``) from the routed top, ``final.odb`` with ``final.spef``, each
+in a run of the router of its own. Like the layout stages, each is written again only when
+the content of an input changes: its script, the final database and parasitics, the
+constraints, the tile's abstract and the Liberty of its corner.
+
+The abstract has the die as its outline and every signal pin as placed. It blocks M1 to M9
+and the implant layers over the whole outline and keeps the M9 straps as the supply pins.
+
+Each timing view is written with one corner loaded, the kit's Liberty of that corner for
+the top's cells and the tile's view of the same corner for the eight tiles, because with
+several corners loaded every view gets the slow clock-to-output. Its arcs hold the clock
+tree's insertion, the extracted wires and the tiles' arcs. The views are of mode func, so
+the chip times shift and array_off flat, from ``dunlin_ufd.v`` and ``dunlin_ufd.spef`` with
+the tiles' views, as the top's sign-off does. The views are written from the top's
+constraints with the lines below left out.
+
+=====================================  ==================================================
+Lines left out                         Reason
+=====================================  ==================================================
+set_driving_cell on every input        The model would count the driver into every arc
+                                       that starts at an input, the clock's too, and the
+                                       chip adds its own driver.
+set_false_path -setup to scan_out      A Liberty arc cannot carry it. The chip sets it
+                                       again from ``dunlin_ufd_func.sdc``.
+set_max_delay and set_false_path       They bound register paths inside the block, which
+-hold between clk and pclk             the view does not hold.
+=====================================  ==================================================
+
+The timing model leaves out every exception that ends at a pin or a clock and warns. With
+those lines kept it wrote the same view, byte for byte past the library name, at all three
+corners. The exceptions that start at a port are kept, so the view has no setup arc at
+scan_in and no hold arc at rst_n and presetn.
+
+Every warning of a view run stops it, except one. The top ties the outer neighbour inputs
+of the edge tiles (nbr_w_in of tiles 0 and 4, nbr_e_in of tiles 3 and 7) and tile_id of
+every tile to constants, 128 tile inputs that the tile's view times. The timer cannot follow
+a constant into a tile's view, and it warns (STA-3793) that gates inside the tile may be
+held or switch together where it does not see them. The tile was timed and signed off with
+these inputs switching freely, which bounds the tied case, and no path of the top runs
+through a tied pin. The view script passes the warning over only when it names exactly the
+tied tile inputs that the tile's view times.
+
+Setup and hold arcs of a view include the block's on-chip variation (0.95 early, 1.05
+late). Its clock-to-output arcs are nominal, so that the chip's own derate applies to
+them. The view must be read with propagated clocks, because with an ideal clock
+the timer takes the view's clock tree path (370.5 to 413.0 ps for clk at SS) off the clock
+arrival.
+
+7.3 Checks of the views
+-----------------------
+
+The views were written by ``make top-handoff`` on a copy of the routed top of the run
+"Tile and top on the 52% tile outline" (runs/) with four threads, in about 20 s for the
+abstract and the three views. Each view was then read back in a fresh session as the only
+Liberty, into a wrapper around one ``dunlin_ufd``, with propagated clocks, the derates
+above, 0 ps port delays and a 5 fF load. The same paths were timed by report_checks on the routed top at
+the same corner, with the view's constraints, 0 ps port delays and no uncertainty. Both
+found the same worst port in each row. A setup or hold figure is the check at the pin
+(the period less the setup slack, or the hold slack negated), and a clock-to-output figure
+is the arrival at the pin. The figures in ps are listed below.
+
+=============================  ========  ========  ========  ========  ========  ========
+Arc                            SS view   SS top    TT view   TT top    FF view   FF top
+=============================  ========  ========  ========  ========  ========  ========
+syn_data[29] setup             -123.91   -123.91   -127.22   -127.22   -122.48   -122.48
+syn_data[52] hold              289.95    289.95    241.85    241.85    213.18    213.18
+cor_ready setup                74.85     74.85     21.90     21.90     -1.18     -1.18
+apb_pwdata[8] setup            88.73     88.73     54.75     54.75     37.76     37.76
+apb_pwdata[24] hold            4.00      4.00      9.27      9.27      9.04      9.04
+clk to cor_data[1], late       670.03    669.04    487.76    487.01    384.55    383.99
+clk to cor_data[13], early     527.06    527.43    390.04    390.23    311.52    311.69
+clk to syn_ready, late         629.23    628.23    460.15    459.41    365.11    364.55
+pclk to apb_prdata[24], late   276.21    275.99    183.37    183.09    131.58    131.50
+pclk to apb_prdata[4], early   195.56    195.61    133.98    133.99    99.27     99.27
+=============================  ========  ========  ========  ========  ========  ========
+
+Setup and hold arcs agree exactly, and clock-to-output arcs within 1.0 ps, the derate
+applied to the view's arc against the derated path of the top. This comparison is not part
+of ``make`` and was run once, on these views.
+
+The abstract was compared with the final DEF of the same run. Its size, 401.868 x 247.590
+um, is the die area. Each of the 290 signal pins has the DEF's layer and rectangle, 220 on
+the west edge and 70 on the east edge, on M4 and M6, with clk on M6 at 10.0 um. The supply
+pins are the M9 straps, 8 of VDD at 0.5 um and 40 of VDD_DEC and 39 of VSS at 2.0 um.
+
+7.4 Manifest
 ------------
 
 ``manifest.csv`` begins with comment lines (``#``) that give the commit of the checkout and

@@ -6,10 +6,11 @@
 # Inputs
 # ---------------------------------------------------------------------------
 # Both levels' hand-off folders (make tile-handoff, make top-handoff), the top's
-# abstract and bump map, and the per-rail IR run with the sign-off reports that give
-# it its power (make checks-ir after make signoff).
+# bump map, and the per-rail IR run with the sign-off reports that give it its power
+# (make checks-ir after make signoff). The top's abstract and timing views come with
+# its hand-off folder.
 HANDOFF_DIR      ?= build/handoff
-HANDOFF_TOP_LEF  ?= $(TOP_DIR)/final.lef
+HANDOFF_TOP_LEF  ?= $(TOP_HANDOFF)/dunlin_ufd.lef
 HANDOFF_BUMP_MAP ?= $(TOP_DIR)/bump_map.csv
 HANDOFF_CASE_DIR ?= build/handoff_cases
 
@@ -20,24 +21,13 @@ HANDOFF_INPUTS    = --tile $(TILE_HANDOFF) --top $(TOP_HANDOFF) --top-lef $(HAND
 .PHONY: handoff handoff-collect handoff-cases
 
 # ---------------------------------------------------------------------------
-# Abstract of the routed top
-# ---------------------------------------------------------------------------
-# The tile's abstract script takes any routed database by its folder and name. On
-# the top it blocks M1 to M9 over the die and keeps the supply straps on M9 as pins.
-$(TOP_DIR)/final.lef: $(TOP_DIR)/final.odb flow/tile/abstract.tcl
-	@$(call top_run,abstract,TILE_DIR=$(TOP_DIR) TILE_TOP=dunlin_ufd TILE_SDC=$(TOP_SDC) \
-	  LEF_FILES="$(strip $(TOP_LEFS) $(TILE_LEF))" LIB_FILES="$(strip $(TOP_SLOW_LIBS) $(TILE_LIB_SLOW))" \
-	  PLATFORM_DIR=$(KIT_DIR) THREADS=$(THREADS) SIGNOFF_MODE=func ABSTRACT_STAGE=final \
-	  $(PNR_SCRIPT) flow/tile/abstract.tcl,$@)
-
-# ---------------------------------------------------------------------------
 # Hand-off
 # ---------------------------------------------------------------------------
 # The IR run is redone on the final layouts; the collection then copies every view
 # and fails, writing nothing, when any input is missing.
 handoff_collect = rm -rf $(HANDOFF_DIR) && python3 scripts/handoff_manifest.py --out $(HANDOFF_DIR) $(HANDOFF_INPUTS)
 
-handoff: top-handoff $(HANDOFF_TOP_LEF) $(HANDOFF_BUMP_MAP)
+handoff: top-handoff $(HANDOFF_BUMP_MAP)
 	@$(MAKE) --no-print-directory checks-ir
 	$(handoff_collect)
 

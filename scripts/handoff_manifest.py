@@ -54,7 +54,10 @@ def items(args):
     add(f"{top}/{top}.gds", os.path.join(args.top, f"{top}.gds"), top, "layout", "", None,
         "scripts/write_gds.py on final.def with the cell and tile layouts (make top-gds)")
     add(f"{top}/{top}.lef", args.top_lef, top, "abstract", "", None,
-        "flow/tile/abstract.tcl on the top's final.odb (make handoff)")
+        "flow/top/abstract.tcl on final.odb (make top-handoff)")
+    for name, corner in CORNERS:
+        add(f"{top}/{top}_{name}.lib", os.path.join(args.top, f"{top}_{name}.lib"), top, "timing", corner,
+            None, f"flow/top/views.tcl at {corner} in mode func on final.odb and final.spef (make top-handoff)")
     add(f"{top}/{top}.def", os.path.join(args.top, f"{top}.def"), top, "layout", "", None,
         "flow/top/finish.tcl, final.def (make top-finish)")
     add(f"{top}/{top}.v", os.path.join(args.top, f"{top}.v"), top, "netlist", "", None,

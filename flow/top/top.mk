@@ -205,12 +205,45 @@ top-route: $(TOP_DIR)/12_detail_route.odb
 top-finish: $(TOP_DIR)/13_finish.odb
 top-gds: $(TOP_FINAL).gds
 
-# Everything that chip integration takes, in one folder; the top's timing views are
-# those of its sign-off, which times it on the tile's views.
+# The abstract, and a timing view for each corner in the func mode on the extracted
+# wires, each view written by a run of the router with that corner's Liberty of the
+# cells and of the tile alone. Each is redone when an input's content changes.
+TOP_VIEW_LEF      = $(TOP_DIR)/dunlin_ufd.lef
+TOP_VIEW_CORNERS  = slow typical fast
+TOP_VIEW_LIBS     = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_DIR)/dunlin_ufd_$(corner).lib)
+TOP_KIT_LIBS_slow    = $(TOP_SLOW_LIBS)
+TOP_KIT_LIBS_typical = $(subst _SS_,_TT_,$(TOP_SLOW_LIBS))
+TOP_KIT_LIBS_fast    = $(TOP_FAST_LIBS)
+TOP_TILE_LIB_slow    = $(TILE_LIB_SLOW)
+TOP_TILE_LIB_typical = $(TOP_TILE_DIR)/dunlin_tile_typical.lib
+TOP_TILE_LIB_fast    = $(TILE_LIB_FAST)
+
+$(TOP_DIR)/abstract.sum: FORCE | $(TOP_DIR)/13_finish.odb $(TILE_LEF) $(TILE_LIB_SLOW)
+	@$(call top_stamp,$@,flow/top/abstract.tcl $(TOP_COMMON) $(TILE_LEF) $(TILE_LIB_SLOW) $(TOP_FINAL).odb)
+
+$(TOP_VIEW_LEF): $(TOP_DIR)/abstract.sum
+	@$(call top_run,abstract,$(TOP_ENV) $(PNR_SCRIPT) flow/top/abstract.tcl,$@)
+
+# $(call top_view,CORNER)
+define top_view
+TOP_VIEW_INPUTS_$(1) = flow/top/views.tcl $(TOP_COMMON) $(TOP_SDC) $(TILE_LEF) $(TOP_TILE_LIB_$(1)) $(TOP_KIT_LIBS_$(1))
+TOP_VIEW_ENV_$(1)    = $(TOP_ENV) LIB_FILES="$(strip $(TOP_KIT_LIBS_$(1)))" TILE_LIB=$(TOP_TILE_LIB_$(1)) SIGNOFF_MODE=func VIEW_CORNER=$(1)
+
+$(TOP_DIR)/views_$(1).sum: FORCE | $(TOP_DIR)/13_finish.odb $(TILE_LEF) $(TOP_TILE_LIB_$(1))
+	@$$(call top_stamp,$$@,$$(TOP_VIEW_INPUTS_$(1)) $(TOP_FINAL).odb $(TOP_FINAL).spef)
+
+$(TOP_DIR)/dunlin_ufd_$(1).lib: $(TOP_DIR)/views_$(1).sum
+	@$$(call top_run,views_$(1),$$(TOP_VIEW_ENV_$(1)) $(PNR_SCRIPT) flow/top/views.tcl,$$@)
+endef
+
+$(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(call top_view,$(corner))))
+
+# Everything that chip integration takes, in one folder.
 TOP_HANDOFF       = $(TOP_DIR)/handoff
-top-handoff: $(TOP_FINAL).gds tile-handoff
+top-handoff: $(TOP_FINAL).gds $(TOP_VIEW_LEF) $(TOP_VIEW_LIBS) tile-handoff
 	@mkdir -p $(TOP_HANDOFF)
 	cp $(TOP_FINAL).gds $(TOP_HANDOFF)/dunlin_ufd.gds
+	cp $(TOP_VIEW_LEF) $(TOP_VIEW_LIBS) $(TOP_HANDOFF)/
 	cp $(TOP_FINAL).def $(TOP_HANDOFF)/dunlin_ufd.def
 	cp $(TOP_FINAL).v $(TOP_HANDOFF)/dunlin_ufd.v
 	cp $(TOP_FINAL).spef $(TOP_HANDOFF)/dunlin_ufd.spef
