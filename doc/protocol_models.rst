@@ -464,117 +464,220 @@ specification is silent, and must be stated in the specification.
     table until its add has been sent in ADD.
 16. A tile takes a notice in any cycle. A notice is expected only in UNION and
     ADD, and any message that the tile's state does not expect is an error of
-    the design, which the bench checks with an assertion.
+    the design, for an assertion in the design to check (section 9).
 
 8 Bench cases
 =============
 
-Each counterexample of section 6, and each scenario of sections 2.3 and 3.2,
-is described below as a case for the top-level bench. The cases are not yet in
-the bench. They were written for the six-round window of the first plan, in
-which south tiles hold rounds 0 to 2, and must be placed again into the
-four-round window before they are added. A check is named ``(r, b, k)`` as in
-the specification, section 2.1. Every weight not listed is
-15, and an edge of weight 0 is full at load, so step 1 forms the clusters. A
-weight-1 edge with a growing end fills in step 2. Expected corrections come
-from the reference model, and in every case the window must close.
+The counterexamples of section 6 and the scenarios DR-3, DR-5 and S_RACE give
+eight cases to the protocol run of the top-level bench (Dunlin-UFD top-level
+testbench, section 4), and each subsection below names the scenario or the
+fault variants that its case stands for. ANSWER_NO_CREDIT, NOTICE_NO_CREDIT,
+LINK_IN_FIND, LOSER_BY_ID, the STRAY variants and the scenarios S_LOSER and
+S_ADDS have no case of their own. The cases were first written for the
+six-round window of the first plan, in which south tiles hold rounds 0 to 2.
+The reference model's case generator places them into the four-round window,
+in which south tiles hold rounds 0 and 1 (Decoder test cases, section 4). A
+case whose checks lie in rounds 0 and 1 keeps them, and a case that crosses
+the spine moves one round down, so that every check keeps its tile and every
+spine edge stays a spine edge. The subsections below give each case as the
+bench runs it, under the name of its folder in ``tests/cases``.
+
+A check is named ``(r, b, k)`` as in the specification, section 2.1. Every
+weight not listed is 15, and an edge of weight 0 is full at load, so step 1
+forms the clusters. A weight-1 edge with a growing end fills in step 2. An odd
+cluster left by a collision would grow over edges of weight 15 for 16 to 46
+steps, so the cases of sections 8.1 to 8.3 add a short way to a boundary that
+fills only after the collision. The reference model gives the expected words,
+and its self-checks confirm that the named edges fill in their steps and that
+no other edge does (Dunlin-UFD reference model, section 6).
+
+The protocol run decodes the cases in the order 8.4, 8.5, 8.3, 8.2, 8.6, 8.1,
+8.7, 8.9 and 8.8, each after DECODE_EN is cleared and set again, and compares
+every window with the model's words, so in every case the window must close.
+The run takes 63 us of simulated time. It passed in all six sign-off runs of
+the bench on the tree of commit 2cbef83, three at each level, which the run
+record Bench: protocol cases and queued requests gives.
+
+The bench sees only the ports, so it cannot show which collision a case
+reached. Where a subsection names an outcome inside the design, it is one that
+the monitor build of the bench saw (Dunlin-UFD top-level testbench, section
+6). That build watched the request buffers, the crossbar credits and the links
+on one root from inside the design, and it is not part of the repository.
 
 8.1 DR-3 chain over tiles 0, 1 and 5
 ------------------------------------
 
-This case covers DR-3 and the faults ADD_AT_LINK, ADD_TO_WINNER and
-RETRY_OLD_ROOTS. The clusters and edges are listed below.
+dr3_chain_three_tiles is the bench case of DR-3 and of the faults ADD_AT_LINK,
+ADD_TO_WINNER and RETRY_OLD_ROOTS. It lies one round down from the first plan,
+and its clusters and edges are listed below.
 
 =======  ====  ===================================  =======  =============================
 Cluster  Size  Checks                               Defect   Weight-0 edges
 =======  ====  ===================================  =======  =============================
-A        3     (2,2,3) tile 0, (2,3,3) tile 1,      (2,2,3)  E0 of (2,2,3), T of (2,3,3)
-               (3,3,3) tile 5
-B        4     (2,3,4), (2,4,4), (2,5,4), (1,5,4),  (2,4,4)  E0 of (2,3,4), E0 of (2,4,4),
-               all tile 1                                    T of (1,5,4)
-C        2     (4,3,3), (4,4,3), tile 5             (4,3,3)  E0 of (4,3,3)
+A        3     (1,2,3) tile 0, (1,3,3) tile 1,      (1,2,3)  E0 of (1,2,3), T of (1,3,3)
+               (2,3,3) tile 5
+B        4     (1,3,4), (1,4,4), (1,5,4), (0,5,4),  (1,4,4)  E0 of (1,3,4), E0 of (1,4,4),
+               all tile 1                                    T of (0,5,4)
+C        2     (3,3,3), (3,4,3), tile 5             (3,3,3)  E0 of (3,3,3)
 =======  ====  ===================================  =======  =============================
 
-The weight-1 edges are E1 of (2,2,3) to B (owned by tile 0), E1 of (2,3,3) to
-B (owned by tile 1) and T of (3,3,3) to C (owned by tile 5). In step 2 C
+The weight-1 edges are E1 of (1,2,3) to B (owned by tile 0), E1 of (1,3,3) to
+B (owned by tile 1) and T of (2,3,3) to C (owned by tile 5). In step 2 C
 loses to A and A loses to B, and one of the two edges between A and B is
 refused or finds one root. Which check of A is its root depends on the order
 of the unions in step 1, and the collision holds in every order. The cluster
-of 9 is odd and keeps growing.
+of 9 is odd and reaches the upper time boundary at step 3 over T of (3,3,3),
+of weight 2. The window reports two corrections in round 1 and a trailer with
+3 steps.
 
 8.2 One loser named by two tiles
 --------------------------------
 
-This case covers NO_ROOT_CHECK, NO_REFUSAL_ANSWER and ARBITER_BOTH. The
-singleton P = (0,3,3) in tile 1 sits between Q = {(0,4,3), (0,5,3)} in tile 1
-(E0 of (0,4,3) weight 0) and R = {(0,2,3), (1,2,3)} in tile 0 (T of (0,2,3)
-weight 0). The defects are (0,3,3), (0,4,3) and (0,2,3). E0 of (0,3,3), owned
-by tile 1, and E0 of (0,2,3), owned by tile 0, have weight 1. In step 2 both
+loser_named_twice is the bench case of NO_ROOT_CHECK, NO_REFUSAL_ANSWER and
+ARBITER_BOTH, and keeps its checks in rounds 0 and 1. The singleton
+P = (0,3,3) in tile 1 sits between Q = {(0,4,3), (0,5,3)} in tile 1 (E0 of
+(0,4,3) weight 0) and R = {(0,2,3), (1,2,3)} in tile 0 (T of (0,2,3) weight
+0). The defects are (0,3,3), (0,4,3) and (0,2,3). E0 of (0,3,3), owned by
+tile 1, and E0 of (0,2,3), owned by tile 0, have weight 1. In step 2 both
 tiles name P as the loser. One link is granted, and the other is refused,
 answered and retried in a second union round, or finds the new root of P. The
-result is one cluster of 5 with 3 defects.
+result is one cluster of 5 with 3 defects, which reaches the west boundary at
+step 5 over E0 of (0,1,3), of weight 2, and E0 and W0 of (0,0,3), of weight 1.
+The window reports four corrections in round 0 and a trailer with 5 steps.
+
+In the monitor build tile 1 links P first, and the walk of tile 0 then finds
+the new root of P, so no link on P comes from the crossbar and none is
+refused. The refusal is reached in case 8.8.
 
 8.3 Chain of links in one step
 ------------------------------
 
-This case covers ADD_TO_WINNER. The checks (0,1,2) and (0,2,2) in tile 0 and
-(0,3,2) in tile 1 are singletons joined by E0 of (0,1,2) and E0 of (0,2,2),
-both of weight 0, with one defect at (0,1,2). In step 1 the middle check wins
-the first link and loses the second, so the add of (0,1,2) must walk to the
-final root.
+link_chain_one_step is the bench case of ADD_TO_WINNER and lies in round 0 as
+first written. The checks (0,1,2) and (0,2,2) in tile 0 and (0,3,2) in tile 1
+are singletons joined by E0 of (0,1,2) and E0 of (0,2,2), both of weight 0,
+with one defect at (0,1,2). In step 1 the middle check wins the first link and
+loses the second, so the add of (0,1,2) must walk to the final root. The
+cluster of 3 is odd and reaches the west boundary at step 3 over E0 and W0 of
+(0,0,2), both of weight 1. The window reports two corrections in round 0 and a
+trailer with 3 steps.
 
 8.4 Lone defect reaching the boundary
 -------------------------------------
 
-This case covers BARRIER_TILES_ONLY and NO_ADD_NOTICE, and DR-4 without the
-link. The single defect (0,0,3) in tile 0 has W0 of weight 1. In step 2 W0
-fills, the boundary add is the only notice of the step, and the cluster must
-stop growing. The window reports one correction, round 0 and data qubit 6,
-and a trailer with 2 steps.
+lone_boundary_defect is the bench case of BARRIER_TILES_ONLY and
+NO_ADD_NOTICE, and of DR-4 without the link. The single defect (0,0,3) in
+tile 0 has W0 of weight 1. In step 2 W0 fills, the boundary add is the only
+notice of the step, and the cluster must stop growing. The window reports one
+correction, round 0 and data qubit 6, and a trailer with 2 steps. A second
+window without defects follows, in which step 1 goes from GROW to BFS_INIT,
+and it reports only a trailer with 1 step.
 
 8.5 Cluster formed in one tile beside the boundary
 --------------------------------------------------
 
-This case covers NO_LINK_NOTICE. The checks (0,0,3) and (0,1,3) in tile 0 are
-joined by E0 of (0,0,3) of weight 0, the defect is (0,0,3), and W0 of (0,0,3)
-has weight 2. The loser's list is touched only by the link notice of step 1.
-W0 fills in step 3, and every member must stop growing then. The window
-reports one correction, round 0 and data qubit 6, and a trailer with 3 steps.
+cluster_beside_boundary is the bench case of NO_LINK_NOTICE. The checks
+(0,0,3) and (0,1,3) in tile 0 are joined by E0 of (0,0,3) of weight 0, the
+defect is (0,0,3), and W0 of (0,0,3) has weight 2. The loser's list is touched
+only by the link notice of step 1. W0 fills in step 3, and every member must
+stop growing then. The window reports one correction, round 0 and data qubit
+6, and a trailer with 3 steps.
 
 8.6 Pointer chain over three tiles
 ----------------------------------
 
-This case covers FORWARD_READS. The singletons (2,2,3) in tile 0, (2,3,3) in
-tile 1 and (3,3,3) in tile 5, with defects at (2,2,3) and (3,3,3), are joined
-by E0 of (2,2,3), owned by tile 0, and T of (2,3,3), owned by tile 1, both of
-weight 1. In step 2 (2,2,3) loses to (2,3,3) and (2,3,3) loses to (3,3,3), so
+pointer_chain_three_tiles is the bench case of FORWARD_READS and lies one
+round down from the first plan. The singletons (1,2,3) in tile 0, (1,3,3) in
+tile 1 and (2,3,3) in tile 5, with defects at (1,2,3) and (2,3,3), are joined
+by E0 of (1,2,3), owned by tile 0, and T of (1,3,3), owned by tile 1, both of
+weight 1. In step 2 (1,2,3) loses to (1,3,3) and (1,3,3) loses to (2,3,3), so
 the add walk of tile 0 reads a pointer in tile 1 that leads to tile 5, and
-tile 1 must answer it. The cluster of 3 is even and stops.
+tile 1 must answer it. The cluster of 3 is even and stops. The window reports
+one correction in round 1 and a trailer with 2 steps.
 
 8.7 Seven finds each way across a seam
 --------------------------------------
 
-This case covers DR-5 and WRITEBACK_ROOT0. Cluster X holds (0,2,k) and
-(0,3,k) for k = 0 to 6, joined by E0 of (0,2,k) and E1 of (0,2,k) of weight
-0, with one defect at (0,2,0). Cluster Y is the same in round 1, with one
-defect at (1,3,6). The T edges of (0,2,k), owned by tile 0, and of (0,3,k),
-owned by tile 1, have weight 1, so fourteen edges between X and Y fill in
-step 2, seven in each tile. Both clusters span the seam, so the walks of a
-tile cross it wherever a root lies on the other side. Where the roots land
-depends on the order of the unions in step 1, so the bench confirms with a
-crossbar monitor that RD messages pass both ways in step 2. The cluster of 28
-is even and stops.
+seven_finds_each_way is the bench case of DR-5 and WRITEBACK_ROOT0. Two
+clusters X and Y span the seam of tiles 0 and 1 and are joined by seven edges
+owned by each tile in one step. As first written, both clusters had their root
+in tile 1, because at step 1 every root is the highest id of its cluster, and
+tile 1 would have sent no read to tile 0. Each cluster therefore forms at load
+in two parts, joined over the seam at step 2, so that the larger part holds
+the root. The parts are listed below. Within a part the checks are joined at
+load by the E0 and E1 edges between its columns, of weight 0.
+
+=======  =====  ====================  ====================  =======  =================
+Cluster  Round  Part in tile 0        Part in tile 1        Defect   Seam edge, weight
+=======  =====  ====================  ====================  =======  =================
+X        0      columns 0 to 2, 21    columns 3 and 4, 14   (0,2,0)  E0 of (0,2,0), 1
+                checks                checks
+Y        1      columns 1 and 2, 14   columns 3 to 5, 21    (1,3,6)  E0 of (1,2,6), 1
+                checks                checks
+=======  =====  ====================  ====================  =======  =================
+
+After step 2 the root of X is in tile 0 and that of Y in tile 1, each cluster
+of 35 checks. The T edges of (0,2,k), owned by tile 0, and of (0,3,k), owned
+by tile 1, have weight 3 for k = 0 to 6, so the fourteen edges between X and
+Y fill in step 3, seven in each tile. The walks of tile 0 read the pointers of
+Y in tile 1, and those of tile 1 the pointers of X in tile 0. The cluster of
+70 is even and stops, and the window reports 13 corrections and a trailer with
+3 steps. In the monitor build tile 0 sent 33 reads to tile 1 and tile 1 sent
+18 reads to tile 0 over the window.
 
 8.8 Link on a root while its own tile walks to it
 -------------------------------------------------
 
-This case covers COMPRESS_ROOT and S_RACE. A root is named as loser by a link
-from another tile while its own tile walks to it. Case 8.2 has this form,
-because tile 1 walks to P for its own edge while the link of tile 0 on P
-reaches the arbiter of tile 1. The ports give no control of the cycle in which
-the two meet, so the case runs with many random seeds of the defect pattern
-around it, and the RTL carries an assertion that a root that lost a link never
-points to itself again.
+link_during_walk is the bench case of COMPRESS_ROOT and S_RACE. A root is
+named as loser by a link from another tile while its own tile walks to it.
+Case 8.2 has this form, because tile 1 walks to P for its own edge while the
+link of tile 0 on P reaches the arbiter of tile 1. The ports give no control
+of the cycle in which the two meet, so this case varies the work ahead of
+them.
+
+The case places the clusters of 8.2 with Q above P, Q = {(1,3,3), (1,4,3)}
+joined by E0 of (1,3,3) of weight 0, so that the edge P-Q is T of (0,3,3),
+which the engine of tile 1 takes after the E0 and E1 slots of round 0. R and
+E0 of (0,2,3) of weight 1 are as in 8.2, the defects are P, (1,4,3) and
+(0,2,3), and T of (0,3,3) has weight 1. Every other edge of these five checks
+has weight 4. Four windows surround them in tiles 0 and 1 with weights 1 to 3 and
+with defects at 5 to 20 percent outside P, Q, R and their neighbours, drawn
+from a fixed seed, so that a different number of work items stands ahead of
+the edges of P in both engines.
+
+In the monitor build the link of tile 1 on P came first in windows 1 and 3
+and that of tile 0 in windows 2 and 4, and in windows 2 and 3 the other
+tile's link on P was refused. The cycle in which the walk of tile 1 read P was
+not observed, so the build does not show that a walk met a link on P in the
+same cycle. The RTL carries no assertion that a root which lost a link never
+points to itself again, and the bench cannot check it from the ports.
+
+8.9 Requests queued at one tile
+-------------------------------
+
+queued_requests comes from no scenario of the models, which hold request
+buffers of depth 2 (section 2.2). In the monitor build no other run of the
+bench queued a request behind the head of a tile's request input. A tile
+answers a read in the cycle after it arrives, and the request and response
+credits go round in about the same number of cycles, so reads alone never
+queue. A LINK waits at the head for one cycle when the merge arbiter takes a
+local link first, and this case puts requests behind such a LINK.
+
+A cluster A in round 1 of tile 0 takes an even cluster C over the seven other
+tiles at step 2, so that one root in tile 0 is the root of checks in every
+tile. At step 3 each of the seven tiles finds that root the loser to a larger
+even cluster Y and sends its LINK to tile 0 in the same union round, while the
+engine of tile 0 links seven pairs of its own in round 0 (six in the second
+window). Three of the pairs have a third check one pointer hop further, which
+moves the local links onto the cycles in which the LINKs arrive. The cluster
+turns neutral through W0 of (1,0,0) at step 4, and each of the two windows
+reports a trailer with 4 steps.
+
+In the monitor build the request buffer of tile 0 held two requests in both
+windows, and the crossbar held a request for tile 0 without a credit for 12
+cycles. No run filled a buffer to its 4 entries, nor did eight variants of
+the case with other pairs and pointer hops in tile 0. The queueing depends on
+the latency of the engine and the crossbar in the RTL.
 
 9 What was not run
 ==================
@@ -586,5 +689,20 @@ boundary adds, and its remote tile takes at most one action per cycle, so a
 request and a response never reach the tile in the same cycle, although both
 inputs can be full together. The single-class runs show no deadlock at the
 model's size only, and are no proof that one class would serve eight tiles
-with 4-entry buffers. The bench cases of section 8 are described here and are
-not yet written in the bench.
+with 4-entry buffers.
+
+The bench runs every case of section 8 on the RTL at the design's size, with
+eight tiles and 4-entry buffers, and leaves the points below open.
+
+* No run fills a request buffer to its 4 entries, so the back-pressure of a
+  full buffer is not exercised. The case of section 8.9 reaches two entries,
+  and the gap stands among the sign-off's open items
+  (bench-full-request-buffer).
+* Each outcome inside the design that section 8 names comes from the monitor
+  build, which is not part of the repository. The bench itself compares the
+  words at the ports.
+* In the monitor build the refusal of a link on a root that two tiles name
+  is reached in two windows of case 8.8 and not in case 8.2.
+* Neither the assertion of section 8.8 nor the assertion on unexpected
+  messages that rule 16 of section 7.2 calls for is in the RTL, and the
+  bench cannot check either of them from the ports.

@@ -37,7 +37,8 @@ At the tile the mutants left are a request-buffer entry that no run fills (no ru
 a second request at one tile, a gap listed in signoff/pending), and others that change no
 output: a loser choice or arbitration order that only moves which root wins, a lost reset
 of pointers that LOAD always writes first, and a bus-mode bit that selects the same
-outputs in both peeling modes. At the top the all-modules figure sits on its bar, and its
-four survivors change no output in RTL, among them a clamp that never isolates, which
-only the four-state netlist simulation can show. The clean-checkout CI run with both
-levels' mutants took 16 minutes 41 seconds.
+outputs in both peeling modes. The request-buffer mutant has been caught since the
+protocol run was added (Bench: protocol cases and queued requests). At the top the
+all-modules figure sits on its bar, and its four survivors change no output in RTL, among
+them a clamp that never isolates, which only the four-state netlist simulation can show.
+The clean-checkout CI run with both levels' mutants took 16 minutes 41 seconds.
