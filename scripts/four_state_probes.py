@@ -145,8 +145,10 @@ def reference(instance, scope):
 
 
 # One bit per sequential output of the top module, and its printable name.
-def write_probes(path, flops, scope, source):
+def write_probes(path, flops, scope, source, scan_enable):
     lines = [BANNER.format(name=Path(path).name, what="outputs of every flop and latch of the top", source=source)]
+    lines.append(f"`define TILE_SCAN_ENABLE {scan_enable}")
+    lines.append("")
     lines.append(f"localparam int TOP_FLOP_BITS = {len(flops)};")
     lines.append("")
     lines.append("wire [TOP_FLOP_BITS-1:0] top_flop_q;")
@@ -168,6 +170,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True, help="top netlist")
     parser.add_argument("--top-module", default="dunlin_ufd")
+    parser.add_argument("--tile-module", default="dunlin_tile")
     parser.add_argument("--scope", default="dut", help="instance of the top in the bench")
     parser.add_argument("--netlist", action="append", default=[], help="further netlists to give cell flavours for")
     parser.add_argument("--models", nargs="+", required=True, help="kit cell models")
@@ -218,7 +221,23 @@ def main():
             flops.extend((name, pin) for pin in order if pin in outputs)
     if not flops:
         sys.exit(f"four_state_probes.py: no flop found in {args.top_module}")
-    write_probes(args.probes, flops, args.scope, args.top)
+    # The tile's scan enable as the fill forces it. In a tile netlist the port
+    # net is one with the top's scan_en tree, which also feeds top flops, so
+    # the fill forces the output of the port's one load inside the tile.
+    scan_enable = "scan_en"
+    for path in args.netlist:
+        modules = split_modules(Path(path).read_text())
+        if args.tile_module not in modules:
+            continue
+        body = modules[args.tile_module]
+        loads = re.findall(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(([^;]*?)\);", body, re.M | re.S)
+        loads = [(cell, name) for cell, name, pins in loads
+                 if re.search(r"\.\w+\(\s*scan_en\s*\)", pins)]
+        if len(loads) != 1 or not loads[0][0].startswith("BUF"):
+            sys.exit(f"four_state_probes.py: scan_en of {args.tile_module} in {path} has loads "
+                     f"{loads}, not one buffer")
+        scan_enable = f"{loads[0][1]}.Y"
+    write_probes(args.probes, flops, args.scope, args.top, scan_enable)
     print(f"four_state_probes.py: {len(flops)} flop outputs in {args.top_module}, "
           f"{len(flavoured)} LVT and SLVT cells as RVT shells, their Liberty functions equal to RVT, "
           f"{len(physical)} physical cells as empty modules")
