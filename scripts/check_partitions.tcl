@@ -23,7 +23,8 @@ if {![file exists $::env(CHECK_DEF)]} {
 # count, because the grid leaves small fill patches on M3 beside its via stacks.
 set slvt_limit      35.0
 set channel_limit   12.0
-set use_limit       52.0
+set use_target      52.0
+set use_band        1.0
 set signal_top      [dict get {tile M6 top M7} $level]
 set supply_plan [dict get {
   tile {VDD {M1 M2 M5 M6} VSS {M1 M2 M5 M6}}
@@ -114,9 +115,13 @@ if {$level eq "tile"} {
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set use_pct   [expr {100.0 * $used_area / $core_area}]
   set stage     [expr {$routed ? "routed" : "placed, not routed"}]
-  verdict use [expr {$use_pct <= $use_limit}] \
-    [format "%.1f um2 of cells and taps over %.1f um2 of core, %.2f%% (limit %.0f%%, %s)" \
-       $used_area $core_area $use_pct $use_limit $stage]
+  # A routed tile lands within a point of the target either way; a placed one
+  # may stand below it, since the tree and repair still add cells.
+  set use_high [expr {$use_target + $use_band}]
+  set use_low  [expr {$routed ? $use_target - $use_band : 0.0}]
+  verdict use [expr {$use_pct >= $use_low && $use_pct <= $use_high}] \
+    [format "%.1f um2 of cells and taps over %.1f um2 of core, %.2f%% (target %.0f%%, %.0f%% to %.0f%%, %s)" \
+       $used_area $core_area $use_pct $use_target $use_low $use_high $stage]
 }
 
 # ---------------------------------------------------------------------------
