@@ -1,0 +1,56 @@
+==============================
+Continuous integration time
+==============================
+
+1 Runs
+======
+
+The CI of the first full pass built both levels to GDS and ran every own check on the
+routed layouts: 21 steps in 49 min 56 s on a clean checkout of a97a740. From commit
+44ea81b, CI keeps what the requirements put there (the bench groups with coverage and
+mutants at both levels, the tile through detailed placement with the checks of every
+stage, its equivalence, early sign-off of both levels, the floorplan and scan check, and
+the bad-input cases that need no routed layout), in two lanes side by side. The routed
+layout checks moved to ``make checks``, which ``make signoff`` runs after both whole
+sign-offs.
+
+Each run below is ``env -i PATH=$PATH bash .ci/run`` on a clean clone with an empty build
+folder.
+
+==========  ========================  ===============  ====================================
+Commit      Steps                     Wall time        Load on the machine
+==========  ========================  ===============  ====================================
+a97a740     21 of 21 passed           49 min 56 s      other jobs
+44ea81b     13 of 13 passed           21 min 08 s      a tile sign-off and a top layout run
+44ea81b     13 of 13 passed           20 min 41 s      a whole tile sign-off at 8 threads
+0d17aae     13 of 13 passed           17 min 38 s      a tile sign-off at 6 threads
+==========  ========================  ===============  ====================================
+
+2 Steps
+=======
+
+The step times of the last run are listed below. The top's bench groups, mutants above
+all, set the wall time, since the other lane takes about 15 minutes in all.
+
+=====================  ========
+Step                   Time
+=====================  ========
+lock                   4 s
+ci-bench-top           1,046 s
+ci-bench-tile          566 s
+tile-synth             9 s
+tile-place             16 s
+tile-equiv             10 s
+tile-early             123 s
+tile-check             10 s
+tile-check-cases       12 s
+top-synth              22 s
+top-early              116 s
+checks-upf-cases       8 s
+checks-ir-power-case   7 s
+=====================  ========
+
+The top's early sign-off now reads its synthesized netlist without a tile timing view,
+since CI no longer routes the tile, so it judges no path through a tile (its report says
+so). The stage checks of the tile flow (unconstrained endpoints, unmatched constraints,
+illegal placement, unconnected supplies) have no bad-input recipe of their own.
