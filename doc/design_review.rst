@@ -76,7 +76,7 @@ the reference model.
      - The tile clock runs while tile reset and isolation are held, then reset and
        then isolation are released (specification, sections 8.3 and 6.3).
      - ``test=power_cycle``; four-state simulation of the final top netlist
-       (``make top-four-state``, runs/top_signoff.rst)
+       (``make top-four-state``, runs/signoff_52.rst)
    * - DR-7
      - high
      - ``rst_n`` during array-off clears POWER, the clamps open, and unknown tile
@@ -84,7 +84,7 @@ the reference model.
      - POWER resets to array-off. No reset opens a clamp (specification, section 8.2).
      - ``test=reset_clk``; four-state simulation of the final top netlist with
        ``rst_n`` pulsed while the array is off (``make top-four-state``,
-       runs/top_signoff.rst)
+       runs/signoff_52.rst)
    * - DR-8
      - high
      - A defect whose edges all have weight 0 never grows and the window never
@@ -109,15 +109,17 @@ the reference model.
        measured workload), checkerboard bumps over the tiles, M8 and M9 sized by a
        grid-only IR run.
      - Grid-only IR run in runs/; sign-off ir at both levels and the per-rail sum at
-       1.25 times the peak power (``make checks-ir``, runs/top_signoff.rst)
+       1.25 times the peak power (``make checks-ir``, runs/signoff_52.rst)
    * - DR-11
      - medium
      - An outline sized at 52% from the synthesized area grows to 63 to 73% after
        scan, the tree and hold repair.
-     - The outline is the synthesized area times 1.12 for scan and 1.2 for the tree
-       and repair, corrected after the first placement with a tree.
-     - Floorplan check on the placed tile; routed utilization 45.5% in the tile's
-       whole sign-off (runs/tile_signoff.rst), so the outline stands
+     - The outline was first the synthesized area times 1.12 for scan and 1.2 for the
+       tree and repair. The first routed tile grew it by 18% and routed at 45.5%, so
+       the outline is now the synthesized area times the measured 1.18, at 52%
+       (specification, section 9.1).
+     - Floorplan check on the placed tile; routed utilization 52.1% in the tile's
+       second whole sign-off (runs/signoff_52.rst)
    * - R2-1
      - high
      - Two data errors in the last round betwee checks A and C are matched to the
