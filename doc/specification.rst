@@ -606,13 +606,14 @@ its figures are listed below (run "Second whole sign-off of both levels").
 ===========================================  ==================  ==================
 Figure                                       SS                  FF
 ===========================================  ==================  ==================
-Insertion, clk port to any flop              394.3 to 482.5 ps   237.9 to 296.0 ps
-Skew across the hierarchy                    26.2 ps             19.3 ps
-Tile, clk pin to its flops                   185.8 to 191.2 ps
+Insertion, clk port to any flop              403.3 to 486.8 ps   247.4 to 302.7 ps
+Skew across the hierarchy                    21.2 ps             15.6 ps
+Tile, clk pin to its flops (flow's report)   185.8 to 191.2 ps
 ===========================================  ==================  ==================
 
 Hold is repaired at FF to 15 ps in the tile and 10 ps in the top, and every level keeps at
-least 5 ps at FF in its own sign-off and in flat timing. The margin covers two effects seen
+least 5 ps at FF in its own sign-off and in flat timing (the run above: +13.6 ps in the
+tile, +10.1 ps in the top, +6.3 ps flat). The margin covers two effects seen
 on the routed layouts: the sign-off reads hold up to 2 ps below the flow's own report, and
 flat timing counts the syndrome port's budget from the mean arrival of all registers, the
 tiles' included, which moves its reference a few ps earlier than in the top alone.
@@ -637,8 +638,25 @@ Bumps                  50 um pitch over the whole block, VDD over the spine, VDD
 =====================  ==================================================================
 
 The top's straps were sized by a grid-only analysis before the first placement, with
-15 mW on each tile and 10 mW in the spine. On the tile's own outline it gives 0.47% on
-VDD, 0.75% on VDD_DEC and 0.71% on VSS.
+15 mW on each tile and 10 mW in the spine. The spine's M5 and M6 straps stop 2.16 um short
+of every tile, since a strap that ends at a tile's pin edge blocks the pins beneath it.
+On the 401.9 um die the bumps stand in 8 columns: 8 VDD bumps over the spine and 16 each of
+VDD_DEC and VSS over the tiles. The static drop on the signed-off layouts is listed below
+(run "Second whole sign-off of both levels"), at the peak workload's power from the
+sign-off and at 1.25 times that power from the project's own analysis.
+
+===========  ====================  =================================  ===========
+Rail         Sign-off, at the      1.25 times the peak, tile and      Limit at
+             load (limit 2.0%)     top added                          1.25 times
+===========  ====================  =================================  ===========
+VDD          0.579%                0.504%                             3%
+VDD_DEC      0.685%                0.693% (0.179% in the tile)        3%
+VSS          0.948%                1.064% (0.187% in the tile)        3%
+===========  ====================  =================================  ===========
+
+The tile's own drop at the load is 0.228% against its 0.4%. The two analyses differ in
+their model of the grid, so the sign-off's figure at the load can exceed the project's at
+1.25 times it on VDD.
 
 12 Throughput
 =============
