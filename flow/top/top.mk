@@ -30,11 +30,13 @@ TOP_SYNTH_NETLIST = $(TOP_DIR)/1_synth.v
 
 # The hardened tile's abstract and slow timing view, from the tile's own flow
 # (make tile-views), which layout makes first where they are missing. Synthesis
-# takes the view where it exists, and else the tile's RTL ports.
+# waits for the slow view too: taken only where it already existed, it left a
+# clean build's top synthesized on the tile's ports alone, and the next make
+# synthesized the top again.
 TOP_TILE_DIR     ?= build/tile
 TILE_LEF         ?= $(TOP_TILE_DIR)/dunlin_tile.lef
 TILE_LIB_SLOW    ?= $(TOP_TILE_DIR)/dunlin_tile_slow.lib
-TOP_TILE_LIB      = $(wildcard $(TILE_LIB_SLOW))
+TOP_TILE_LIB      = $(TILE_LIB_SLOW)
 
 # Bumps: pitch and pad in um.
 BUMP_PITCH        = 50
@@ -72,7 +74,7 @@ top_run = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && echo "top: $(1)" && \
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
-$(TOP_DIR)/1_synth.sum: FORCE
+$(TOP_DIR)/1_synth.sum: FORCE | $(TOP_TILE_LIB)
 	@$(call top_stamp,$@,tools/synth_top.tcl $(TOP_SDC) $(TOP_RTL) $(TOP_TILE_LIB))
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.sum
