@@ -9,52 +9,58 @@ Dunlin-UFD (``dunlin_ufd``) is delivered to the chip as one hard block in ASAP7.
 eight hardened decoder tiles (``dunlin_tile``) on the switched rail VDD_DEC and the top
 level on the always-on VDD, routed to GDS with the tiles' layouts streamed in. The block
 has no macros besides its own tiles. Each table below names the run that gave its figures.
-The layout figures are those of the routed top of the run "Top: first whole sign-off run"
-and of the routed tile of the run "Tile: first whole sign-off run" (both in runs/), read
-from their LEF abstracts and sign-off reports.
+The layout figures are those of the routed top and tile of the run
+"Second whole sign-off of both levels" (runs/), read from both levels' sign-off reports, the
+tile's LEF abstract, the top's final DEF and the reports of the checks on the same layouts.
 
 1.1 Outline
 -----------
 
-The outline and placement figures of the block are listed below.
+The outline and placement figures of the block are listed below, from the run
+"Second whole sign-off of both levels".
 
 =============================  ===========================================================
 Figure                         Value
 =============================  ===========================================================
-Outline                        424.764 x 260.550 um, 110,672 um2
-Outline in rows and sites      965 rows of 0.270 um by 7,866 sites of 0.054 um
+Outline                        401.868 x 247.590 um, 99,498 um2
+Outline in rows and sites      917 rows of 0.270 um by 7,442 sites of 0.054 um
 Orientation                    R0 as delivered, for which the edges in these notes are given
 Tiles                          4 south of the spine at R0 and 4 north of it mirrored about
-                               the x axis (MX), each 95.688 x 97.200 um
-Spine                          49.95 um between the tile rows, across the full width
-Channels between tiles         9.72 to 10.15 um
+                               the x axis (MX), each 89.964 x 90.720 um
+Spine                          49.950 um between the tile rows, across the full width
+Channels between tiles         9.828 to 10.260 um
+Tiles to the outline           6.048 um at the west and east edges, 8.100 um at the south
+                               and north edges
 =============================  ===========================================================
 
 1.2 Pins
 --------
 
 Every signal pin stands on the west or east edge of the outline, within the spine's
-height, except clk. The pins are listed below by interface from the abstract of the routed
-top, with their positions in um above the south edge. M4 pins are 0.084 x 0.024 um and M6
-pins 0.069 x 0.032 um, at least two tracks apart.
+height, except clk. The pins are listed below by interface from the final DEF of the routed
+top of the run "Second whole sign-off of both levels", with their positions in um above
+the south edge. The build of that run holds no abstract of the top, and the abstract takes
+every signal pin as placed in the DEF (section 7.2). M4 pins are 0.084 x 0.024 um and M6
+pins 0.069 x 0.032 um (clk 0.070 x 0.032 um), at least two tracks apart.
 
 ==============  ===============================  ====  =====  ======  ==============
 Interface       Ports                            Pins  Edge   Layers  Position (um)
 ==============  ===============================  ====  =====  ======  ==============
 Clock           clk                              1     west   M6      10.0
-Decoder reset   rst_n                            1     west   M4      121.3
-Syndrome input  syn_valid, syn_data, syn_ready   98    west   M4, M6  121.4 to 129.0
-APB             pclk, presetn, apb_*             83    west   M4, M6  130.3 to 140.3
-Scan enable     scan_en                          1     west   M4      130.0
-Scan inputs     scan_in[35:0]                    36    west   M4, M6  107.5 to 153.1
-Corrections     cor_valid, cor_data, cor_ready   34    east   M4, M6  117.6 to 138.3
-Scan outputs    scan_out[35:0]                   36    east   M4, M6  107.5 to 153.1
+Decoder reset   rst_n                            1     west   M4      114.3
+Syndrome input  syn_valid, syn_data, syn_ready   98    west   M4, M6  114.9 to 123.1
+APB             pclk, presetn, apb_*             83    west   M4, M6  123.8 to 134.0
+Scan enable     scan_en                          1     west   M4      142.1
+Scan inputs     scan_in[35:0]                    36    west   M4, M6  101.1 to 146.6
+Corrections     cor_valid, cor_data, cor_ready   34    east   M4, M6  113.1 to 134.7
+Scan outputs    scan_out[35:0]                   36    east   M4, M6  101.1 to 146.6
 Supplies        VDD, VDD_DEC, VSS                3     over   M9      section 2.1
 ==============  ===============================  ====  =====  ======  ==============
 
-The west edge carries 220 signal pins and the east edge 70. The tile has all its signal
-pins on M5 along the edge that faces the spine and its supply pins on M6 straps. Ports and
-their functions are given in the interface description, sections 1 and 3.
+The west edge carries 220 signal pins and the east edge 70. The tile's abstract of the same
+run places all 495 of its signal pins on M5 along the edge that faces the spine, 6.816 to
+80.664 um from its west corner, and its supply pins on 16 VDD and 16 VSS straps on M6.
+Ports and their functions are given in the interface description, sections 1 and 3.
 
 1.3 Keep-outs and layers
 ------------------------
@@ -65,16 +71,16 @@ halo of its own. Inside the outline the top keeps its cells 2.16 um from every t
 and the tile keeps its pins 2.0 um from its corners.
 
 The use of each routing layer is listed below, with the signal wire length on each layer
-from the top's whole sign-off run.
+from the top's sign-off report of the run "Second whole sign-off of both levels".
 
 =========  ====================================================  ===========  =============
 Layer      Use in the block                                      Top wire     Chip
 =========  ====================================================  ===========  =============
 M1         Cell pins and rails                                   0 um         no wire over
-M2, M3     Signal wires, rails (M2)                              214,061 um   no wire over
-M4         Signal wires, top pins                                186,572 um   no wire over
-M5, M6     Signal wires, tile pins (M5), tile straps, top pins   201,648 um   no wire over
-M7         Top signal wires, clock trunk, top straps             27,151 um    no wire over
+M2, M3     Signal wires, rails (M2)                              230,786 um   no wire over
+M4         Signal wires, top pins                                172,940 um   no wire over
+M5, M6     Signal wires, tile pins (M5), tile straps, top pins   182,496 um   no wire over
+M7         Top signal wires, clock trunk, top straps             22,951 um    no wire over
 M8, M9     Supply mesh only, supply pins on M9                   0 um         bumps only
 =========  ====================================================  ===========  =============
 
@@ -104,40 +110,43 @@ own supply pins VDD and VSS, and the top joins them to VDD_DEC and VSS.
 2.2 Bump map
 ------------
 
-Bumps stand at a 50 um pitch over the whole block, with 20 um pads, in 5 rows of 9.
+Bumps stand at a 50 um pitch over the whole block, with 20 um pads, in 5 rows of 8.
 Positions are pad centres in um from the south-west corner of the outline, and column ``c``
-(0 to 8) is at x = 12.382 + 50c. The nets of each row are listed below, from the bump map of
-the top's grid in its whole sign-off run. ``dunlin_ufd_bumps.csv`` in the hand-off gives
-every bump with its position and net.
+(0 to 7) is at x = 25.934 + 50c. The nets of each row are listed below from the committed
+bump map of the top's grid (``doc/bump_map.csv``), because the build of the run
+"Second whole sign-off of both levels" kept no copy of it. Every feed point of that
+run's IR check (section 2.4) lies on one of its pads. ``dunlin_ufd_bumps.csv`` in the
+hand-off gives every bump with its position and net.
 
 ===  ========  ==========================================  ========  ========  ========
 Row  y (um)    Nets                                        VDD       VDD_DEC   VSS
 ===  ========  ==========================================  ========  ========  ========
-0    30.275    VDD_DEC at even columns, VSS at odd         0         5         4
-1    80.275    VSS at even columns, VDD_DEC at odd         0         4         5
-2    130.275   VDD at every column (over the spine)        9         0         0
-3    180.275   VSS at even columns, VDD_DEC at odd         0         4         5
-4    230.275   VDD_DEC at even columns, VSS at odd         0         5         4
+0    23.795    VDD_DEC at even columns, VSS at odd         0         4         4
+1    73.795    VSS at even columns, VDD_DEC at odd         0         4         4
+2    123.795   VDD at every column (over the spine)        8         0         0
+3    173.795   VSS at even columns, VDD_DEC at odd         0         4         4
+4    223.795   VDD_DEC at even columns, VSS at odd         0         4         4
 ===  ========  ==========================================  ========  ========  ========
 
 Over the tiles VDD_DEC and VSS alternate in a checkerboard, so every tile has VDD_DEC bumps
-in both of its bump rows. The block counts 9 VDD, 18 VDD_DEC and 18 VSS bumps.
+in both of its bump rows. The block counts 8 VDD, 16 VDD_DEC and 16 VSS bumps.
 
 2.3 Peak power
 --------------
 
 The power of the peak workload (the syndrome stream at 1%, every tile growing on every
-step) is listed below by rail, from the power check of the top's whole sign-off run on
-the final netlist with its parasitics. The static drop of section 2.4 is analysed at 1.25
-times these figures.
+step) is listed below by rail, from the top's power check in the run
+"Second whole sign-off of both levels" on the final netlist with its parasitics. The
+tiles count with the power of the tile's own run, and VDD is the rest of the top's total.
+The static drop of section 2.4 is analysed at 1.25 times these figures.
 
-=========  ======================  ====================
+=========  ======================  =======================
 Rail       Peak workload           1.25 times
-=========  ======================  ====================
-VDD        14.06 mW                17.57 mW
-VDD_DEC    65.87 mW (8.23 a tile)  82.30 mW (10.29 a tile)
-VSS        79.92 mW                99.90 mW
-=========  ======================  ====================
+=========  ======================  =======================
+VDD        13.98 mW                17.48 mW
+VDD_DEC    65.94 mW (8.24 a tile)  82.43 mW (10.30 a tile)
+VSS        79.93 mW                99.91 mW
+=========  ======================  =======================
 
 The power in array_off, with the tiles off and clk running, was not simulated.
 
@@ -147,17 +156,18 @@ The power in array_off, with the tiles off and clk running, was not simulated.
 The limit is 3% of 0.7 V a rail at 1.25 times the peak power, divided as 0.5% inside the
 tile and 2.5% in the top grid (specification, section 11). The drop of the worst tile
 copy is added to the top's worst drop on the same rail. The figures below come from the
-per-rail IR check (``make checks-ir``) on the routed layouts of both whole sign-off runs.
+per-rail IR check (``make checks-ir``) on the routed layouts of the run
+"Second whole sign-off of both levels".
 
 =========  =================  =================  =================  =======
 Rail       Tile               Top                Sum                Limit
 =========  =================  =================  =================  =======
-VDD        none               3.42 mV, 0.489%    3.42 mV, 0.489%    3%
-VDD_DEC    0.57 mV, 0.082%    3.60 mV, 0.514%    4.17 mV, 0.596%    3%
-VSS        0.56 mV, 0.081%    5.09 mV, 0.727%    5.65 mV, 0.808%    3%
+VDD        none               3.53 mV, 0.504%    3.53 mV, 0.504%    3%
+VDD_DEC    1.25 mV, 0.179%    3.60 mV, 0.514%    4.85 mV, 0.693%    3%
+VSS        1.31 mV, 0.187%    6.14 mV, 0.877%    7.45 mV, 1.064%    3%
 =========  =================  =================  =================  =======
 
-The top grid was fed at the bumps of section 2.2 (27 feed points on VDD and 108 each on
+The top grid was fed at the bumps of section 2.2 (24 feed points on VDD and 96 each on
 VDD_DEC and VSS). The chip's own drop up to the bump pads is not part of these figures.
 
 2.5 Power intent
@@ -194,27 +204,28 @@ buffered trunk on M7 runs north to the spine and east along it, and a balanced t
 the eight tile clock gates and the top's registers. The insertion delay from the clk port
 to every flop of the block, tiles included, and the skew across the hierarchy are listed
 below from flat timing across the hierarchy (``make flat-timing``) on the routed layouts
-of both whole sign-off runs, in mode func.
+of the run "Second whole sign-off of both levels", in mode func.
 
 ======  ====================  ========  ===============================
 Corner  Insertion             Skew      Limit
 ======  ====================  ========  ===============================
-SS      405.9 to 495.4 ps     20.7 ps   595 ps insertion, 100 ps skew
-FF      244.9 to 305.7 ps     21.4 ps   none at FF
+SS      403.3 to 486.8 ps     21.2 ps   595 ps insertion, 100 ps skew
+FF      247.4 to 302.7 ps     15.6 ps   none at FF
 ======  ====================  ========  ===============================
 
-The mean arrival at the top's registers is 460.4 ps at SS, 349.6 ps at TT and 287.4 ps at FF
-(top's whole sign-off run). A chip register that talks to the block's ports is clocked near
-that arrival, because the port budgets of section 4 count from it. clk must run whenever
-the block is used, also in array_off, because every APB register lives on clk.
+The mean arrival at the top's registers is 445.5 ps at SS, 337.8 ps at TT and 277.6 ps at FF
+(top's sign-off report, same run). A chip register that talks to the block's ports is
+clocked near that arrival, because the port budgets of section 4 count from it. clk must
+run whenever the block is used, also in array_off, because every APB register lives on clk.
 
 3.2 pclk
 --------
 
 pclk is the 100 MHz APB clock and is asynchronous to clk, so the chip need not balance it
-with clk. Its mean arrival at the top's registers is 66.3 ps at SS (top's whole sign-off
-run). Every path between the two clocks ends in a two-flop synchronizer or is held by a
-synchronized handshake, and the constraints bound it to one clk period with no hold check.
+with clk. Its mean arrival at the top's registers is 65.5 ps at SS (top's sign-off report
+of the run "Second whole sign-off of both levels"). Every path between the two clocks ends
+in a two-flop synchronizer or is held by a synchronized handshake, and the constraints bound
+it to one clk period with no hold check.
 
 3.3 Scan shift
 --------------
@@ -360,10 +371,11 @@ scan_out[35:32]  Last flop of each top      Top chains   Last flop of each top c
 
 In shift every output toggles with the shifted data and carries no meaning, and VDD_DEC
 must be on, because scan_en releases the clamps. In array_off no output is unknown. The
-four-state simulation of the final netlist (``make top-four-state``, top's whole sign-off
-run) showed no unknown value on any top output or top flop in 77,186 checked cycles, 6,470
-of them with the tile rail off. After power-up, reset and weight reload it compared 18
-decoded windows with the reference model's corrections.
+four-state simulation of the final netlist (``make top-four-state``, on the layout of the
+run "Second whole sign-off of both levels") showed no unknown value on any top
+output or top flop in 77,186 checked cycles, 6,470 of them with the tile rail off. After
+power-up, reset and weight reload it compared 18 decoded windows, with 71 corrections,
+against the reference model.
 
 5.4 Weight reload
 -----------------
@@ -383,9 +395,9 @@ weight 2 on every edge.
 The block has 36 scan chains with one scan_en. Chain ``4t + j`` is chain ``j`` of tile
 ``t``, chains 32 to 34 hold the top's clk flops and chain 35 the top's pclk flops, so no
 chain changes clock. The chains are listed below from the scan flush of the final
-netlists (``make top-scan-flush``, top's whole sign-off run), which shifted a pattern
-through every chain. Polarity says whether a chain's output equals its input (true) or
-its inverse (inverted).
+netlists (``make top-scan-flush``, on the layout of the run
+"Second whole sign-off of both levels"), which shifted a pattern through every chain.
+Polarity says whether a chain's output equals its input (true) or its inverse (inverted).
 
 ==================  =====  =====  ==========
 Chains              Clock  Flops  Polarity
@@ -403,8 +415,8 @@ The block holds 50,536 scan flops. The longest chain takes 2,902 shift cycles, 2
 6.2 Test modes
 --------------
 
-The modes in which the block was timed are listed below, from the whole sign-off runs of
-both levels at SS, TT and FF.
+The modes in which the block was timed are listed below, from the run
+"Second whole sign-off of both levels" at SS, TT and FF.
 
 ==========  =======  ========================  ======================================
 Mode        scan_en  Clocks                    Use
@@ -519,8 +531,8 @@ tied tile inputs that the tile's view times.
 Setup and hold arcs of a view include the block's on-chip variation (0.95 early, 1.05
 late). Its clock-to-output arcs are nominal, so that the chip's own derate applies to
 them. The view must be read with propagated clocks, because with an ideal clock
-the timer takes the view's clock tree path (370.5 to 413.0 ps for clk at SS) off the clock
-arrival.
+the timer takes the view's clock tree path off the clock arrival. In the views checked in
+section 7.3 that path is 370.5 to 413.0 ps for clk at SS.
 
 7.3 Checks of the views
 -----------------------
@@ -558,6 +570,10 @@ The abstract was compared with the final DEF of the same run. Its size, 401.868 
 um, is the die area. Each of the 290 signal pins has the DEF's layer and rectangle, 220 on
 the west edge and 70 on the east edge, on M4 and M6, with clk on M6 at 10.0 um. The supply
 pins are the M9 straps, 8 of VDD at 0.5 um and 40 of VDD_DEC and 39 of VSS at 2.0 um.
+
+The build of the run "Second whole sign-off of both levels" holds no abstract and
+no timing view of the top, so neither check was repeated on its layout. Its final DEF has
+the same die and the same number of pins on each edge, layer and supply net.
 
 7.4 Manifest
 ------------
@@ -598,18 +614,25 @@ The items below were not checked, or rest on a model narrower than the chip will
 - The kit has no LVS deck. The sign-off's LVS traced the metal of each GDS to the cells'
   pins and checked that every pin and port is on its net, with the tile's inside left to
   the tile's own run. No device-level comparison was made.
-- The kit's DRC deck ran on sampled windows, 36 of 100 in the tile and 233 of 1,161 in the
-  top. They held no violation besides 15,224 and 274,604 markers in 9 and 14 rules that the
+- The kit's DRC deck ran on sampled windows, 36 of 90 in the tile and 205 of 1,025 in the
+  top. They held no violation besides 15,563 and 251,266 markers in 11 and 14 rules that the
   kit's stock blocks also break. The rest of the area was not checked.
 - The kit has no antenna rules, so no antenna check was made.
 - The kit's cell simulation models hold RVT cells only. The netlist simulations (scan
   flush, four-state) map the LVT and SLVT cells onto the RVT models after showing that
   their Liberty functions are the same.
-- One RC model serves every corner, so the spread of wire resistance and capacitance
-  between SS and FF is not in the timing.
+- The SPEF of each level is extracted at one RC corner, which serves SS, TT and FF, so the
+  spread of wire resistance and capacitance between SS and FF is not in the timing.
+- The top's Liberty views cover mode func only. Shift and array_off are timed flat, from
+  the netlist and SPEF with the tiles' views.
+- The top's early sign-off in CI reads the synthesized netlist without a tile timing view,
+  so it judges no path through a tile.
+- The timing views and abstract of the top were checked against the routed top of the run
+  "Tile and top on the 52% tile outline" (section 7.3), not against that of the run
+  "Second whole sign-off of both levels".
 - The drop was analysed static only. Dynamic drop and electromigration were not analysed.
 - Power comes from simulated activity of the bench's peak workload. The array_off power
   was not simulated.
 - No check compared the top's abstract with its GDS.
-- Hold at FF is met with +8.6 ps in the tile and +10.6 ps in the top, and +10.2 ps in flat
+- Hold at FF is met with +13.6 ps in the tile and +10.1 ps in the top, and +6.3 ps in flat
   timing across the hierarchy, which leaves little room for an ECO.
