@@ -67,13 +67,14 @@ ci-bench:
 # Top level, early checks
 # ---------------------------------------------------------------------------
 # The top's synthesis comes from flow/top/top.mk, which names its netlist as
-# TOP_SYNTH_NETLIST.
+# TOP_SYNTH_NETLIST. It reads the tile's slow view, and the early run reads
+# the tile's views at every corner.
 top-early:
 	@if [ -z "$(TOP_SYNTH_NETLIST)" ]; then \
 	  echo "top-early: flow/top/top.mk does not name TOP_SYNTH_NETLIST; the top has no synthesis yet"; \
 	  exit 1; \
 	fi
-	$(MAKE) --no-print-directory $(TOP_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory $(TOP_SYNTH_NETLIST) $(TILE_VIEW_LIBS)
 	$(SIGNOFF_RUN) $(TOP_CONFIG) --early $(TOP_SYNTH_NETLIST)
 
 # ---------------------------------------------------------------------------

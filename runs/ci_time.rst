@@ -50,7 +50,8 @@ checks-upf-cases       8 s
 checks-ir-power-case   7 s
 =====================  ========
 
-The top's early sign-off now reads its synthesized netlist without a tile timing view,
-since CI no longer routes the tile, so it judges no path through a tile (its report says
-so). The stage checks of the tile flow (unconstrained endpoints, unmatched constraints,
-illegal placement, unconnected supplies) have no bad-input recipe of their own.
+From commit 8c09f03 the top's synthesis waits for the tile's slow view, so CI builds the
+tile through its views (about 2 minutes in the second lane) and the top's early sign-off
+reads the tile's views at every corner and judges the paths through the tiles. The stage
+checks of the tile flow (unconstrained endpoints, unmatched constraints, illegal
+placement, unconnected supplies) have no bad-input recipe of their own.
