@@ -77,10 +77,10 @@ from the top's sign-off report of the run "Second whole sign-off of both levels"
 Layer      Use in the block                                      Top wire     Chip
 =========  ====================================================  ===========  =============
 M1         Cell pins and rails                                   0 um         no wire over
-M2, M3     Signal wires, rails (M2)                              230,786 um   no wire over
-M4         Signal wires, top pins                                172,940 um   no wire over
-M5, M6     Signal wires, tile pins (M5), tile straps, top pins   182,496 um   no wire over
-M7         Top signal wires, clock trunk, top straps             22,951 um    no wire over
+M2, M3     Signal wires, rails (M2)                              227,506 um   no wire over
+M4         Signal wires, top pins                                171,640 um   no wire over
+M5, M6     Signal wires, tile pins (M5), tile straps, top pins   180,537 um   no wire over
+M7         Top signal wires, clock trunk, top straps             22,115 um    no wire over
 M8, M9     Supply mesh only, supply pins on M9                   0 um         bumps only
 =========  ====================================================  ===========  =============
 
@@ -143,9 +143,9 @@ The static drop of section 2.4 is analysed at 1.25 times these figures.
 =========  ======================  =======================
 Rail       Peak workload           1.25 times
 =========  ======================  =======================
-VDD        13.98 mW                17.48 mW
+VDD        14.02 mW                17.52 mW
 VDD_DEC    65.94 mW (8.24 a tile)  82.43 mW (10.30 a tile)
-VSS        79.93 mW                99.91 mW
+VSS        79.96 mW                99.96 mW
 =========  ======================  =======================
 
 The power in array_off, with the tiles off and clk running, was not simulated.
@@ -162,9 +162,9 @@ per-rail IR check (``make checks-ir``) on the routed layouts of the run
 =========  =================  =================  =================  =======
 Rail       Tile               Top                Sum                Limit
 =========  =================  =================  =================  =======
-VDD        none               3.53 mV, 0.504%    3.53 mV, 0.504%    3%
+VDD        none               3.54 mV, 0.506%    3.54 mV, 0.506%    3%
 VDD_DEC    1.25 mV, 0.179%    3.60 mV, 0.514%    4.85 mV, 0.693%    3%
-VSS        1.31 mV, 0.187%    6.14 mV, 0.877%    7.45 mV, 1.064%    3%
+VSS        1.31 mV, 0.187%    6.15 mV, 0.879%    7.46 mV, 1.066%    3%
 =========  =================  =================  =================  =======
 
 The top grid was fed at the bumps of section 2.2 (24 feed points on VDD and 96 each on
@@ -209,11 +209,11 @@ of the run "Second whole sign-off of both levels", in mode func.
 ======  ====================  ========  ===============================
 Corner  Insertion             Skew      Limit
 ======  ====================  ========  ===============================
-SS      403.3 to 486.8 ps     21.2 ps   595 ps insertion, 100 ps skew
-FF      247.4 to 302.7 ps     15.6 ps   none at FF
+SS      401.9 to 491.1 ps     26.6 ps   595 ps insertion, 100 ps skew
+FF      245.6 to 304.1 ps     19.0 ps   none at FF
 ======  ====================  ========  ===============================
 
-The mean arrival at the top's registers is 445.5 ps at SS, 337.8 ps at TT and 277.6 ps at FF
+The mean arrival at the top's registers is 445.1 ps at SS, 337.2 ps at TT and 276.7 ps at FF
 (top's sign-off report, same run). A chip register that talks to the block's ports is
 clocked near that arrival, because the port budgets of section 4 count from it. clk must
 run whenever the block is used, also in array_off, because every APB register lives on clk.
@@ -222,7 +222,7 @@ run whenever the block is used, also in array_off, because every APB register li
 --------
 
 pclk is the 100 MHz APB clock and is asynchronous to clk, so the chip need not balance it
-with clk. Its mean arrival at the top's registers is 65.5 ps at SS (top's sign-off report
+with clk. Its mean arrival at the top's registers is 67.1 ps at SS (top's sign-off report
 of the run "Second whole sign-off of both levels"). Every path between the two clocks ends
 in a two-flop synchronizer or is held by a synchronized handshake, and the constraints bound
 it to one clk period with no hold check.
@@ -634,5 +634,5 @@ The items below were not checked, or rest on a model narrower than the chip will
 - Power comes from simulated activity of the bench's peak workload. The array_off power
   was not simulated.
 - No check compared the top's abstract with its GDS.
-- Hold at FF is met with +13.6 ps in the tile and +10.1 ps in the top, and +6.3 ps in flat
+- Hold at FF is met with +13.6 ps in the tile and +11.1 ps in the top, and +8.0 ps in flat
   timing across the hierarchy, which leaves little room for an ECO.

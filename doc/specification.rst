@@ -606,14 +606,14 @@ its figures are listed below (run "Second whole sign-off of both levels").
 ===========================================  ==================  ==================
 Figure                                       SS                  FF
 ===========================================  ==================  ==================
-Insertion, clk port to any flop              403.3 to 486.8 ps   247.4 to 302.7 ps
-Skew across the hierarchy                    21.2 ps             15.6 ps
+Insertion, clk port to any flop              401.9 to 491.1 ps   245.6 to 304.1 ps
+Skew across the hierarchy                    26.6 ps             19.0 ps
 Tile, clk pin to its flops (flow's report)   185.8 to 191.2 ps
 ===========================================  ==================  ==================
 
 Hold is repaired at FF to 15 ps in the tile and 10 ps in the top, and every level keeps at
 least 5 ps at FF in its own sign-off and in flat timing (the run above: +13.6 ps in the
-tile, +10.1 ps in the top, +6.3 ps flat). The margin covers two effects seen
+tile, +11.1 ps in the top, +8.0 ps flat). The margin covers two effects seen
 on the routed layouts: the sign-off reads hold up to 2 ps below the flow's own report, and
 flat timing counts the syndrome port's budget from the mean arrival of all registers, the
 tiles' included, which moves its reference a few ps earlier than in the top alone.
@@ -649,9 +649,9 @@ sign-off and at 1.25 times that power from the project's own analysis.
 Rail         Sign-off, at the      1.25 times the peak, tile and      Limit at
              load (limit 2.0%)     top added                          1.25 times
 ===========  ====================  =================================  ===========
-VDD          0.579%                0.504%                             3%
+VDD          0.614%                0.506%                             3%
 VDD_DEC      0.685%                0.693% (0.179% in the tile)        3%
-VSS          0.948%                1.064% (0.187% in the tile)        3%
+VSS          0.963%                1.066% (0.187% in the tile)        3%
 ===========  ====================  =================================  ===========
 
 The tile's own drop at the load is 0.228% against its 0.4%. The two analyses differ in

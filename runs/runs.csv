@@ -30,4 +30,5 @@ tile_52,tile,sign-off without bench and decks (hold margin 15 ps),179.8,0,13.6,0
 top_52_a,top,detailed route (failed; global route figures),-17.5,-311.3,-3.4,,55,6545.6,44883,,,,Tile and top on the 52% tile outline
 top_52,top,sign-off without bench and decks (top power alone),101.7,0,11.1,888,,6486.7,42122,0.614,0,0.647,Tile and top on the 52% tile outline
 tile_signoff_52,tile,whole sign-off,179.8,0,13.6,0,0,3965.8,26758,,,,Second whole sign-off of both levels
-top_signoff_52,top,whole sign-off,103.8,0,10.1,888,0,6445.0,42333,0.579,0.685,0.948,Second whole sign-off of both levels
+top_signoff_52_ports,top,whole sign-off (top synthesized on the tile ports),103.8,0,10.1,,0,6445.0,42333,0.579,0.685,0.948,Second whole sign-off of both levels
+top_signoff_52,top,whole sign-off,101.7,0,11.1,888,0,6486.7,42122,0.614,0.685,0.963,Second whole sign-off of both levels

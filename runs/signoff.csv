@@ -13,16 +13,16 @@ dunlin_tile,synth_cells,24473
 dunlin_tile,timed_endpoints,31970
 dunlin_tile,wire_length_um,182503
 dunlin_ufd,bench_round_interval_cycles,134
-dunlin_ufd,cell_area_um2,6445.05
+dunlin_ufd,cell_area_um2,6486.7
 dunlin_ufd,core_area_um2,18238.7
 dunlin_ufd,die_area_um2,99498.5
 dunlin_ufd,excepted_endpoints,726
 dunlin_ufd,exceptions,14
-dunlin_ufd,hold_slack_ns,0.010145
+dunlin_ufd,hold_slack_ns,0.011106
 dunlin_ufd,max_delays_ns,1.111
 dunlin_ufd,period_ns,1.111
-dunlin_ufd,power_mw,79.9291
-dunlin_ufd,setup_slack_ns,0.103764
-dunlin_ufd,synth_cells,34211
+dunlin_ufd,power_mw,79.9645
+dunlin_ufd,setup_slack_ns,0.101725
+dunlin_ufd,synth_cells,33724
 dunlin_ufd,timed_endpoints,55478
-dunlin_ufd,wire_length_um,609173
+dunlin_ufd,wire_length_um,601798
