@@ -32,10 +32,10 @@ SIGNOFF_WHOLE_JOBS ?= 4
 # Model, cases and bench
 # ---------------------------------------------------------------------------
 .PHONY: help model cases bench lock ci-bench ci-bench-tile ci-bench-top top-early ci checks \
-        signoff signoff-tile signoff-top clean
+        signoff signoff-tile signoff-top release release-tile release-top clean
 
 help:
-	@echo "make tile-synth | tile-place | model | cases | bench | ci | checks | signoff | clean"
+	@echo "make tile-synth | tile-place | model | cases | bench | ci | checks | signoff | release | handoff | clean"
 
 model:
 	bash model/murphi/run.sh
@@ -172,6 +172,26 @@ signoff: top-handoff
 	@begin=$$(date +%s); \
 	$(call run_steps,signoff,$(SIGNOFF_STEPS)); \
 	$(call step_table,signoff,$(SIGNOFF_STEPS),$$begin)
+
+# ---------------------------------------------------------------------------
+# Release
+# ---------------------------------------------------------------------------
+# The release bars of the sign-off at the tile and then at the top, one run at
+# a time, on what make signoff built. Each run compares its figures with
+# runs/signoff.csv, which the whole runs with --record wrote.
+RELEASE_STEPS   = release-tile release-top
+
+release-tile:
+	$(SIGNOFF_RUN) signoff/dunlin_tile.toml --release -j $(SIGNOFF_WHOLE_JOBS)
+
+release-top:
+	$(SIGNOFF_RUN) $(TOP_CONFIG) --release -j $(SIGNOFF_WHOLE_JOBS)
+
+release:
+	@rm -rf $(STEPS_DIR)/release; mkdir -p $(STEPS_DIR)/release
+	@begin=$$(date +%s); \
+	$(call run_steps,release,$(RELEASE_STEPS)); \
+	$(call step_table,release,$(RELEASE_STEPS),$$begin)
 
 # ---------------------------------------------------------------------------
 # Clean

@@ -24,6 +24,9 @@ a97a740     21 of 21 passed           49 min 56 s      other jobs
 44ea81b     13 of 13 passed           21 min 08 s      a tile sign-off and a top layout run
 44ea81b     13 of 13 passed           20 min 41 s      a whole tile sign-off at 8 threads
 0d17aae     13 of 13 passed           17 min 38 s      a tile sign-off at 6 threads
+8c487b9     13 of 13 passed           20 min 16 s      a whole top sign-off at 10 threads
+97ed9cd     passed                    14 min 14 s      none known (the CI that the commit
+                                                       landed with, 854 s by its report)
 ==========  ========================  ===============  ====================================
 
 2 Steps
