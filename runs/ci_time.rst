@@ -55,6 +55,7 @@ checks-ir-power-case   7 s
 
 From commit 8c09f03 the top's synthesis waits for the tile's slow view, so CI builds the
 tile through its views (about 2 minutes in the second lane) and the top's early sign-off
-reads the tile's views at every corner and judges the paths through the tiles. The stage
-checks of the tile flow (unconstrained endpoints, unmatched constraints, illegal
-placement, unconnected supplies) have no bad-input recipe of their own.
+reads the tile's views at every corner and judges the paths through the tiles. CI now
+also runs ``make tile-stage-check-cases``: the tile flow's own stage checks (constraints,
+supplies and grid, legal placement) on the placed tile and on seven bad-input recipes,
+about 9 seconds once the tile is placed. No CI run with that step is in the table yet.

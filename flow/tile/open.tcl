@@ -91,8 +91,18 @@ proc check_supplies {stage {grid grid}} {
     error "$stage: [llength $open] supply pins are not on $::power_net or $::ground_net, such as [lrange $open 0 4]"
   }
   if {$grid ne "grid"} return
+
+  # The grid checker stops with an error of its own once it has written the
+  # parts it found, so its stop is caught and told apart from a failed run.
   foreach net [list $::power_net $::ground_net] {
-    check_power_grid -net $net -error_file $::reports/$stage.grid_$net.rpt
+    set report $::reports/$stage.grid_$net.rpt
+    file delete $report
+    if {[catch {check_power_grid -net $net -error_file $report} message]} {
+      if {[file exists $report] && [file size $report] > 0} {
+        error "$stage: the $net grid is not in one piece ($message, see $report)"
+      }
+      error "$stage: check_power_grid did not run on $net: $message"
+    }
   }
 }
 
@@ -102,10 +112,16 @@ proc check_legal {stage} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} { incr blocks }
   }
-  tee -variable log [list check_placement -verbose]
+  # The placement checker stops with an error of its own after it has listed
+  # the faults, so its log is judged whether or not it stopped.
+  set log {}
+  set stopped [catch {tee -variable log [list check_placement -verbose]} message]
   write_text $::reports/$stage.legal.rpt $log
   if {[regexp -nocase {violation|fail|overlap} $log]} {
     error "check_placement: the placement is not legal (see $::reports/$stage.legal.rpt)"
+  }
+  if {$stopped} {
+    error "check_placement: did not run: $message"
   }
   puts "check_legal: placement legal, $blocks macros"
 }

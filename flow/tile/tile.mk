@@ -214,7 +214,7 @@ $(TILE_PLACED).png: $(TILE_PLACED).odb flow/tile/image.tcl
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
-.PHONY: tile-equiv-final tile-gds tile-handoff tile-synth tile-cts tile-groute tile-route tile-finish tile-floorplan tile-gpl tile-place tile-equiv tile-check tile-check-cases tile-early tile-image tile-abstract tile-views FORCE
+.PHONY: tile-equiv-final tile-gds tile-handoff tile-synth tile-cts tile-groute tile-route tile-finish tile-floorplan tile-gpl tile-place tile-equiv tile-check tile-check-cases tile-stage-check-cases tile-early tile-image tile-abstract tile-views FORCE
 
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-cts: $(TILE_DIR)/8_cts.odb
@@ -253,6 +253,49 @@ tile-check-cases: $(TILE_PLACED).odb
 	  fi; \
 	  grep -q "^FAIL $$item " $$case/check.rpt || { echo "$$recipe: $$item did not fail"; cat $$case/check.rpt; exit 1; }; \
 	  echo "$$recipe: failed as it should:"; grep "^FAIL" $$case/check.rpt; \
+	done
+
+# ---------------------------------------------------------------------------
+# The stages' own checks on bad inputs
+# ---------------------------------------------------------------------------
+# The unedited placed tile must first pass all three checks, so that a fault
+# of the driver cannot pass for a check that fails. Each recipe then edits the
+# constraints (.sed) or the open database (.tcl), and the check that its
+# 'check:' line names must fail with the message of its 'fails:' line.
+TILE_STAGE_CHECKS       = check_constraints check_supplies check_legal
+TILE_STAGE_CHECK_CASES  = $(wildcard tests/cases/stage_check_*)
+TILE_STAGE_CHECK_DIR    = $(TILE_DIR)/stage_check_cases
+
+# $(call tile_stage_check,FOLDER,CHECKS,SDC,RECIPE)
+tile_stage_check = $(TILE_ENV) TILE_DIR=$(1) TILE_SDC=$(3) CHECK_STAGE=$(TILE_PLACED) \
+                   CHECK_NAMES="$(2)" CHECK_RECIPE=$(4) CHECK_REPORT=$(1)/check.rpt CHECK_DEF=$(1)/placed.def \
+                   $(PNR_SCRIPT) flow/tile/stage_check.tcl > $(1)/check.log 2>&1
+
+tile-stage-check-cases: $(TILE_PLACED).odb
+	@rm -rf $(TILE_STAGE_CHECK_DIR); good=$(TILE_STAGE_CHECK_DIR)/unedited; mkdir -p $$good; \
+	if ! $(call tile_stage_check,$$good,$(TILE_STAGE_CHECKS),$(TILE_SDC),) || \
+	   ! printf 'PASS %s\n' $(TILE_STAGE_CHECKS) | cmp -s - $$good/check.rpt; then \
+	  echo "unedited tile: the checks did not all pass"; cat $$good/check.rpt 2>/dev/null; tail -5 $$good/check.log; exit 1; \
+	fi; \
+	echo "unedited tile: $$(tr '\n' ' ' < $$good/check.rpt)"; \
+	for recipe in $(TILE_STAGE_CHECK_CASES); do \
+	  name=$$(basename $$recipe); folder=$(TILE_STAGE_CHECK_DIR)/$${name%.*}; \
+	  check=$$(sed -n 's/^# check: //p' $$recipe); \
+	  item=$$(sed -n 's/^# fails: //p' $$recipe); \
+	  if [ -z "$$check" ] || [ -z "$$item" ]; then echo "$$recipe: no 'check:' or 'fails:' line"; exit 1; fi; \
+	  mkdir -p $$folder; sdc=$(TILE_SDC); edit=; \
+	  case $$recipe in \
+	    *.sed) sdc=$$folder/constraints.sdc; sed -f $$recipe $(TILE_SDC) > $$sdc; \
+	           if cmp -s $$sdc $(TILE_SDC); then echo "$$recipe: changed nothing"; exit 1; fi ;; \
+	    *.tcl) edit=$$recipe ;; \
+	    *)     echo "$$recipe: neither a .sed nor a .tcl recipe"; exit 1 ;; \
+	  esac; \
+	  if $(call tile_stage_check,$$folder,$$check,$$sdc,$$edit); then passed=1; else passed=0; fi; \
+	  if [ -n "$$edit" ] && cmp -s $$folder/placed.def $$good/placed.def; then echo "$$recipe: changed nothing"; exit 1; fi; \
+	  if [ $$passed = 1 ]; then echo "$$recipe: the check passed a bad input"; exit 1; fi; \
+	  grep -s "^FAIL $$check " $$folder/check.rpt | grep -qF -- "$$item" || \
+	    { echo "$$recipe: $$check did not fail with '$$item'"; cat $$folder/check.rpt 2>/dev/null; tail -5 $$folder/check.log; exit 1; }; \
+	  echo "$$recipe: failed as it should:"; grep "^FAIL" $$folder/check.rpt | cut -c1-240; \
 	done
 
 # The stamps of the views are kept, or every call would write the views again.
