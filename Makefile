@@ -122,7 +122,8 @@ step_table = passed=0; failed=0; missed=""; \
 # side, because the top's bench groups take about as long as all the rest.
 CI_LANE_BENCH   = lock ci-bench-top
 CI_LANE_LAYOUT  = ci-bench-tile tile-synth tile-place tile-equiv tile-early tile-check \
-                  tile-check-cases tile-stage-check-cases top-synth top-early checks-upf-cases checks-ir-power-case
+                  tile-check-cases tile-stage-check-cases top-synth top-early \
+                  top-stage-check-cases checks-upf-cases checks-ir-power-case
 CI_STEPS        = $(CI_LANE_BENCH) $(CI_LANE_LAYOUT)
 
 ci:

@@ -1051,6 +1051,7 @@ RECIPE_TARGETS = [
     ("check_ir_", "make checks-ir-cases", "the per-rail IR check"),
     ("check_upf_", "make checks-upf-cases", "the UPF check"),
     ("stage_check_", "make tile-stage-check-cases", "the tile stages' own checks"),
+    ("top_stage_check_", "make top-stage-check-cases", "the top stages' own checks"),
     ("scan_flush_", "make scan-flush-cases", "the scan shift simulation"),
     ("four_state_", "make four-state-cases", "the four-state simulation"),
     ("flat_timing_", "make flat-timing-cases", "flat timing across the hierarchy"),
@@ -1066,9 +1067,10 @@ that the check must fail, on the item that the recipe's ``fails:`` line names.
 The recipes are written by hand, and their first comment line gives the edit.
 Every recipe of a group is applied by the make target listed below. A
 ``stage_check_`` recipe edits the tile's constraints (``.sed``) or its placed
-database (``.tcl``), and the check that its ``check:`` line names must stop
-with the message in its ``fails:`` line, after the unedited tile has passed
-all three checks.
+database (``.tcl``), and a ``top_stage_check_`` recipe does the same for the
+top. The check that its ``check:`` line names must stop with the message in
+its ``fails:`` line, after the unedited tile or top has passed all three
+checks.
 
 """
 

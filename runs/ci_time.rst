@@ -56,6 +56,8 @@ checks-ir-power-case   7 s
 From commit 8c09f03 the top's synthesis waits for the tile's slow view, so CI builds the
 tile through its views (about 2 minutes in the second lane) and the top's early sign-off
 reads the tile's views at every corner and judges the paths through the tiles. CI now
-also runs ``make tile-stage-check-cases``: the tile flow's own stage checks (constraints,
-supplies and grid, legal placement) on the placed tile and on seven bad-input recipes,
-about 9 seconds once the tile is placed. No CI run with that step is in the table yet.
+also runs ``make tile-stage-check-cases`` and ``make top-stage-check-cases``: the layout
+flows' own stage checks (constraints, supplies and grid, legal placement) on the placed
+tile and top and on seven and nine bad-input recipes, about 10 and 15 seconds once the
+layouts are placed, and about 35 seconds to place the top. No CI run with these steps is
+in the table yet.

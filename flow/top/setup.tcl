@@ -212,6 +212,8 @@ proc check_supplies {stage} {
 # unclocked registers and loops all stop the stage. The board resets are bounded by
 # set_max_delay without an input delay, and scan_en is left free in the flow's mode, so
 # these ports and the pins that only they reach are the only ones that may be listed.
+# The lists do not show that the resets' bounds are there, nor what drives an SE pin:
+# with the resets' set_max_delay removed the check still passes.
 set open_ports     {rst_n presetn scan_en}
 set open_endpoints {u_sync_rst.meta_q*/D u_sync_preset.meta_q*/D */SE}
 
@@ -247,12 +249,19 @@ proc check_constraints {stage} {
   }
 }
 
-# Placement is legal and the tiles are where the floorplan put them.
+# Placement is legal: every cell on its site and on no other cell or tile. The
+# tiles' positions are not checked here.
 proc check_legal {stage} {
-  tee -variable log [list check_placement -verbose]
+  # The placement checker stops with an error of its own after it has listed
+  # the faults, so its log is judged whether or not it stopped.
+  set log {}
+  set stopped [catch {tee -variable log [list check_placement -verbose]} message]
   write_text $::reports/$stage.legal.rpt $log
   if {[regexp -nocase {violation|fail|overlap} $log]} {
     error "check_placement: the placement is not legal (see $::reports/$stage.legal.rpt)"
+  }
+  if {$stopped} {
+    error "check_placement: did not run: $message"
   }
 }
 

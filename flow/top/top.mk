@@ -193,10 +193,55 @@ $(TOP_FINAL).png: $(TOP_FINAL).def flow/top/image.tcl
 	@$(call top_run,image_final,$(TOP_ENV) TOP_STAGE=$(TOP_FINAL) $(VIEW_SCRIPT) flow/top/image.tcl,$@)
 
 # ---------------------------------------------------------------------------
+# The stages' own checks on bad inputs
+# ---------------------------------------------------------------------------
+# The unedited placed top must first pass all three checks, so that a fault of
+# the driver cannot pass for a check that fails. Each recipe then edits the
+# constraints (.sed) or the open database (.tcl), and the check that its
+# 'check:' line names must fail with the message of its 'fails:' line.
+TOP_STAGE_CHECKS       = check_constraints check_supplies check_legal
+TOP_STAGE_CHECK_CASES  = $(wildcard tests/cases/top_stage_check_*)
+TOP_STAGE_CHECK_DIR    = $(TOP_DIR)/stage_check_cases
+
+# $(call top_stage_check,FOLDER,CHECKS,SDC,RECIPE)
+top_stage_check = $(TOP_ENV) TOP_DIR=$(1) TOP_SDC=$(3) CHECK_STAGE=$(TOP_PLACED) \
+                  CHECK_NAMES="$(2)" CHECK_RECIPE=$(4) CHECK_REPORT=$(1)/check.rpt CHECK_DEF=$(1)/placed.def \
+                  $(PNR_SCRIPT) flow/top/stage_check.tcl > $(1)/check.log 2>&1
+
+top-stage-check-cases: $(TOP_PLACED).odb
+	@rm -rf $(TOP_STAGE_CHECK_DIR); good=$(TOP_STAGE_CHECK_DIR)/unedited; mkdir -p $$good; \
+	if ! $(call top_stage_check,$$good,$(TOP_STAGE_CHECKS),$(TOP_SDC),) || \
+	   ! printf 'PASS %s\n' $(TOP_STAGE_CHECKS) | cmp -s - $$good/check.rpt; then \
+	  echo "unedited top: the checks did not all pass"; cat $$good/check.rpt 2>/dev/null; tail -5 $$good/check.log; exit 1; \
+	fi; \
+	echo "unedited top: $$(tr '\n' ' ' < $$good/check.rpt)"; \
+	if [ -z "$(TOP_STAGE_CHECK_CASES)" ]; then echo "top-stage-check-cases: no recipe in tests/cases"; exit 1; fi; \
+	for recipe in $(TOP_STAGE_CHECK_CASES); do \
+	  name=$$(basename $$recipe); folder=$(TOP_STAGE_CHECK_DIR)/$${name%.*}; \
+	  check=$$(sed -n 's/^# check: //p' $$recipe); \
+	  item=$$(sed -n 's/^# fails: //p' $$recipe); \
+	  if [ -z "$$check" ] || [ -z "$$item" ]; then echo "$$recipe: no 'check:' or 'fails:' line"; exit 1; fi; \
+	  mkdir -p $$folder; sdc=$(TOP_SDC); edit=; \
+	  case $$recipe in \
+	    *.sed) sdc=$$folder/constraints.sdc; sed -f $$recipe $(TOP_SDC) > $$sdc; \
+	           if cmp -s $$sdc $(TOP_SDC); then echo "$$recipe: changed nothing"; exit 1; fi ;; \
+	    *.tcl) edit=$$recipe ;; \
+	    *)     echo "$$recipe: neither a .sed nor a .tcl recipe"; exit 1 ;; \
+	  esac; \
+	  if $(call top_stage_check,$$folder,$$check,$$sdc,$$edit); then passed=1; else passed=0; fi; \
+	  if [ -n "$$edit" ] && cmp -s $$folder/placed.def $$good/placed.def; then echo "$$recipe: changed nothing"; exit 1; fi; \
+	  if [ $$passed = 1 ]; then echo "$$recipe: the check passed a bad input"; exit 1; fi; \
+	  grep -s "^FAIL $$check " $$folder/check.rpt | grep -qF -- "$$item" || \
+	    { echo "$$recipe: $$check did not fail with '$$item'"; cat $$folder/check.rpt 2>/dev/null; tail -5 $$folder/check.log; exit 1; }; \
+	  echo "$$recipe: failed as it should:"; grep "^FAIL" $$folder/check.rpt | cut -c1-240; \
+	done
+
+# ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
 .PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-finish top-gds \
-        top-handoff top-ir-grid top-bump-map top-early-placed top-image top-image-final
+        top-handoff top-ir-grid top-bump-map top-early-placed top-stage-check-cases \
+        top-image top-image-final
 
 top-synth: $(TOP_SYNTH_NETLIST)
 top-floorplan: $(TOP_DIR)/5_pdn.odb
