@@ -573,7 +573,8 @@ pins are the M9 straps, 8 of VDD at 0.5 um and 40 of VDD_DEC and 39 of VSS at 2.
 
 The build of the run "Second whole sign-off of both levels" holds no abstract and
 no timing view of the top, so neither check was repeated on its layout. Its final DEF has
-the same die and the same number of pins on each edge, layer and supply net.
+the same die and the same number of pins on each edge, layer and supply net. The build of
+the run "Release 1.0 of Dunlin-UFD" holds both, and the checks were not run on it either.
 
 7.4 Manifest
 ------------
@@ -615,8 +616,8 @@ The items below were not checked, or rest on a model narrower than the chip will
   pins and checked that every pin and port is on its net, with the tile's inside left to
   the tile's own run. No device-level comparison was made.
 - The kit's DRC deck ran on sampled windows, 36 of 90 in the tile and 205 of 1,025 in the
-  top. They held no violation besides 15,563 and 251,266 markers in 11 and 14 rules that the
-  kit's stock blocks also break. The rest of the area was not checked.
+  top. They held no violation besides 15,563 and 249,024 markers in 11 and 14 rules that the
+  kit's stock blocks also break (run "Release 1.0 of Dunlin-UFD"). The rest of the area was not checked.
 - The kit has no antenna rules, so no antenna check was made.
 - The kit's cell simulation models hold RVT cells only. The netlist simulations (scan
   flush, four-state) map the LVT and SLVT cells onto the RVT models after showing that
@@ -625,8 +626,6 @@ The items below were not checked, or rest on a model narrower than the chip will
   spread of wire resistance and capacitance between SS and FF is not in the timing.
 - The top's Liberty views cover mode func only. Shift and array_off are timed flat, from
   the netlist and SPEF with the tiles' views.
-- The top's early sign-off in CI reads the synthesized netlist without a tile timing view,
-  so it judges no path through a tile.
 - The timing views and abstract of the top were checked against the routed top of the run
   "Tile and top on the 52% tile outline" (section 7.3), not against that of the run
   "Second whole sign-off of both levels".

@@ -5,8 +5,11 @@ Exit criteria on the final databases
 1 Runs
 ======
 
-The criteria were judged on the layouts of the run "Second whole sign-off of both
-levels" (runs/signoff_52.rst), in the clean clone that built them, at commit 8c487b9.
+The criteria were first judged on the layouts of the run "Second whole sign-off of both
+levels" (runs/signoff_52.rst), in the clean clone that built them, at commit 8c487b9. A
+clean checkout of commit 5827702 built the same layouts again with ``make signoff``, whose
+whole runs and own checks gave the same results, and ran ``make handoff`` and ``make
+release`` on them (runs/release_1_0.rst). The results below hold for both.
 
 2 Criteria
 ==========
@@ -17,7 +20,8 @@ The criteria and their results are listed below.
 Criterion                                      Result
 =============================================  ===================================================
 SIGNOFF PASS at the tile and the top in        Met. Tile whole run at eb11716, top whole run at
-func, shift and array_off                      8c487b9, both recorded in runs/signoff.csv
+func, shift and array_off                      8c487b9, both recorded in runs/signoff.csv;
+                                               both again at 5827702
 Static IR per rail at the load                 Met. Tile 0.228% (limit 0.4%), top 0.614% VDD,
                                                0.685% VDD_DEC, 0.963% VSS (limit 2.0%)
 Per-rail sum at 1.25 times the peak workload   Met. 0.506% VDD, 0.693% VDD_DEC, 1.066% VSS
@@ -30,21 +34,19 @@ Scan flush through every chain                 Met. 4 of 4 tile chains, 36 of 36
                                                50,536 flops
 Flat timing across the hierarchy               Met. WNS +101.8 ps at SS, hold +8.0 ps at FF,
                                                insertion up to 491.1 ps, skew 26.6 ps
-``signoff run --release``, tile                Passed, 23 min 22 s, 28 checks passed
-``signoff run --release``, top                 Not run on these layouts. A first attempt,
-                                               started with --record, was refused, since a
-                                               release compares its figures with a record
-                                               written by a run of its own
-``make handoff``                               Passed in 15 s after the sign-off: 25 files and
-                                               the manifest in build/handoff, 13 of them read
-                                               by the sign-off; the manifest names the commit
-                                               with one uncommitted change (runs/signoff.csv,
-                                               which the whole runs' --record had rewritten)
+``signoff run --release``, tile                Passed at 5827702 (``make release``), 22 min
+                                               37 s, 28 checks passed; earlier at eb11716,
+                                               23 min 22 s
+``signoff run --release``, top                 Passed at 5827702 (``make release``), 46 min
+                                               43 s, 30 checks passed
+``make handoff``                               Passed at 5827702 in 26 s: 25 files and the
+                                               manifest in build/handoff, 13 of them read by
+                                               the sign-off; the manifest names the commit
+                                               with no uncommitted change
 =============================================  ===================================================
 
 3 Open
 ======
 
-The top's release run remains, and with it Release 1.0. A clean-checkout ``make signoff``
-timed from start to end was not run on the final commit: the whole runs above took
-20 min 32 s (tile) and 36 min 17 s (top), and ``make checks`` 12 min 17 s.
+No criterion is open. The items that stay open in the release are listed in
+runs/release_1_0.rst, section 6.

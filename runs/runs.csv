@@ -32,3 +32,5 @@ top_52,top,sign-off without bench and decks (top power alone),101.7,0,11.1,888,,
 tile_signoff_52,tile,whole sign-off,179.8,0,13.6,0,0,3965.8,26758,,,,Second whole sign-off of both levels
 top_signoff_52_ports,top,whole sign-off (top synthesized on the tile ports),103.8,0,10.1,,0,6445.0,42333,0.579,0.685,0.948,Second whole sign-off of both levels
 top_signoff_52,top,whole sign-off,101.7,0,11.1,888,0,6486.7,42122,0.614,0.685,0.963,Second whole sign-off of both levels
+tile_release_1_0,tile,whole sign-off and release bars (make signoff; make release),179.8,0,13.6,0,0,3965.8,26758,,,,Release 1.0 of Dunlin-UFD
+top_release_1_0,top,whole sign-off and release bars (make signoff; make release),101.7,0,11.1,888,0,6486.7,42122,0.614,0.685,0.963,Release 1.0 of Dunlin-UFD
