@@ -27,31 +27,34 @@ a97a740     21 of 21 passed           49 min 56 s      other jobs
 8c487b9     13 of 13 passed           20 min 16 s      a whole top sign-off at 10 threads
 97ed9cd     passed                    14 min 14 s      none known (the CI that the commit
                                                        landed with, 854 s by its report)
+2a1eb7f     15 of 15 passed           18 min 41 s      none
 ==========  ========================  ===============  ====================================
 
 2 Steps
 =======
 
-The step times of the last run are listed below. The top's bench groups, mutants above
-all, set the wall time, since the other lane takes about 15 minutes in all.
+The step times of the last run (2a1eb7f) are listed below. The top's bench groups,
+mutants above all, set the wall time, since the other lane takes about 17 minutes in all.
 
-=====================  ========
-Step                   Time
-=====================  ========
-lock                   4 s
-ci-bench-top           1,046 s
-ci-bench-tile          566 s
-tile-synth             9 s
-tile-place             16 s
-tile-equiv             10 s
-tile-early             123 s
-tile-check             10 s
-tile-check-cases       12 s
-top-synth              22 s
-top-early              116 s
-checks-upf-cases       8 s
-checks-ir-power-case   7 s
-=====================  ========
+=======================  ========
+Step                     Time
+=======================  ========
+lock                     5 s
+ci-bench-top             1,109 s
+ci-bench-tile            637 s
+tile-synth               11 s
+tile-place               18 s
+tile-equiv               14 s
+tile-early               92 s
+tile-check               7 s
+tile-check-cases         9 s
+tile-stage-check-cases   12 s
+top-synth                52 s
+top-early                103 s
+top-stage-check-cases    43 s
+checks-upf-cases         4 s
+checks-ir-power-case     4 s
+=======================  ========
 
 From commit 8c09f03 the top's synthesis waits for the tile's slow view, so CI builds the
 tile through its views (about 2 minutes in the second lane) and the top's early sign-off
@@ -59,5 +62,4 @@ reads the tile's views at every corner and judges the paths through the tiles. C
 also runs ``make tile-stage-check-cases`` and ``make top-stage-check-cases``: the layout
 flows' own stage checks (constraints, supplies and grid, legal placement) on the placed
 tile and top and on seven and nine bad-input recipes, about 10 and 15 seconds once the
-layouts are placed, and about 35 seconds to place the top. No CI run with these steps is
-in the table yet.
+layouts are placed, and about 35 seconds to place the top.
