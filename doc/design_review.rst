@@ -122,12 +122,12 @@ the reference model.
        second whole sign-off (runs/signoff_52.rst)
    * - R2-1
      - high
-     - Two data errors in the last round betwee checks A and C are matched to the
+     - Two data errors in the last round between checks A and C are matched to the
        time boundary, and round 0 of the next window shows no defect, so both
        errors are never corrected.
-     - The lower time boundary is remove corrected last-round time edge toggles i
-       check's round-0 defect in the next window (specification, section 4.4).
-     - A     ``directed/carry_time_boundary``
+     - The lower time boundary is removed, and a corrected last-round time edge toggles
+       its check's round-0 defect in the next window (specification, section 4.4).
+     - ``directed/carry_time_boundary``
    * - R2-2
      - high
      - A cluster that reaches the boundary without any link keeps its grow flag, so
