@@ -443,11 +443,12 @@ order, and stops at the first that fails.
    an input has changed, writes the top's abstract and timing views (section 7.2), and
    writes both hand-off folders (``build/tile/handoff``, ``build/top/handoff``).
 2. The bump map (``build/top/bump_map.csv``) from the top's grid.
-3. ``make checks-ir``, the per-rail static drop at 1.25 times the peak power.
-4. The collection (``scripts/handoff_manifest.py``), which writes the constraints of each
+3. ``make top-views-check``, the nine timing views against the routed top (section 7.3).
+4. ``make checks-ir``, the per-rail static drop at 1.25 times the peak power.
+5. The collection (``scripts/handoff_manifest.py``), which writes the constraints of each
    mode and the manifest. It fails and writes nothing when any input is missing.
 
-``make handoff-collect`` runs step 4 alone, and ``make handoff-cases`` shows it failing on
+``make handoff-collect`` runs step 5 alone, and ``make handoff-cases`` shows it failing on
 the missing input of each recipe ``tests/cases/handoff_*.txt``. Nothing that these
 targets write is committed.
 
@@ -458,7 +459,8 @@ File                                     View                  Corner or mode
 =======================================  ====================  =============================
 dunlin_ufd/dunlin_ufd.gds                Layout, tiles in it   none
 dunlin_ufd/dunlin_ufd.lef                Abstract              none
-dunlin_ufd/dunlin_ufd_CORNER.lib         Timing, mode func     slow (SS), typical (TT),
+dunlin_ufd/dunlin_ufd_MODE_CORNER.lib    Timing                func, shift, array_off at
+                                                               slow (SS), typical (TT),
                                                                fast (FF)
 dunlin_ufd/dunlin_ufd.def                Layout                none
 dunlin_ufd/dunlin_ufd.v                  Netlist               none
@@ -486,21 +488,23 @@ the level's constraints file with ``SIGNOFF_MODE`` set to that mode in its first
 ----------------------
 
 ``make top-handoff`` writes the abstract (``flow/top/abstract.tcl``) and one timing view a
-corner (``flow/top/views.tcl``) from the routed top, ``final.odb`` with ``final.spef``, each
-in a run of the router of its own. Like the layout stages, each is written again only when
-the content of an input changes: its script, the final database and parasitics, the
-constraints, the tile's abstract and the Liberty of its corner.
+mode and corner (``flow/top/views.tcl``), nine in all, from the routed top, ``final.odb``
+with ``final.spef``, each in a run of the router of its own (``make top-views`` writes the
+views alone). Like the layout stages, each is written again only when the content of an
+input changes: its script, the final database and parasitics, the constraints, the tile's
+abstract and the Liberty of its corner.
 
 The abstract has the die as its outline and every signal pin as placed. It blocks M1 to M9
 and the implant layers over the whole outline and keeps the M9 straps as the supply pins.
 
 Each timing view is written with one corner loaded, the kit's Liberty of that corner for
 the top's cells and the tile's view of the same corner for the eight tiles, because with
-several corners loaded every view gets the slow clock-to-output. Its arcs hold the clock
-tree's insertion, the extracted wires and the tiles' arcs. The views are of mode func, so
-the chip times shift and array_off flat, from ``dunlin_ufd.v`` and ``dunlin_ufd.spef`` with
-the tiles' views, as the top's sign-off does. The views are written from the top's
-constraints with the lines below left out.
+several corners loaded every view gets the slow clock-to-output. It is also written in one
+mode, from the top's constraints with ``SIGNOFF_MODE`` set to that mode, so the case
+analysis and the clock periods of section 6.2 are those of its name (``dunlin_ufd_shift_fast.lib``
+holds mode shift at FF). Its arcs hold the clock tree's insertion, the extracted wires and
+the tiles' arcs. The views are written from the top's constraints with the lines below left
+out.
 
 =====================================  ==================================================
 Lines left out                         Reason
@@ -516,8 +520,12 @@ set_max_delay and set_false_path       They bound register paths inside the bloc
 
 The timing model leaves out every exception that ends at a pin or a clock and warns. With
 those lines kept it wrote the same view, byte for byte past the library name, at all three
-corners. The exceptions that start at a port are kept, so the view has no setup arc at
-scan_in and no hold arc at rst_n and presetn.
+corners. The exceptions that start at a port are kept, so the views of func and array_off
+have no setup arc at scan_in, and no view has a hold arc at rst_n or presetn. The setup arc
+at rst_n and presetn is the check of a clocked input, with the clock's latency taken off the
+path, and not the set_max_delay bound, whose value the model leaves aside. The chip
+therefore times those inputs as clocked inputs and does not set the block's
+``set_max_delay -ignore_clock_latency`` on the view's pins.
 
 Every warning of a view run stops it, except one. The top ties the outer neighbour inputs
 of the edge tiles (nbr_w_in of tiles 0 and 4, nbr_e_in of tiles 3 and 7) and tile_id of
@@ -526,7 +534,10 @@ a constant into a tile's view, and it warns (STA-3793) that gates inside the til
 held or switch together where it does not see them. The tile was timed and signed off with
 these inputs switching freely, which bounds the tied case, and no path of the top runs
 through a tied pin. The view script passes the warning over only when it names exactly the
-tied tile inputs that the tile's view times.
+tied tile inputs that the tile's view times. In array_off the tile clock pins are held at 0
+and every tile output is clamped, and the timer also warns that tile inputs switch together
+(STA-3792). There both warnings are passed over when they name tile pins alone, every tile
+clock pin is held at 0 and no timed path runs through a tile output.
 
 Setup and hold arcs of a view include the block's on-chip variation (0.95 early, 1.05
 late). Its clock-to-output arcs are nominal, so that the chip's own derate applies to
@@ -537,44 +548,74 @@ section 7.3 that path is 370.5 to 413.0 ps for clk at SS.
 7.3 Checks of the views
 -----------------------
 
-The views were written by ``make top-handoff`` on a copy of the routed top of the run
-"Tile and top on the 52% tile outline" (runs/) with four threads, in about 20 s for the
-abstract and the three views. Each view was then read back in a fresh session as the only
-Liberty, into a wrapper around one ``dunlin_ufd``, with propagated clocks, the derates
-above, 0 ps port delays and a 5 fF load. The same paths were timed by report_checks on the routed top at
-the same corner, with the view's constraints, 0 ps port delays and no uncertainty. Both
-found the same worst port in each row. A setup or hold figure is the check at the pin
-(the period less the setup slack, or the hold slack negated), and a clock-to-output figure
-is the arrival at the pin. The figures in ps are listed below.
+``make top-views-check`` reads each of the nine views back in a fresh session as the only
+Liberty, into a wrapper around one ``dunlin_ufd`` (``scripts/check_views.tcl``), with
+propagated clocks, the derates above, 0 ps port delays and a 5 fF load. The same ports are
+timed by the router on the routed top at the same corner, in the view's constraints, with
+0 ps port delays and no uncertainty. Each port's clock comes from the top's constraints, and
+rst_n and presetn are timed there as clocked inputs, as the view holds them (section 7.2).
+A setup or hold figure is the check at the pin (the data's arrival less the required time,
+counted from the capturing edge, or the other way round for hold), and a clock-to-output
+figure is the arrival at the pin. ``scripts/views_verdict.py`` then fails the view when a
+port's figure is found on one side only, or when the two differ by more than 1.0 ps for a
+setup or hold check or 2.0 ps for a clock-to-output arc.
+
+Setup and hold checks are the same timing arcs on both sides and agreed within 0.05 ps, so
+1.0 ps stands well above their rounding. The clock-to-output arcs are nominal in the view
+and derated as a whole in the wrapper, and the view read up to 1.50 ps later than the top
+(scan_out[21], func at SS, a 964 ps arrival). The cause of that gap was not traced. With
+5.76 fF, a point of the arc's table, the gap stayed at 1.61 ps, so it is not the table's
+interpolation in load. The tolerance of 2.0 ps leaves 0.5 ps above the largest gap, about
+0.2% of the longest arrival. ``make top-views-check-cases`` shows the check failing on a
+view whose cor_ready setup arc was made 10 ps late (``tests/cases/check_views_*.awk``).
+
+The views were written by ``make top-handoff`` on a copy of the build of the run "Release
+1.0 of Dunlin-UFD" (commit 5827702), and the func views came out byte for byte equal to
+that build's. The check compared 536 figures a corner in func, 572 in shift and 440 in
+array_off, and every view passed. The figures of the ports that earlier releases listed are
+given below for mode func, in ps.
 
 =============================  ========  ========  ========  ========  ========  ========
 Arc                            SS view   SS top    TT view   TT top    FF view   FF top
 =============================  ========  ========  ========  ========  ========  ========
-syn_data[29] setup             -123.91   -123.91   -127.22   -127.22   -122.48   -122.48
+syn_data[29] setup             -123.91   -123.92   -127.22   -127.22   -122.48   -122.48
 syn_data[52] hold              289.95    289.95    241.85    241.85    213.18    213.18
 cor_ready setup                74.85     74.85     21.90     21.90     -1.18     -1.18
 apb_pwdata[8] setup            88.73     88.73     54.75     54.75     37.76     37.76
 apb_pwdata[24] hold            4.00      4.00      9.27      9.27      9.04      9.04
+rst_n setup, clocked           -97.14    -97.14    -86.13    -86.13    -78.61    -78.61
+presetn setup, clocked         15.60     15.60     7.13      7.13      2.75      2.75
 clk to cor_data[1], late       670.03    669.04    487.76    487.01    384.55    383.99
-clk to cor_data[13], early     527.06    527.43    390.04    390.23    311.52    311.69
-clk to syn_ready, late         629.23    628.23    460.15    459.41    365.11    364.55
+clk to cor_data[13], early     527.06    527.43    390.04    390.24    311.52    311.70
+clk to syn_ready, late         629.24    628.23    460.15    459.41    365.11    364.55
 pclk to apb_prdata[24], late   276.21    275.99    183.37    183.09    131.58    131.50
 pclk to apb_prdata[4], early   195.56    195.61    133.98    133.99    99.27     99.27
 =============================  ========  ========  ========  ========  ========  ========
 
-Setup and hold arcs agree exactly, and clock-to-output arcs within 1.0 ps, the derate
-applied to the view's arc against the derated path of the top. This comparison is not part
-of ``make`` and was run once, on these views.
+The largest figures of modes shift and array_off, on clk, are listed below from the same
+check (view, and top in parentheses, in ps). In shift the scan ports run at 100 MHz, and in
+array_off the clamped tile chains leave scan_out[31:0] without an arc.
+
+==========  ======================================  ==================================
+Mode        Check                                   SS, TT, FF
+==========  ======================================  ==================================
+shift       scan_in[12] setup                       326.69, 177.81, 95.89 (equal)
+shift       clk to scan_out, latest                 1180.29 (1179.11), 830.83 (829.70),
+                                                    649.58 (648.75)
+shift       clk to scan_out[35] on pclk, latest     691.90 (691.05), 482.52 (482.33),
+                                                    370.25 (369.97)
+array_off   cor_ready setup                         74.85, 21.90, -1.18 (equal)
+array_off   clk to cor_valid, late                  701.68 (700.69), 507.44 (506.70),
+                                                    398.40 (397.85)
+==========  ======================================  ==================================
 
 The abstract was compared with the final DEF of the same run. Its size, 401.868 x 247.590
 um, is the die area. Each of the 290 signal pins has the DEF's layer and rectangle, 220 on
 the west edge and 70 on the east edge, on M4 and M6, with clk on M6 at 10.0 um. The supply
 pins are the M9 straps, 8 of VDD at 0.5 um and 40 of VDD_DEC and 39 of VSS at 2.0 um.
 
-The build of the run "Second whole sign-off of both levels" holds no abstract and
-no timing view of the top, so neither check was repeated on its layout. Its final DEF has
-the same die and the same number of pins on each edge, layer and supply net. The build of
-the run "Release 1.0 of Dunlin-UFD" holds both, and the checks were not run on it either.
+The abstract of the release build was not compared with its DEF again. It was written anew
+by ``make top-handoff`` and came out byte for byte equal to that build's.
 
 7.4 Manifest
 ------------
@@ -593,7 +634,7 @@ level       dunlin_ufd or dunlin_tile
 view        layout, abstract, timing, netlist, parasitics, constraints, power
             intent, bump map or IR drop per rail
 corner      Corner of a timing view or SPEF, empty elsewhere
-mode        Mode of a constraints file, empty elsewhere
+mode        Mode of a constraints file or timing view, empty elsewhere
 signed_off  The sign-off input with the same SHA-256 (for a constraints file, that
             of its source), empty where no sign-off read the file
 generator   Script and make target that wrote the file
@@ -624,11 +665,11 @@ The items below were not checked, or rest on a model narrower than the chip will
   their Liberty functions are the same.
 - The SPEF of each level is extracted at one RC corner, which serves SS, TT and FF, so the
   spread of wire resistance and capacitance between SS and FF is not in the timing.
-- The top's Liberty views cover mode func only. Shift and array_off are timed flat, from
-  the netlist and SPEF with the tiles' views.
-- The timing views and abstract of the top were checked against the routed top of the run
-  "Tile and top on the 52% tile outline" (section 7.3), not against that of the run
-  "Second whole sign-off of both levels".
+- The views' clock-to-output arcs read up to 1.50 ps later than the routed top, for a
+  cause that was not traced (section 7.3).
+- The views carry the resets as clocked inputs, not their set_max_delay bound (section 7.2).
+- The abstract of the top was compared with the DEF of the run "Tile and top on the 52%
+  tile outline" only (section 7.3).
 - The drop was analysed static only. Dynamic drop and electromigration were not analysed.
 - Power comes from simulated activity of the bench's peak workload. The array_off power
   was not simulated.

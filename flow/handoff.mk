@@ -23,11 +23,13 @@ HANDOFF_INPUTS    = --tile $(TILE_HANDOFF) --top $(TOP_HANDOFF) --top-lef $(HAND
 # ---------------------------------------------------------------------------
 # Hand-off
 # ---------------------------------------------------------------------------
-# The IR run is redone on the final layouts; the collection then copies every view
-# and fails, writing nothing, when any input is missing.
+# The top's nine timing views are checked against the routed top, and the IR run is
+# redone on the final layouts; the collection then copies every view and fails,
+# writing nothing, when any input is missing.
 handoff_collect = rm -rf $(HANDOFF_DIR) && python3 scripts/handoff_manifest.py --out $(HANDOFF_DIR) $(HANDOFF_INPUTS)
 
 handoff: top-handoff $(HANDOFF_BUMP_MAP)
+	@$(MAKE) --no-print-directory top-views-check
 	@$(MAKE) --no-print-directory checks-ir
 	$(handoff_collect)
 

@@ -1056,6 +1056,7 @@ RECIPE_TARGETS = [
     ("four_state_", "make four-state-cases", "the four-state simulation"),
     ("flat_timing_", "make flat-timing-cases", "flat timing across the hierarchy"),
     ("handoff_", "make handoff-cases", "the hand-off check"),
+    ("check_views_", "make top-views-check-cases", "the top's views against the routed top"),
 ]
 
 RECIPE_HEAD = """\

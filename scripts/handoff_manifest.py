@@ -26,8 +26,8 @@ def fail(message):
 # ---------------------------------------------------------------------------
 # Items
 # ---------------------------------------------------------------------------
-# (destination, source, level, view, corner, mode, generator); a mode of None copies
-# the file, a mode selects that mode in a copy of the level's constraints.
+# (destination, source, level, view, corner, mode, generator); a constraints file is
+# written as a copy of the level's constraints in its mode, every other file is copied.
 def items(args):
     table = []
 
@@ -55,9 +55,12 @@ def items(args):
         "scripts/write_gds.py on final.def with the cell and tile layouts (make top-gds)")
     add(f"{top}/{top}.lef", args.top_lef, top, "abstract", "", None,
         "flow/top/abstract.tcl on final.odb (make top-handoff)")
-    for name, corner in CORNERS:
-        add(f"{top}/{top}_{name}.lib", os.path.join(args.top, f"{top}_{name}.lib"), top, "timing", corner,
-            None, f"flow/top/views.tcl at {corner} in mode func on final.odb and final.spef (make top-handoff)")
+    # One timing view a mode and corner, each written in a session of its own.
+    for mode in MODES:
+        for name, corner in CORNERS:
+            add(f"{top}/{top}_{mode}_{name}.lib", os.path.join(args.top, f"{top}_{mode}_{name}.lib"), top,
+                "timing", corner, mode,
+                f"flow/top/views.tcl at {corner} in mode {mode} on final.odb and final.spef (make top-handoff)")
     add(f"{top}/{top}.def", os.path.join(args.top, f"{top}.def"), top, "layout", "", None,
         "flow/top/finish.tcl, final.def (make top-finish)")
     add(f"{top}/{top}.v", os.path.join(args.top, f"{top}.v"), top, "netlist", "", None,
@@ -170,7 +173,7 @@ def main():
     for destination, source, level, view, corner, mode, generator in table:
         target = os.path.join(args.out, destination)
         os.makedirs(os.path.dirname(target), exist_ok=True)
-        if mode is None:
+        if view != "constraints":
             digest = copy_file(source, target)
             signed = judged.get(digest, "")
         else:

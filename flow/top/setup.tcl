@@ -212,16 +212,21 @@ proc check_supplies {stage} {
 # unclocked registers and loops all stop the stage. The board resets are bounded by
 # set_max_delay without an input delay, and scan_en is left free in the flow's mode, so
 # these ports and the pins that only they reach are the only ones that may be listed.
-# The lists do not show that the resets' bounds are there, nor what drives an SE pin:
-# with the resets' set_max_delay removed the check still passes.
+# Each reset must then show its bound on the path to its synchronizer's first stage,
+# within one clk period, and an SE pin may stay untimed only where scan_en drives it
+# through buffers alone.
 set open_ports     {rst_n presetn scan_en}
 set open_endpoints {u_sync_rst.meta_q*/D u_sync_preset.meta_q*/D */SE}
+set reset_bounds   {rst_n u_sync_rst.meta_q*/D presetn u_sync_preset.meta_q*/D}
+set reset_bound_ps 1111
+set enable_buffers {BUF*}
 
 proc check_constraints {stage} {
   tee -variable log [list check_setup -verbose]
   write_text $::reports/$stage.setup.rpt $log
   set faults  {}
   set allowed {}
+  set enables {}
   foreach line [split $log \n] {
     if {[regexp {^Warning: (.*)$} $line -> warning]} {
       switch -glob -- $warning {
@@ -243,10 +248,73 @@ proc check_constraints {stage} {
       }
     }
     if {!$known} { lappend faults $item }
+    if {$known && [string match */SE $item]} { lappend enables $item }
   }
+  lappend faults {*}[check_reset_bounds] {*}[check_scan_enables $enables]
   if {[llength $faults]} {
     error "check_setup: [llength $faults] faults, such as [lrange $faults 0 4] (see $::reports/$stage.setup.rpt)"
   }
+}
+
+# Every path from a reset port is bounded by its set_max_delay, within one clk period,
+# and ends at the first stage of that reset's synchronizer.
+proc check_reset_bounds {} {
+  set faults {}
+  foreach {port first_stage} $::reset_bounds {
+    set paths [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 100]
+    if {![llength $paths]} {
+      lappend faults "$port has no set_max_delay"
+      continue
+    }
+    foreach path $paths {
+      set endpoint [get_full_name [$path pin]]
+      if {![$path is_path_delay]} {
+        lappend faults "$port reaches $endpoint without a set_max_delay"
+        continue
+      }
+      if {![string match $first_stage $endpoint]} {
+        lappend faults "$port is bounded at $endpoint, not at $first_stage"
+      }
+      set bound [expr {([$path data_required_time] + [$path margin]) * 1e12}]
+      if {$bound > $::reset_bound_ps + 0.5} {
+        lappend faults "$port is bounded at [format %.0f $bound] ps, more than $::reset_bound_ps ps"
+      }
+    }
+  }
+  return $faults
+}
+
+# An untimed SE pin is traced back, buffer by buffer, to the net of the scan_en port.
+proc check_scan_enables {pins} {
+  set block [ord::get_db_block]
+  set faults {}
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      lappend faults "$pin is not in the database"
+      continue
+    }
+    set net   [$iterm getNet]
+    set found 0
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $::scan_enable] >= 0} {
+        set found 1
+        break
+      }
+      set drivers [lmap other [$net getITerms] { if {![$other isOutputSignal]} continue; set other }]
+      if {[llength $drivers] != 1} break
+      set driver [[lindex $drivers 0] getInst]
+      set master [[$driver getMaster] getName]
+      if {![string match $::enable_buffers $master]} break
+      set inputs [lmap other [$driver getITerms] { if {![$other isInputSignal]} continue; set other }]
+      if {[llength $inputs] != 1} break
+      set net [[lindex $inputs 0] getNet]
+    }
+    if {!$found} {
+      lappend faults "$pin is not driven by $::scan_enable through buffers"
+    }
+  }
+  return $faults
 }
 
 # Placement is legal: every cell on its site and on no other cell or tile. The

@@ -240,7 +240,7 @@ top-stage-check-cases: $(TOP_PLACED).odb
 # Targets
 # ---------------------------------------------------------------------------
 .PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-finish top-gds \
-        top-handoff top-ir-grid top-bump-map top-early-placed top-stage-check-cases \
+        top-handoff top-views top-views-check top-views-check-cases top-ir-grid top-bump-map top-early-placed top-stage-check-cases \
         top-image top-image-final
 
 top-synth: $(TOP_SYNTH_NETLIST)
@@ -252,12 +252,15 @@ top-route: $(TOP_DIR)/12_detail_route.odb
 top-finish: $(TOP_DIR)/13_finish.odb
 top-gds: $(TOP_FINAL).gds
 
-# The abstract, and a timing view for each corner in the func mode on the extracted
-# wires, each view written by a run of the router with that corner's Liberty of the
-# cells and of the tile alone. Each is redone when an input's content changes.
+# The abstract, and a timing view for each mode and corner on the extracted wires.
+# Each view is written by a run of the router of its own, with that corner's Liberty
+# of the cells and of the tile alone and the constraints in that mode alone. Each is
+# redone when an input's content changes.
 TOP_VIEW_LEF      = $(TOP_DIR)/dunlin_ufd.lef
+TOP_VIEW_MODES    = func shift array_off
 TOP_VIEW_CORNERS  = slow typical fast
-TOP_VIEW_LIBS     = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_DIR)/dunlin_ufd_$(corner).lib)
+TOP_VIEW_NAMES    = $(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,$(TOP_VIEW_CORNERS),$(mode)_$(corner)))
+TOP_VIEW_LIBS     = $(foreach name,$(TOP_VIEW_NAMES),$(TOP_DIR)/dunlin_ufd_$(name).lib)
 TOP_KIT_LIBS_slow    = $(TOP_SLOW_LIBS)
 TOP_KIT_LIBS_typical = $(subst _SS_,_TT_,$(TOP_SLOW_LIBS))
 TOP_KIT_LIBS_fast    = $(TOP_FAST_LIBS)
@@ -271,24 +274,89 @@ $(TOP_DIR)/abstract.sum: FORCE | $(TOP_DIR)/13_finish.odb $(TILE_LEF) $(TILE_LIB
 $(TOP_VIEW_LEF): $(TOP_DIR)/abstract.sum
 	@$(call top_run,abstract,$(TOP_ENV) $(PNR_SCRIPT) flow/top/abstract.tcl,$@)
 
-# $(call top_view,CORNER)
+# $(call top_view,MODE,CORNER)
 define top_view
-TOP_VIEW_INPUTS_$(1) = flow/top/views.tcl $(TOP_COMMON) $(TOP_SDC) $(TILE_LEF) $(TOP_TILE_LIB_$(1)) $(TOP_KIT_LIBS_$(1))
-TOP_VIEW_ENV_$(1)    = $(TOP_ENV) LIB_FILES="$(strip $(TOP_KIT_LIBS_$(1)))" TILE_LIB=$(TOP_TILE_LIB_$(1)) SIGNOFF_MODE=func VIEW_CORNER=$(1)
+TOP_VIEW_INPUTS_$(1)_$(2) = flow/top/views.tcl $(TOP_COMMON) $(TOP_SDC) $(TILE_LEF) $(TOP_TILE_LIB_$(2)) $(TOP_KIT_LIBS_$(2))
+TOP_VIEW_ENV_$(1)_$(2)    = $(TOP_ENV) LIB_FILES="$(strip $(TOP_KIT_LIBS_$(2)))" TILE_LIB=$(TOP_TILE_LIB_$(2)) SIGNOFF_MODE=$(1) VIEW_CORNER=$(2)
 
-$(TOP_DIR)/views_$(1).sum: FORCE | $(TOP_DIR)/13_finish.odb $(TILE_LEF) $(TOP_TILE_LIB_$(1))
-	@$$(call top_stamp,$$@,$$(TOP_VIEW_INPUTS_$(1)) $(TOP_FINAL).odb $(TOP_FINAL).spef)
+$(TOP_DIR)/views_$(1)_$(2).sum: FORCE | $(TOP_DIR)/13_finish.odb $(TILE_LEF) $(TOP_TILE_LIB_$(2))
+	@$$(call top_stamp,$$@,$$(TOP_VIEW_INPUTS_$(1)_$(2)) $(TOP_FINAL).odb $(TOP_FINAL).spef)
 
-$(TOP_DIR)/dunlin_ufd_$(1).lib: $(TOP_DIR)/views_$(1).sum
-	@$$(call top_run,views_$(1),$$(TOP_VIEW_ENV_$(1)) $(PNR_SCRIPT) flow/top/views.tcl,$$@)
+$(TOP_DIR)/dunlin_ufd_$(1)_$(2).lib: $(TOP_DIR)/views_$(1)_$(2).sum
+	@$$(call top_run,views_$(1)_$(2),$$(TOP_VIEW_ENV_$(1)_$(2)) $(PNR_SCRIPT) flow/top/views.tcl,$$@)
 endef
 
-$(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(call top_view,$(corner))))
+$(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(call top_view,$(mode),$(corner)))))
+
+# ---------------------------------------------------------------------------
+# The views against the routed top
+# ---------------------------------------------------------------------------
+# Each view is read back in a fresh session, as the only Liberty, into a wrapper
+# around one block with propagated clocks, the derates, 0 ps port delays and a
+# 5 fF load, and every port's setup, hold and clock-to-output figure is compared
+# with the routed top's at the same corner and mode, in the view's constraints
+# without uncertainty. The top's session runs first and gives the wrapper and the
+# clock of each port.
+TOP_VIEWS_CHECK_DIR   = $(TOP_DIR)/views_check
+TOP_VIEWS_TOLERANCES  = --check-tolerance 1.0 --output-tolerance 2.0
+TOP_VIEWS_CHECK_LEFS  = $(firstword $(TOP_LEFS)) $(TOP_VIEW_LEF)
+TOP_VIEWS_CASES       = $(wildcard tests/cases/check_views_*.awk)
+
+# $(call top_views_side,FOLDER,VIEW_LIB): the view's own session
+top_views_side = CHECK_SIDE=view CHECK_DIR=$(1) VIEW_MODE=$$(cat $(1)/mode) VIEW_LIB=$(2) \
+                 LEF_FILES="$(TOP_VIEWS_CHECK_LEFS)" $(PNR_SCRIPT) scripts/check_views.tcl > $(1)/view.log 2>&1
+
+# $(call top_view_check,MODE,CORNER)
+define top_view_check
+$(TOP_VIEWS_CHECK_DIR)/$(1)_$(2)/verdict.rpt: $(TOP_DIR)/dunlin_ufd_$(1)_$(2).lib $(TOP_VIEW_LEF) FORCE
+	@rm -rf $$(@D); mkdir -p $$(@D); echo $(1) > $$(@D)/mode
+	@$$(TOP_VIEW_ENV_$(1)_$(2)) CHECK_SIDE=top CHECK_DIR=$$(@D) VIEW_MODE=$(1) \
+	  VIEW_SDC=$(TOP_DIR)/views/dunlin_ufd_$(1)_$(2).sdc \
+	  $(PNR_SCRIPT) scripts/check_views.tcl > $$(@D)/top.log 2>&1 || \
+	  { tail -5 $$(@D)/top.log; echo "views $(1)_$(2): the top's session failed"; exit 1; }
+	@$$(call top_views_side,$$(@D),$(TOP_DIR)/dunlin_ufd_$(1)_$(2).lib) || \
+	  { tail -5 $$(@D)/view.log; echo "views $(1)_$(2): the view's session failed"; exit 1; }
+	@python3 scripts/views_verdict.py --name $(1)_$(2) --top $$(@D)/top.txt --view $$(@D)/view.txt \
+	  $(TOP_VIEWS_TOLERANCES) --report $$@.new > /dev/null || true
+	@[ -s $$@.new ] && mv $$@.new $$@
+endef
+
+$(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(call top_view_check,$(mode),$(corner)))))
+
+top-views-check: $(foreach name,$(TOP_VIEW_NAMES),$(TOP_VIEWS_CHECK_DIR)/$(name)/verdict.rpt)
+	@failed=0; for name in $(TOP_VIEW_NAMES); do \
+	  report=$(TOP_VIEWS_CHECK_DIR)/$$name/verdict.rpt; \
+	  grep -v "^FAIL $$name " $$report; grep "^FAIL $$name " $$report | head -5; \
+	  [ "$$(tail -1 $$report)" = "PASS $$name" ] || failed=1; \
+	done; \
+	if [ $$failed = 1 ]; then echo "top-views-check: a view and the top disagree"; exit 1; fi
+
+# Each recipe edits one view ('view:' names its mode and corner), and the check of
+# that view must then fail with the item of its 'fails:' line.
+top-views-check-cases: top-views-check
+	@[ -n "$(TOP_VIEWS_CASES)" ] || { echo "top-views-check-cases: no recipe tests/cases/check_views_*.awk"; exit 1; }
+	@for recipe in $(TOP_VIEWS_CASES); do \
+	  name=$$(sed -n 's/^# view: //p' $$recipe); item=$$(sed -n 's/^# fails: //p' $$recipe); \
+	  good=$(TOP_VIEWS_CHECK_DIR)/$$name; folder=$(TOP_VIEWS_CHECK_DIR)/cases/$$(basename $$recipe .awk); \
+	  [ -n "$$item" ] && [ -s $$good/top.txt ] || { echo "$$recipe: no 'fails:' line or no view $$name"; exit 1; }; \
+	  rm -rf $$folder; mkdir -p $$folder; cp $$good/mode $$good/ports.txt $$good/wrapper.v $$good/top.txt $$folder/; \
+	  awk -f $$recipe $(TOP_DIR)/dunlin_ufd_$$name.lib > $$folder/edited.lib; \
+	  if cmp -s $$folder/edited.lib $(TOP_DIR)/dunlin_ufd_$$name.lib; then echo "$$recipe: changed nothing"; exit 1; fi; \
+	  $(call top_views_side,$$folder,$$folder/edited.lib) || { tail -5 $$folder/view.log; echo "$$recipe: the view's session failed"; exit 1; }; \
+	  if python3 scripts/views_verdict.py --name $$name --top $$folder/top.txt --view $$folder/view.txt \
+	       $(TOP_VIEWS_TOLERANCES) --report $$folder/verdict.rpt > /dev/null; then \
+	    echo "$$recipe: the check passed a bad view"; exit 1; \
+	  fi; \
+	  grep "^FAIL $$name " $$folder/verdict.rpt | grep -qF -- "$$item" || \
+	    { echo "$$recipe: the check did not fail with '$$item'"; cat $$folder/verdict.rpt; exit 1; }; \
+	  echo "$$recipe: failed as it should:"; grep "^FAIL" $$folder/verdict.rpt; \
+	done
 
 # Everything that chip integration takes, in one folder.
 TOP_HANDOFF       = $(TOP_DIR)/handoff
 top-handoff: $(TOP_FINAL).gds $(TOP_VIEW_LEF) $(TOP_VIEW_LIBS) tile-handoff
 	@mkdir -p $(TOP_HANDOFF)
+	rm -f $(TOP_HANDOFF)/dunlin_ufd*.lib
 	cp $(TOP_FINAL).gds $(TOP_HANDOFF)/dunlin_ufd.gds
 	cp $(TOP_VIEW_LEF) $(TOP_VIEW_LIBS) $(TOP_HANDOFF)/
 	cp $(TOP_FINAL).def $(TOP_HANDOFF)/dunlin_ufd.def
@@ -297,6 +365,7 @@ top-handoff: $(TOP_FINAL).gds $(TOP_VIEW_LEF) $(TOP_VIEW_LIBS) tile-handoff
 	cp $(TOP_SDC) $(TOP_HANDOFF)/dunlin_ufd.sdc
 	cp flow/top/dunlin_ufd.upf $(TOP_HANDOFF)/dunlin_ufd.upf
 	@ls $(TOP_HANDOFF)
+top-views: $(TOP_VIEW_LIBS)
 top-ir-grid: $(TOP_DIR)/ir_grid/summary.csv
 top-image: $(TOP_PLACED).png
 top-image-final: $(TOP_FINAL).png

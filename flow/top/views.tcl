@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# views.tcl : timing view of the routed top at one corner
+# views.tcl : timing view of the routed top, one corner and mode
 # ---------------------------------------------------------------------------
 
 source flow/top/setup.tcl
@@ -8,10 +8,12 @@ set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
 if {$corner ni {slow typical fast}} {
   error "views: unknown corner '$corner'"
 }
-if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) eq ""} {
-  error "views: SIGNOFF_MODE is not set"
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : ""}]
+if {$mode ni {func shift array_off}} {
+  error "views: unknown mode '$mode' in SIGNOFF_MODE"
 }
-set view $top_dir/dunlin_ufd_$corner.lib
+set view_name dunlin_ufd_${mode}_$corner
+set view $top_dir/$view_name.lib
 
 # LIB_FILES and TILE_LIB hold this corner's Liberty alone, so the view holds its
 # delays alone. With several corners loaded, every view gets the slow
@@ -49,13 +51,20 @@ foreach index [lsort -integer -decreasing [concat $drivers $exceptions]] {
   set lines [lreplace $lines $index $index]
 }
 file mkdir $top_dir/views
-set view_sdc $top_dir/views/dunlin_ufd_views_$corner.sdc
+# The copy names its mode in its first line, as the hand-off's constraints do, so
+# that a later session reads it in the same mode.
+set view_sdc $top_dir/views/${view_name}.sdc
 set sink [open $view_sdc w]
+puts $sink "set ::env(SIGNOFF_MODE) $mode"
 puts $sink [join $lines \n]
 close $sink
 
 tee -variable log -append [list read_sdc $view_sdc]
 set_propagated_clock [all_clocks]
+set clk_period [get_property [get_clocks clk] period]
+if {$clk_period != ($mode eq "shift" ? 10000 : 1111)} {
+  error "views: clk has a period of $clk_period ps in mode $mode"
+}
 
 # ---------------------------------------------------------------------------
 # Timing view
@@ -63,7 +72,7 @@ set_propagated_clock [all_clocks]
 # The arcs hold the clock tree's insertion delay, the extracted wires and the
 # tiles' own views at this corner.
 tee -variable log -append [list read_spef $top_dir/final.spef]
-tee -variable log -append [list write_timing_model -library_name dunlin_ufd_$corner -cell_name dunlin_ufd $view]
+tee -variable log -append [list write_timing_model -library_name $view_name -cell_name dunlin_ufd $view]
 
 # ---------------------------------------------------------------------------
 # Warnings
@@ -93,13 +102,42 @@ foreach inst [tile_instances] {
   }
 }
 
+# In array_off every tile clock gate is closed and every tile output clamped,
+# so the timer also warns of the tiles' held clock pins and of tile inputs that
+# switch together (STA-3792). There both warnings are passed over when they name
+# tile pins alone, every tile clock pin is held at 0 and no timed path runs
+# through a tile output, so that no arc of the view can pass a tile.
+set tiles_off 0
+if {$mode eq "array_off"} {
+  sta::find_logic_constants
+  set tile_outputs {}
+  foreach inst [tile_instances] {
+    set clock [get_pins [$inst getName]/clk]
+    if {[sta::pin_sim_logic_value $clock] ne "0"} {
+      error "views: [$inst getName]/clk is not held at 0 in mode array_off"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend tile_outputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  foreach delay {max min} {
+    if {[llength [find_timing_paths -through $tile_outputs -path_delay $delay]]} {
+      error "views: a $delay path runs through a tile output in mode array_off"
+    }
+  }
+  set tiles_off 1
+}
+
 set faults {}
 foreach line [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $log] {
-  if {[regexp {^\[WARNING STA-3793\] [^:]*: (.*?)(?: and (\d+) more)?\.$} $line -> named more]} {
+  if {[regexp {^\[WARNING (STA-379[23])\] [^:]*: (.*?)(?: and (\d+) more)?\.$} $line -> code named more]} {
     set named [split [string map {" " ""} $named] ,]
+    if {$tiles_off && ![llength [lsearch -all -inline -not -regexp $named {^u_tile_[0-7]/}]]} continue
     set count [expr {[llength $named] + ($more eq "" ? 0 : $more)}]
     set unknown [lmap pin $named { if {$pin in $tied} continue; set pin }]
-    if {$count == [llength $tied] && ![llength $unknown]} continue
+    if {$code eq "STA-3793" && $count == [llength $tied] && ![llength $unknown]} continue
   }
   lappend faults $line
 }
@@ -108,10 +146,13 @@ if {[llength $faults]} {
   error "views: [llength $faults] warnings, the first: [lindex $faults 0]"
 }
 
-set summary [open $reports/views_$corner.rpt w]
+set summary [open $reports/views_${mode}_$corner.rpt w]
 foreach channel [list stdout $summary] {
-  puts $channel "views: $view from the final top, mode $::env(SIGNOFF_MODE), $corner corner, propagated clock, extracted parasitics"
+  puts $channel "views: $view from the final top, mode $mode, $corner corner, propagated clock, extracted parasitics"
   puts $channel "views: tiles timed by [file tail $::env(TILE_LIB)]; [llength $tied] tied tile inputs, passed over in STA-3793"
+  if {$tiles_off} {
+    puts $channel "views: tiles off, clock pins held at 0 and no path through a tile output; STA-3792 and STA-3793 on tile pins passed over"
+  }
   foreach line $dropped {
     puts $channel "views: left out of the constraints: $line"
   }
