@@ -15,6 +15,7 @@ include flow/scan_flush.mk
 include flow/four_state.mk
 include flow/handoff.mk
 include flow/cell_report.mk
+include flow/request_buffer.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off configurations

@@ -500,10 +500,13 @@ the bench on the tree of commit 2cbef83, three at each level, which the run
 record Bench: protocol cases and queued requests gives.
 
 The bench sees only the ports, so it cannot show which collision a case
-reached. Where a subsection names an outcome inside the design, it is one that
-the monitor build of the bench saw (Dunlin-UFD top-level testbench, section
-6). That build watched the request buffers, the crossbar credits and the links
-on one root from inside the design, and it is not part of the repository.
+reached. The occupancy build of the bench (``make bench-occupancy``,
+Dunlin-UFD top-level testbench, section 6) binds a monitor into every link
+port and the crossbar, and gives the request buffer occupancy and the
+crossbar's waits for a request credit that section 8.9 names. The other
+outcomes inside the design that the subsections name, the order of links on
+one root and the reads between two tiles, were seen in an earlier monitor
+build that is not part of the repository, and are not checked again by it.
 
 8.1 DR-3 chain over tiles 0, 1 and 5
 ------------------------------------
@@ -656,7 +659,7 @@ points to itself again, and the bench cannot check it from the ports.
 -------------------------------
 
 queued_requests comes from no scenario of the models, which hold request
-buffers of depth 2 (section 2.2). In the monitor build no other run of the
+buffers of depth 2 (section 2.2). In the occupancy build no other run of the
 bench queued a request behind the head of a tile's request input. A tile
 answers a read in the cycle after it arrives, and the request and response
 credits go round in about the same number of cycles, so reads alone never
@@ -673,11 +676,21 @@ moves the local links onto the cycles in which the LINKs arrive. The cluster
 turns neutral through W0 of (1,0,0) at step 4, and each of the two windows
 reports a trailer with 4 steps.
 
-In the monitor build the request buffer of tile 0 held two requests in both
-windows, and the crossbar held a request for tile 0 without a credit for 12
-cycles. No run filled a buffer to its 4 entries, nor did eight variants of
-the case with other pairs and pointer hops in tile 0. The queueing depends on
-the latency of the engine and the crossbar in the RTL.
+In the occupancy build of the protocol run the request buffer of tile 0
+held two requests, and the crossbar held a request for tile 0 without a
+credit for 12 cycles. No run filled a buffer to its 4 entries (run record
+Request buffer occupancy and proof). The queueing depends on the latency of
+the engine and the crossbar in the RTL.
+
+A full buffer is covered by a proof instead of a run. Over every input of
+the link port, with the crossbar sending a request only while it holds one
+of its 4 credits for the tile, the proof shows by induction that the buffer
+never holds more than its 4 entries, that no request arrives while it is
+full, and that every answer leaves in arrival order for the tile that asked
+(``make proof-request-buffer``). Its cover reaches the buffer full for 3
+cycles behind a waiting head and empty again. The engine's and the arbiter's
+inputs are free in the proof, so it holds whatever the tile's own units do,
+but it does not show whether eight tiles and the crossbar can fill a buffer.
 
 9 What was not run
 ==================
@@ -694,14 +707,16 @@ with 4-entry buffers.
 The bench runs every case of section 8 on the RTL at the design's size, with
 eight tiles and 4-entry buffers, and leaves the points below open.
 
-* No run fills a request buffer to its 4 entries, so the back-pressure of a
-  full buffer is not exercised. The case of section 8.9 reaches two entries,
-  and the gap stands among the sign-off's open items
-  (bench-full-request-buffer).
-* Each outcome inside the design that section 8 names comes from the monitor
-  build, which is not part of the repository. The bench itself compares the
-  words at the ports.
-* In the monitor build the refusal of a link on a root that two tiles name
+* No run fills a request buffer to its 4 entries. The case of section 8.9
+  reaches two entries in the occupancy build (``make bench-occupancy``,
+  protocol run). The full buffer, its back-pressure and its drain are
+  covered by the proof of section 8.9 over the link port alone
+  (``make proof-request-buffer``), not by a run of the whole design.
+* The occupancy and credit figures of section 8.9 come from the occupancy
+  build. The other outcomes inside the design that section 8 names come from
+  an earlier monitor build, which is not part of the repository. The bench
+  itself compares the words at the ports.
+* In that earlier build the refusal of a link on a root that two tiles name
   is reached in two windows of case 8.8 and not in case 8.2.
 * Neither the assertion of section 8.8 nor the assertion on unexpected
   messages that rule 16 of section 7.2 calls for is in the RTL, and the

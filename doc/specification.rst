@@ -316,6 +316,22 @@ ADD     response  root, size, parity, neutral, lowest id       none
 
 The message format is given in the interface description, section 4.
 
+Each crossbar output holds 4 credits for the request input of its tile. It spends one on
+every grant, and the tile returns one in the cycle after an entry leaves its request
+buffer, so the buffer has 4 entries, one for each credit. A credit goes round in six
+cycles: the grant, the crossbar's send and output registers, the tile's port register, the
+entry taken from the buffer and the credit's return. The tile's 4 response credits take as
+long, so reads alone arrive no faster than the tile can answer them. A request stays in the
+buffer while its head waits for a response credit, a notice credit or the merge arbiter
+(rule 5 of section 5.7), and requests beyond the 4 credits wait in the crossbar's input
+buffers. Every tile has at most one request outstanding, so up to seven requests can be
+addressed to one tile, and the credits, not the traffic, set the depth. A proof over every
+input of the link port, with the crossbar sending a request only while it holds a credit,
+shows by induction that the buffer never holds more than 4 requests, that no request
+arrives while it is full, and that each answer leaves in arrival order for the tile that
+asked (``make proof-request-buffer``, run record Request buffer occupancy and proof). The
+bench's runs hold at most 2 requests in a buffer (``make bench-occupancy``, protocol run).
+
 5.7 Protocol rules
 ------------------
 

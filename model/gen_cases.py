@@ -1057,6 +1057,7 @@ RECIPE_TARGETS = [
     ("flat_timing_", "make flat-timing-cases", "flat timing across the hierarchy"),
     ("handoff_", "make handoff-cases", "the hand-off check"),
     ("check_views_", "make top-views-check-cases", "the top's views against the routed top"),
+    ("proof_request_buffer_", "make proof-request-buffer-cases", "the request buffer proof"),
 ]
 
 RECIPE_HEAD = """\
