@@ -10,6 +10,9 @@ had no part in it. Each reader worked concrete cases through the plan and report
 faults that a failing case shows. A second reading of the plan added cases R2-1 to R2-4.
 The fixes are part of the specification.
 
+Rows RL-1 to RL-8 come from a reading of Release 1.0 as the hand-off that chip
+integration takes, and an open row names no covering test.
+
 2 Findings
 ==========
 
@@ -149,3 +152,58 @@ the reference model.
      - A WEIGHT access ends at once with PSLVERR and no effect whenever POWER is
        not on (interface description, section 6).
      - ``test=power_cycle``, ``test=apb_conflicts``
+   * - RL-1
+     - high
+     - The static IR figures are judged at the mean power of the whole peak_workload run,
+       whose larger part is the weight load, so each tile's sts_busy is high for 4.2%
+       to 7.8% of its cycles and not at the peak that the requirements define.
+     - Open. The peak stream must keep every tile growing on every step of a measured
+       interval, with the power window set on that interval at both levels.
+     - None yet
+   * - RL-2
+     - medium
+     - No bench run fills a tile's 4-entry request buffer, and the occupancy figures
+       came from a monitor build outside the repository.
+     - The monitor is part of the repository and the buffer's bound is proved over
+       every input of the link port (specification, section 5.6).
+     - ``make proof-request-buffer`` (k-induction, with a cover that fills, holds and
+       drains the buffer), ``make bench-occupancy`` (runs/request_buffer.rst)
+   * - RL-3
+     - medium
+     - The protocol models call for assertions that a root which lost a link never
+       points to itself again and that no tile takes a message that its state does not
+       expect, and neither is in the RTL.
+     - Open. Assertions written and run outside the repository are not yet part of it.
+     - None yet
+   * - RL-4
+     - medium
+     - Mutant survivors at both levels, with the top's 26 of 30 exactly on its bar.
+     - A check on the trailer cycles of the random_weights run. The top's four
+       remaining all-modules survivors change no port in RTL.
+     - ``test=random_weights``, the netlist checks named in runs/bench_mutants.rst,
+       section 4
+   * - RL-5
+     - medium
+     - The top's Liberty views cover func mode only, and their comparison with the top
+       was not repeated on the released layout.
+     - Views for func, shift and array_off at each corner, each written in a session of
+       its own, and a comparison of every port with the routed top.
+     - ``make top-views-check`` and its bad-input case (integration notes, section 7.3)
+   * - RL-6
+     - low
+     - No power figure at the operating point or with the array off.
+     - Open.
+     - None yet
+   * - RL-7
+     - medium
+     - No spare cells, so an error found after tape-out cannot be mended in metal.
+     - Open.
+     - None yet
+   * - RL-8
+     - medium
+     - The top flow's constraint check passes with the resets' set_max_delay removed
+       and allows every scan-enable pin whatever drives it.
+     - The check requires each reset's bound at its synchronizer and traces every
+       allowed scan-enable pin to scan_en through buffers.
+     - ``make top-stage-check-cases``, recipes top_stage_check_reset_bound and
+       top_stage_check_inverted_enable
