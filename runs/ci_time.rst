@@ -28,6 +28,7 @@ a97a740     21 of 21 passed           49 min 56 s      other jobs
 97ed9cd     passed                    14 min 14 s      none known (the CI that the commit
                                                        landed with, 854 s by its report)
 2a1eb7f     15 of 15 passed           18 min 41 s      none
+be223e8     15 of 15 passed           15 min 48 s      two bench checks at 4 threads
 ==========  ========================  ===============  ====================================
 
 2 Steps
