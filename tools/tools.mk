@@ -39,6 +39,21 @@ VIEW_SCRIPT     = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exi
 EQUIV_TILE_INPUTS = tools/hooks/eqcheck_tile.sh tools/hooks/eq_netlist.tcl
 EQUIV_TILE      = SYNTH="$(SYNTH)" PNR="$(PNR)" EQUIV="$(EQUIV)" bash tools/hooks/eqcheck_tile.sh
 
+# Bench of a broken RTL copy for the assertion cases, in two states on one
+# thread. The second form builds it as the sign-off's bench does, in
+# Verilator, with the C++ at -O0, which builds faster than the short run
+# loses, and runs it with a fixed seed.
+# $(call assertion_run,FILE_LIST,WORK_DIR,TOP,PLUSARGS)
+assertion_run        = $(SIM) sim -f $(1) --top $(3) --timescale 1ns/1ps -nospecify \
+                       --threads 1 --build-threads $(THREADS) --cache $(2)/cache $(4)
+assertion_run_bench  = verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps \
+                       -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+                       -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
+                       --top-module $(3) -Mdir $(2)/obj -f $(1) > $(2)/build.log 2>&1 \
+                       && $(2)/obj/V$(3) +verilator+seed+1 $(4)
+ASSERTION_RUNNER    ?= assertion_run
+ASSERTIONS_FIRED     = python3 tools/hooks/assertions_fired.py
+
 # Sign-off.
 SIGNOFF_RUN     = $(SIGNOFF) run
 SIGNOFF_LOCK    = $(SIGNOFF) lock
