@@ -16,6 +16,7 @@ include flow/four_state.mk
 include flow/handoff.mk
 include flow/cell_report.mk
 include flow/request_buffer.mk
+include flow/assertion_cases.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off configurations
@@ -124,7 +125,7 @@ step_table = passed=0; failed=0; missed=""; \
 CI_LANE_BENCH   = lock ci-bench-top
 CI_LANE_LAYOUT  = ci-bench-tile tile-synth tile-place tile-equiv tile-early tile-check \
                   tile-check-cases tile-stage-check-cases top-synth top-early \
-                  top-stage-check-cases checks-upf-cases checks-ir-power-case
+                  top-stage-check-cases checks-upf-cases checks-ir-power-case assertion-cases
 CI_STEPS        = $(CI_LANE_BENCH) $(CI_LANE_LAYOUT)
 
 ci:

@@ -1058,6 +1058,7 @@ RECIPE_TARGETS = [
     ("handoff_", "make handoff-cases", "the hand-off check"),
     ("check_views_", "make top-views-check-cases", "the top's views against the routed top"),
     ("proof_request_buffer_", "make proof-request-buffer-cases", "the request buffer proof"),
+    ("assertion_", "make assertion-cases", "the RTL assertions in the bench"),
 ]
 
 RECIPE_HEAD = """\

@@ -169,6 +169,11 @@ module ufd_merge_arbiter
 
   assign busy = add_valid;
 
+  // Adds land on roots only, because no link happens in the ADD phase.
+  add_on_root: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    remote_add_valid |-> remote_add_root < 6'(TILE_CHECKS) && root[remote_add_root])
+    else $error("unexpected message: ADD at tile %0d on vertex %0d, which is not a root", tile_id, $sampled(remote_add_root));
+
   // ---------------------------------------------------------------------------
   // Per-vertex registers
   // ---------------------------------------------------------------------------

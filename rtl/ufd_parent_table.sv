@@ -189,6 +189,14 @@ module ufd_parent_table
         root[v] <= 1'b0;
       end
     end
+
+    // A root that lost a link never points to itself again before LOAD. After
+    // reset and before LOAD the flag is clear while vertex 0 of tile 0 points
+    // to itself, so only a vertex that points elsewhere is followed. The case
+    // inequality keeps the check off while the reset is still unknown.
+    lost_root: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !load && (linked || !root[v] && parent[v] != {tile_id, LOCAL}) |=> parent[v] != {tile_id, LOCAL})
+      else $error("lost root: vertex %0d of tile %0d points to itself after losing a link", v, tile_id);
   end
 
   assign server_pointer = (server_index < 6'(TILE_CHECKS)) ? parent[server_index] : '0;
@@ -478,5 +486,16 @@ module ufd_parent_table
                                   : {MSG_LINK, loser[8:6], tile_id, 21'd0, loser, winner};
 
   assign busy = state != ENGINE_IDLE;
+
+  // ---------------------------------------------------------------------------
+  // Unexpected answers
+  // ---------------------------------------------------------------------------
+  pointer_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ptr_valid |-> state == ENGINE_WAIT_PTR)
+    else $error("unexpected message: PTR at tile %0d with no read outstanding", tile_id);
+
+  answer_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    lack_valid |-> state == ENGINE_WAIT_LACK)
+    else $error("unexpected message: LACK at tile %0d with no link outstanding", tile_id);
 
 endmodule
