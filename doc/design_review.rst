@@ -173,8 +173,11 @@ the reference model.
      - The protocol models call for assertions that a root which lost a link never
        points to itself again and that no tile takes a message that its state does not
        expect, and neither is in the RTL.
-     - Open. Assertions written and run outside the repository are not yet part of it.
-     - None yet
+     - Ten assertions in the tile's RTL on what each tile receives in each phase and on
+       roots that lost a link (specification, section 5.8), evaluated in every bench run
+       and ignored by synthesis.
+     - ``make assertion-cases`` (one bad-input recipe for each assertion), every bench run
+       (runs/protocol_assertions.rst)
    * - RL-4
      - medium
      - Mutant survivors at both levels, with the top's 26 of 30 exactly on its bar.

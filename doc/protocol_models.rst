@@ -652,8 +652,11 @@ In the monitor build the link of tile 1 on P came first in windows 1 and 3
 and that of tile 0 in windows 2 and 4, and in windows 2 and 3 the other
 tile's link on P was refused. The cycle in which the walk of tile 1 read P was
 not observed, so the build does not show that a walk met a link on P in the
-same cycle. The RTL carries no assertion that a root which lost a link never
-points to itself again, and the bench cannot check it from the ports.
+same cycle. The assertion lost_root in the parent table checks in every run
+of the bench that a root which lost a link never points to itself again
+before the next LOAD (Dunlin-UFD specification, section 5.8). It held in all
+twelve runs, and it fails on a copy of the RTL in which REFRESH writes every
+vertex's own id into its pointer (``make assertion-cases``).
 
 8.9 Requests queued at one tile
 -------------------------------
@@ -718,6 +721,11 @@ eight tiles and 4-entry buffers, and leaves the points below open.
   itself compares the words at the ports.
 * In that earlier build the refusal of a link on a root that two tiles name
   is reached in two windows of case 8.8 and not in case 8.2.
-* Neither the assertion of section 8.8 nor the assertion on unexpected
-  messages that rule 16 of section 7.2 calls for is in the RTL, and the
-  bench cannot check either of them from the ports.
+* The assertion of section 8.8 (lost_root) and the assertions on unexpected
+  messages that rule 16 of section 7.2 calls for are in the tile's RTL, in
+  the link port, the merge arbiter and the parent table (Dunlin-UFD
+  specification, section 5.8). Every bench run evaluates them, and each fails
+  first on a broken copy of the RTL (``make assertion-cases``). They check
+  what a tile receives and its own pointers, one tile at a time. They do not
+  show that a walk met a link on the same root in the same cycle, which case
+  8.8 aims at.

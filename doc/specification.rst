@@ -361,6 +361,57 @@ sections above leave open.
 9. A barrier also waits for the crossbar's request, response and notice buffers.
 10. A lost root keeps its size, parity, neutral flag and lowest id until its add has been
     sent in ADD.
+11. A tile takes a notice in any cycle, and notices are expected only in UNION and ADD. A
+    message that the tile's phase or engine state does not expect is an error of the
+    design.
+
+5.8 Protocol assertions
+-----------------------
+
+The tile's RTL holds concurrent assertions on the rules of section 5.7, and every run of
+the bench evaluates them at both levels, because the sign-off's bench is built with
+assertions on. Synthesis ignores them, and the tile's and the top's synthesized netlists
+are the same with and without them. A failed assertion fails the run with an error that
+begins with ``unexpected message`` or ``lost root``. Each assertion is held off while the
+reset is asserted or unknown. The phase below is the last command that the tile took,
+and a barrier ends a phase only when no message is in flight.
+
+The table below gives each assertion, the unit that holds it, the condition on which it
+fails and the rule that it guards.
+
+=================  =============  ==============================================  ========
+Assertion          Unit           Fails when                                      Rule
+=================  =============  ==============================================  ========
+request_expected   link port      a request is not addressed to this tile         11
+                                  from another one, or is neither RD nor LINK
+read_expected      link port      an RD names a vertex of another tile, or        11
+                                  arrives outside FIND, UNION, ADD and
+                                  REFRESH
+link_expected      link port      a LINK names a loser of another tile, or        11
+                                  arrives outside UNION
+response_expected  link port      a response is not addressed to this tile        11
+                                  from another one, or is not PTR, LACK or ADD
+add_expected       link port      an ADD names a root of another tile, or         8, 11
+                                  arrives outside ADD
+notice_expected    link port      a notice arrives outside UNION and ADD          11
+add_on_root        merge arbiter  an ADD from the crossbar names a vertex         8
+                                  that is not a root
+pointer_expected   parent table   a PTR arrives while the engine waits for        11
+                                  no read
+answer_expected    parent table   a LACK arrives while the engine waits for       6, 11
+                                  no answer to a link
+lost_root          parent table   a vertex that is linked, or has lost its        1
+                                  root flag, points to itself in a later
+                                  cycle before LOAD
+=================  =============  ==============================================  ========
+
+lost_root is the check of rule 1 that the bench cannot make from the ports. A write-back
+into the root that ended a walk, in the cycle in which a link is granted on it, would
+leave the lost root pointing to itself. Each assertion fails, first and alone, on a broken
+copy of the RTL (``make assertion-cases``, Decoder test cases, section 5). The proof of
+the request buffer (section 5.6) leaves out the six assertions of the link port, because
+its inputs are free there and the assertions hold only with the other tiles and the
+crossbar in place.
 
 
 6 Tile
