@@ -21,7 +21,7 @@ Command                                                            Result       
 
 Both sign-off runs ended SIGNOFF PARTIAL with every other group not run.
 
-The occupancy build runs in poppy 2026-12-14 3b6340a265dc on one thread. The proof runs
+The occupancy build runs in the project simulator (version in tools/README.rst) on one thread. The proof runs
 in SymbiYosys with Yosys 0.69 (read_slang) and yices-smt2. The sign-off's bench does not
 compile the monitor, so its figures are those of the release.
 
