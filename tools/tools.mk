@@ -62,7 +62,7 @@ SIGNOFF_LOCK    = $(SIGNOFF) lock
 # Presence check
 # ---------------------------------------------------------------------------
 # CI stops at once when a tool that the flow needs is not on this machine.
-TOOL_COMMANDS  = $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(OPENROAD) verilator $(SIGNOFF)
+TOOL_COMMANDS  = $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(OPENROAD) verilator sby yosys-smtbmc yices-smt2 $(SIGNOFF)
 
 .PHONY: tools-check
 tools-check:
