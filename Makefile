@@ -119,13 +119,15 @@ step_table = passed=0; failed=0; missed=""; \
 # ---------------------------------------------------------------------------
 # The bench groups of both levels, the tile placed with the checks of every
 # stage, its equivalence, early sign-off of both levels, the floorplan check,
-# and the bad-input cases of the checks that need no routed layout. The top's
+# the bad-input cases of the checks that need no routed layout, the RTL
+# assertions' cases, and the request buffer's proof and occupancy runs. The top's
 # early sign-off reads its synthesized netlist. The two lanes run side by
 # side, because the top's bench groups take about as long as all the rest.
 CI_LANE_BENCH   = lock ci-bench-top
 CI_LANE_LAYOUT  = ci-bench-tile tile-synth tile-place tile-equiv tile-early tile-check \
                   tile-check-cases tile-stage-check-cases top-synth top-early \
-                  top-stage-check-cases checks-upf-cases checks-ir-power-case assertion-cases
+                  top-stage-check-cases checks-upf-cases checks-ir-power-case assertion-cases \
+                  proof-request-buffer proof-request-buffer-cases bench-occupancy
 CI_STEPS        = $(CI_LANE_BENCH) $(CI_LANE_LAYOUT)
 
 ci:
