@@ -1059,6 +1059,7 @@ RECIPE_TARGETS = [
     ("check_views_", "make top-views-check-cases", "the top's views against the routed top"),
     ("proof_request_buffer_", "make proof-request-buffer-cases", "the request buffer proof"),
     ("assertion_", "make assertion-cases", "the RTL assertions in the bench"),
+    ("eco_", "make tile-eco-rehearsal", "the tile's ECO stage and its metal-only check"),
 ]
 
 RECIPE_HEAD = """\

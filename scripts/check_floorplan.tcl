@@ -207,12 +207,101 @@ verdict supply_pins [expr {$grid_pins eq [lsort [list $power_net $ground_net]]}]
   "supply pins on $top_layer: $grid_pins"
 
 # ---------------------------------------------------------------------------
+# Spares
+# ---------------------------------------------------------------------------
+# Groups by name, spare_COLUMN_LINE_KIND_INDEX, on the grid that the core
+# gives. Each holds the mix, fixed, every input on one of its own tie nets
+# and every output but the ties' open.
+set columns [expr {int(ceil([um [$core dx]] / $spare_pitch))}]
+set lines   [expr {int(ceil([um [$core dy]] / $spare_pitch))}]
+set groups  {}
+set spare_faults {}
+set spare_tied {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+_\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> group kind]} continue
+  dict lappend groups $group $inst
+  set tie [string match tie* $kind]
+  if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED}} {
+    lappend spare_faults "[$inst getName] is [$inst getPlacementStatus]"
+  }
+  set tied 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isOutputSignal]} {
+      if {!$tie && $net ne "NULL"} { lappend spare_faults "$pin drives [$net getName]" }
+      if {$tie && ($net eq "NULL" || ![string match spare_${group}_* [$net getName]])} {
+        lappend spare_faults "$pin drives no tie net of its group"
+      }
+    } elseif {$net eq "NULL" || ![string match spare_${group}_* [$net getName]]} {
+      lappend spare_faults "$pin is not on a tie net of its group"
+      set tied 0
+    }
+  }
+  if {[string match DFF* [[$inst getMaster] getName]] && $tied} { dict set spare_tied [$inst getName] 1 }
+}
+set mix {}
+foreach {kind master count} $spare_mix { dict set mix $kind $count }
+for {set column 0} {$column < $columns} {incr column} {
+  for {set line 0} {$line < $lines} {incr line} {
+    if {![dict exists $groups ${column}_$line]} { continue }
+    set have {}
+    foreach inst [dict get $groups ${column}_$line] {
+      regexp {^spare_\d+_\d+_([a-z0-9]+)_\d+$} [$inst getName] -> kind
+      if {![string match tie* $kind]} { dict incr have $kind }
+    }
+    if {[lsort -stride 2 $have] ne [lsort -stride 2 $mix]} {
+      lappend spare_faults "group ${column}_$line holds $have"
+    }
+  }
+}
+set cells [llength [concat {*}[dict values $groups]]]
+verdict spares [expr {[dict size $groups] == $columns * $lines && ![llength $spare_faults]}] \
+  "[dict size $groups] groups of $columns x $lines, $cells cells, [llength $spare_faults] faults [lrange $spare_faults 0 2]"
+
+# Distance from each placed cell to the nearest group's outline.
+set boxes [lmap {group insts} $groups {
+  set box [list 1e12 1e12 -1e12 -1e12]
+  foreach inst $insts {
+    set bbox [$inst getBBox]
+    set box [list [expr {min([lindex $box 0], [$bbox xMin])}] [expr {min([lindex $box 1], [$bbox yMin])}] \
+                  [expr {max([lindex $box 2], [$bbox xMax])}] [expr {max([lindex $box 3], [$bbox yMax])}]]
+  }
+  set box
+}]
+set farthest 0.0
+set far_cell ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$inst isPlaced] || [$master getType] eq "CORE_WELLTAP" || [string match spare_* [$inst getName]]} continue
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+  set bbox [$inst getBBox]
+  set x [expr {([$bbox xMin] + [$bbox xMax]) / 2.0}]
+  set y [expr {([$bbox yMin] + [$bbox yMax]) / 2.0}]
+  set nearest 1e12
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set dx [expr {max(0.0, max($x0 - $x, $x - $x1))}]
+    set dy [expr {max(0.0, max($y0 - $y, $y - $y1))}]
+    set nearest [expr {min($nearest, hypot($dx, $dy))}]
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set far_cell [$inst getName]
+  }
+}
+verdict spare_reach [expr {[llength $boxes] && [um $farthest] <= $spare_reach}] \
+  [format "farthest cell %.1f um from a spare group (%s), limit %s um" [um $farthest] $far_cell $spare_reach]
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 set scan_flops {}
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[dict exists $spare_tied [$inst getName]]} continue
   if {[string match SDF* $master]} {
     dict set scan_flops [$inst getName] 0
   } elseif {[regexp {^(DFF|DHL|DLL|ASYNC)} $master]} {

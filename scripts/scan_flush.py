@@ -823,12 +823,24 @@ def trace_chains(design, value, chains, clocks):
             record["faults"].append("the stages shift on more than one clock")
         record["clocks"] = [f"{root}{' falling' if edge else ''}" for root, edge in record["clocks"]]
 
+    # A flop whose clock a tie cell holds, whatever the mode, is a spare and
+    # belongs on no chain.
+    tied = design.propagate({})
+
+    def clock_tied(index):
+        _, cell, pins = design.instances[index]
+        clocked = cell.state.get("clocked_on")
+        return clocked is not None and all(pins.get(pin) in tied for pin in clocked.sensitivity({}))
+
     flops = [index for index, (_, cell, _) in enumerate(design.instances)
              if cell is not None and cell.state and not cell.latch]
+    spares = [index for index in flops if clock_tied(index) and index not in on_chain]
+    flops = [index for index in flops if index not in spares]
     missing = [design.instances[index][0] for index in flops if index not in on_chain]
     shared = [design.instances[index][0] for index, found in on_chain.items() if len(found) > 1]
     coverage = {"flops": len(flops), "missing": len(missing), "shared": len(shared),
-                "missing_examples": missing[:5], "shared_examples": shared[:5]}
+                "missing_examples": missing[:5], "shared_examples": shared[:5],
+                "clock_tied": len(spares), "clock_tied_examples": [design.instances[index][0] for index in spares[:5]]}
     return results, coverage
 
 
@@ -1102,7 +1114,7 @@ def command_report(arguments):
         f"netlists: {' '.join(trace['netlists'])}",
         f"shift mode: {held} held, {' and '.join(trace['clocks'])} at a period of 10 ns",
         f"cells: {trace['cells']}, scan flops: {coverage['flops']}, on no chain: {coverage['missing']}, "
-        f"on two chains: {coverage['shared']}",
+        f"on two chains: {coverage['shared']}, clock tied off (spares): {coverage.get('clock_tied', 0)}",
         f"shift clocks simulated: {trace['cycles']}, trace {trace['seconds']} s, simulation "
         f"{'%.1f s' % (sim_ms / 1000.0) if sim_ms is not None else 'not run'}",
         "",

@@ -11,30 +11,6 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 
 # ---------------------------------------------------------------------------
-# Snapshot
-# ---------------------------------------------------------------------------
-# Nets whose pins change, and nets on cells that are resized or moved, lose
-# their wires before the incremental routes.
-proc instance_places {} {
-  set places {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $places
-}
-
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-    }]]
-  }
-  return $pins
-}
-
-# ---------------------------------------------------------------------------
 # Repair on extracted wires
 # ---------------------------------------------------------------------------
 extract_parasitics -ext_model_file $rules

@@ -69,9 +69,36 @@ proc check_constraints {stage} {
   tee -variable log [list check_setup -verbose]
   write_text $::reports/$stage.setup.rpt $log
   set faults [regexp -all -inline -line {^Warning:.*$} $log]
+  # Spare flops are unclocked, their clock pin tied low; any other
+  # unclocked pin stays a fault.
+  set unclocked [regexp -inline {Warning: There are \d+ unclocked register/latch pins[.]\n((?:  \S+\n?)*)} $log]
+  if {[llength $unclocked] && [llength [spare_clock_pins]]
+      && [lsort [string trim [lindex $unclocked 1]]] eq [spare_clock_pins]} {
+    set faults [lsearch -all -inline -not $faults {*unclocked register/latch pins*}]
+    puts "check_setup: [llength [spare_clock_pins]] spare flops unclocked, their clocks tied low"
+  }
   if {[llength $faults]} {
     error "check_setup: [join $faults {; }] (see $::reports/$stage.setup.rpt)"
   }
+}
+
+# Clock pins of the spare flops that a tie cell holds low.
+proc spare_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_*_flop_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isClocked]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq $::spare_tie_low} {
+          lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  return [lsort $pins]
 }
 
 # Every supply pin of every instance is on VDD or VSS, and, where the cells
@@ -217,7 +244,7 @@ proc clock_insertion {} {
   foreach pin [all_registers -clock_pins] {
     foreach kind {arrival_max_rise} {
       set value [get_property $pin $kind]
-      if {$value eq "" || $value eq "INF"} continue
+      if {$value eq "" || [string match -nocase *inf* $value]} continue
       set value [expr {$value}]
       set earliest [expr {min($earliest, $value)}]
       set latest   [expr {max($latest, $value)}]
@@ -227,6 +254,30 @@ proc clock_insertion {} {
     error "clock_insertion: no clock arrival at any register"
   }
   return [list $earliest $latest]
+}
+
+# ---------------------------------------------------------------------------
+# Snapshots for incremental routes
+# ---------------------------------------------------------------------------
+# Nets whose pins change, and nets on cells that are resized or moved, lose
+# their wires before the incremental routes (finish and ECO).
+proc instance_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $pins
 }
 
 proc save_stage {stage} {

@@ -123,6 +123,38 @@ set scan_en_fanout   24
 set place_density_margin 0.03
 
 # ---------------------------------------------------------------------------
+# Spares
+# ---------------------------------------------------------------------------
+# Groups of spare cells on a grid over the core, no farther apart than the
+# pitch, so that every placed cell has a group within 30 um. A group can
+# build a small fix: its kind, cell and count. About 1% of the tile's cells.
+set spare_pitch      25
+set spare_mix {
+  inv   INVx1_ASAP7_75t_R       3
+  buf   BUFx2_ASAP7_75t_R       2
+  nand2 NAND2x1_ASAP7_75t_R     2
+  nor2  NOR2x1_ASAP7_75t_R      2
+  aoi21 AOI21x1_ASAP7_75t_R     1
+  oai21 OAI21x1_ASAP7_75t_R     1
+  aoi22 AOI22x1_ASAP7_75t_R     1
+  flop  DFFASRHQNx1_ASAP7_75t_R 2
+}
+
+# Inputs tied high, by cell; all other spare inputs are tied low, the flops'
+# clocks too, so that a spare flop is no clock sink.
+set spare_high_pins {
+  NAND2x1_ASAP7_75t_R     {A B}
+  OAI21x1_ASAP7_75t_R     {A1 A2 B}
+  DFFASRHQNx1_ASAP7_75t_R {SETN RESETN}
+}
+set spare_tie_high   TIEHIx1_ASAP7_75t_R
+set spare_tie_low    TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 12
+
+# Farthest a placed cell may lie from a spare group, in um.
+set spare_reach      30
+
+# ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
 # LVT buffers keep the tree short without adding to the SLVT share; the
