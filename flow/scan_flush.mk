@@ -25,6 +25,9 @@ SCAN_FLUSH_BENCH         = tb/scan_flush_tb.sv
 # Shift mode holds scan_en at 1 on both levels, and nothing else.
 SCAN_FLUSH_HOLD          = scan_en=1
 
+# Spare flops, whose clock pins are tied, stay out of the chains.
+SCAN_FLUSH_SPARES        = spare_*
+
 # ---------------------------------------------------------------------------
 # Levels
 # ---------------------------------------------------------------------------
@@ -49,7 +52,7 @@ scan_flush = rm -rf $(3) && mkdir -p $(3) && \
                $(foreach netlist,$(2),--netlist $(netlist)) \
                --liberty $(SCAN_FLUSH_LIBS) --models $(SCAN_FLUSH_MODELS) --bench $(SCAN_FLUSH_BENCH) \
                --chains $(SCAN_FLUSH_$(1)_CHAINS) --clock $(SCAN_FLUSH_$(1)_CLOCKS) \
-               --hold $(SCAN_FLUSH_HOLD) --out $(3) && \
+               --hold $(SCAN_FLUSH_HOLD) --spare '$(SCAN_FLUSH_SPARES)' --out $(3) && \
              { start=$$(date +%s%N); \
                timeout $(SCAN_FLUSH_TIMEOUT) $(call SCAN_FLUSH_SIM,$(abspath $(3))) > $(3)/sim.log 2>&1; \
                echo "$$? $$(( ($$(date +%s%N) - start) / 1000000 ))" > $(3)/sim.status; } && \

@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import gzip
 import itertools
 import json
@@ -745,7 +746,19 @@ def trace_clock(design, value, index, cache):
         inverted ^= step
 
 
-def trace_chains(design, value, chains, clocks):
+# A spare flop stays out of the chains: one whose name matches a spare pattern and
+# whose clock pins are all held in the mode, so that it can never shift.
+def is_spare(design, value, index, patterns):
+    path, cell, pins = design.instances[index]
+    leaf = path.rsplit("/", 1)[-1].lstrip("\\")
+    if not any(fnmatch.fnmatchcase(leaf, pattern) for pattern in patterns):
+        return False
+    clock = cell.state.get("clocked_on")
+    names = re.findall(r"[A-Za-z_]\w*", getattr(clock, "text", clock or ""))
+    return bool(names) and all(name in pins and pins[name] in value for name in names)
+
+
+def trace_chains(design, value, chains, clocks, spare_patterns=()):
     cache = {}
     on_chain = {}
     results = []
@@ -823,24 +836,15 @@ def trace_chains(design, value, chains, clocks):
             record["faults"].append("the stages shift on more than one clock")
         record["clocks"] = [f"{root}{' falling' if edge else ''}" for root, edge in record["clocks"]]
 
-    # A flop whose clock a tie cell holds, whatever the mode, is a spare and
-    # belongs on no chain.
-    tied = design.propagate({})
-
-    def clock_tied(index):
-        _, cell, pins = design.instances[index]
-        clocked = cell.state.get("clocked_on")
-        return clocked is not None and all(pins.get(pin) in tied for pin in clocked.sensitivity({}))
-
     flops = [index for index, (_, cell, _) in enumerate(design.instances)
              if cell is not None and cell.state and not cell.latch]
-    spares = [index for index in flops if clock_tied(index) and index not in on_chain]
-    flops = [index for index in flops if index not in spares]
-    missing = [design.instances[index][0] for index in flops if index not in on_chain]
+    spares = {index for index in flops
+              if index not in on_chain and is_spare(design, value, index, spare_patterns)}
+    missing = [design.instances[index][0] for index in flops if index not in on_chain and index not in spares]
     shared = [design.instances[index][0] for index, found in on_chain.items() if len(found) > 1]
-    coverage = {"flops": len(flops), "missing": len(missing), "shared": len(shared),
-                "missing_examples": missing[:5], "shared_examples": shared[:5],
-                "clock_tied": len(spares), "clock_tied_examples": [design.instances[index][0] for index in spares[:5]]}
+    coverage = {"flops": len(flops) - len(spares), "spares": len(spares), "missing": len(missing),
+                "shared": len(shared),
+                "missing_examples": missing[:5], "shared_examples": shared[:5]}
     return results, coverage
 
 
@@ -961,7 +965,7 @@ def command_trace(arguments):
             modules[name] = module
     design = Design(modules, arguments.top, cells)
     value = design.propagate(holds)
-    results, coverage = trace_chains(design, value, arguments.chains, arguments.clock)
+    results, coverage = trace_chains(design, value, arguments.chains, arguments.clock, arguments.spare)
 
     setup = os.path.join(arguments.out, "scan_flush_setup.sv")
     cycles = write_setup(design, results, holds, arguments.clock, setup)
@@ -1114,7 +1118,7 @@ def command_report(arguments):
         f"netlists: {' '.join(trace['netlists'])}",
         f"shift mode: {held} held, {' and '.join(trace['clocks'])} at a period of 10 ns",
         f"cells: {trace['cells']}, scan flops: {coverage['flops']}, on no chain: {coverage['missing']}, "
-        f"on two chains: {coverage['shared']}, clock tied off (spares): {coverage.get('clock_tied', 0)}",
+        f"on two chains: {coverage['shared']}, spare flops with a held clock: {coverage.get('spares', 0)}",
         f"shift clocks simulated: {trace['cycles']}, trace {trace['seconds']} s, simulation "
         f"{'%.1f s' % (sim_ms / 1000.0) if sim_ms is not None else 'not run'}",
         "",
@@ -1157,6 +1161,7 @@ def main():
     trace.add_argument("--chains", type=int, required=True)
     trace.add_argument("--clock", nargs="+", required=True)
     trace.add_argument("--hold", nargs="*", default=[])
+    trace.add_argument("--spare", action="append", default=[], help="name pattern of spare flops")
     trace.add_argument("--out", required=True)
 
     report = commands.add_parser("report")
