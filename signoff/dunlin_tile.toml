@@ -5,11 +5,15 @@
 include = "signoff/dunlin_tile.limits.toml"
 design  = "designs/dunlin_tile.json"
 
-# The routed, repaired and filled tile (make tile-gds).
+# The routed, repaired and filled tile (make tile-gds); -D layout=eco/final
+# points the layout checks at a metal-only change of it (make tile-eco).
+[vars]
+layout = "final"
+
 [files]
 synth = "build/tile/1_synth.v"
-def   = "build/tile/final.def"
-gds   = "build/tile/final.gds"
+def   = "build/tile/$layout.def"
+gds   = "build/tile/$layout.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -207,6 +207,105 @@ tile-handoff: $(TILE_GDS) $(TILE_VIEW_LEF) $(TILE_VIEW_LIBS)
 	cp $(TILE_SDC) $(TILE_HANDOFF)/$(TILE_TOP).sdc
 	@ls $(TILE_HANDOFF)
 
+# ---------------------------------------------------------------------------
+# Metal-only change
+# ---------------------------------------------------------------------------
+# make tile-eco ECO_CHANGES=FILE makes the changes of FILE (Tcl, redrive
+# commands) on a copy of the routed tile in TILE_ECO_DIR, streams its GDS and
+# compares that with the base GDS. The base tile is left as it is.
+ECO_CHANGES      ?=
+TILE_ECO_DIR     ?= $(TILE_DIR)/eco
+TILE_ECO_CONFIG   = signoff/dunlin_tile_eco.toml
+
+# $(call tile_eco,FOLDER,CHANGES): the stage's outputs stay when it fails, for
+# the metal-only check.
+tile_eco = rm -rf $(1) && mkdir -p $(1)/logs $(1)/reports && echo "tile: eco $(2) in $(1)" && \
+           cp $(TILE_DIR)/final.odb $(1)/base.odb && cp $(TILE_DIR)/final.def $(1)/base.def && \
+           cp $(TILE_GDS) $(1)/base.gds && cp $(2) $(1)/changes.tcl && \
+           start=$$(date +%s) && \
+           { $(TILE_LATE_ENV) TILE_DIR=$(1) ECO_BASE=$(1)/base.odb ECO_CHANGES=$(1)/changes.tcl \
+               $(PNR_SCRIPT) flow/tile/eco.tcl > $(1)/logs/eco.log 2>&1; echo $$? > $(1)/eco.status; } && \
+           echo "eco $$(( $$(date +%s) - start )) s, exit $$(cat $(1)/eco.status)" >> $(1)/reports/runtime.txt && \
+           { test ! -s $(1)/final.def || $(LAYOUT_PYTHON) scripts/write_gds.py --def $(1)/final.def \
+               --lef $(KIT_LEFS) --gds $(KIT_GDS) --tech $(KIT_LAYER_TECH) --top $(TILE_TOP) \
+               --out $(1)/final.gds > $(1)/logs/gds.log 2>&1 || { tail -5 $(1)/logs/gds.log; exit 1; }; }
+
+# $(call tile_metal_only,FOLDER)
+tile_metal_only = $(LAYOUT_PYTHON) scripts/check_gds_metal_only.py --base $(1)/base.gds \
+                    --changed $(1)/final.gds --top $(TILE_TOP) --tech $(KIT_LAYER_TECH) \
+                    --report $(1)/reports/metal_only.rpt --threads $(THREADS)
+
+tile-eco: $(TILE_GDS)
+	@test -n "$(ECO_CHANGES)" && test -r "$(ECO_CHANGES)" || \
+	  { echo "tile-eco: give a readable change list as ECO_CHANGES=FILE"; exit 1; }
+	@$(call tile_eco,$(TILE_ECO_DIR),$(ECO_CHANGES))
+	@if [ "$$(cat $(TILE_ECO_DIR)/eco.status)" != 0 ]; then \
+	  tail -20 $(TILE_ECO_DIR)/logs/eco.log; echo "tile-eco: the stage failed, log $(TILE_ECO_DIR)/logs/eco.log"; exit 1; fi
+	@cat $(TILE_ECO_DIR)/reports/eco.changes.rpt $(TILE_ECO_DIR)/reports/eco.summary.rpt
+	@$(call tile_metal_only,$(TILE_ECO_DIR))
+
+# Equivalence of the changed netlist with the RTL, as for the final tile. The
+# proof's hints come from synthesis, one folder up.
+tile-eco-equiv:
+	@test -s $(TILE_ECO_DIR)/final.odb || { echo "tile-eco-equiv: no changed tile, run make tile-eco first"; exit 1; }
+	@rm -rf $(TILE_ECO_DIR)/1_synth.stages && cp -r $(TILE_DIR)/1_synth.stages $(TILE_ECO_DIR)/
+	@echo "tile: eco_equiv"
+	@$(TILE_ENV) TILE_DIR=$(TILE_ECO_DIR) TILE_STAGE=$(TILE_ECO_DIR)/final.odb $(EQUIV_TILE) \
+	  > $(TILE_ECO_DIR)/logs/eco_equiv.log 2>&1 || \
+	  { tail -20 $(TILE_ECO_DIR)/logs/eco_equiv.log; echo "tile-eco-equiv: failed, log $(TILE_ECO_DIR)/logs/eco_equiv.log"; exit 1; }
+	@tail -2 $(TILE_ECO_DIR)/logs/eco_equiv.log
+
+# Sign-off's timing and frozen checks on the changed tile.
+tile-eco-signoff:
+	$(SIGNOFF_RUN) $(TILE_ECO_CONFIG) -D layout=eco/final --only timing,frozen \
+	  --out $(TILE_DIR)/eco_signoff -j $(THREADS)
+
+# Each recipe is a change list that one check must refuse. For metal_only the
+# change moves a base cell, and the stage and the metal-only check must both
+# fail, the check on the item of the recipe's 'fails:' line. For equiv the
+# change is metal-only but alters the function, and the stage and the
+# metal-only check must pass and the proof end with the verdict of 'fails:'.
+TILE_ECO_CASES    = $(shell grep -l '^# fails: ' tests/cases/eco_*.tcl)
+TILE_ECO_CASE_DIR = $(TILE_DIR)/eco_cases
+
+tile-eco-cases: $(TILE_GDS)
+	@for recipe in $(TILE_ECO_CASES); do \
+	  folder=$(TILE_ECO_CASE_DIR)/$$(basename $$recipe .tcl); \
+	  check=$$(sed -n 's/^# check: //p' $$recipe); \
+	  item=$$(sed -n 's/^# fails: //p' $$recipe); \
+	  $(call tile_eco,$$folder,$$recipe) || exit 1; \
+	  test -s $$folder/final.gds || { echo "$$recipe: the stage wrote no layout"; tail -20 $$folder/logs/eco.log; exit 1; }; \
+	  if $(call tile_metal_only,$$folder) > $$folder/logs/metal_only.log 2>&1; then metal=pass; else metal=fail; fi; \
+	  case $$check in \
+	    metal_only) \
+	      if [ "$$(cat $$folder/eco.status)" = 0 ]; then echo "$$recipe: the stage passed a bad change"; exit 1; fi; \
+	      echo "$$recipe: the stage failed as it should: $$(grep -o 'eco: base cells changed.*' $$folder/logs/eco.log | head -1)"; \
+	      if [ $$metal = pass ]; then echo "$$recipe: the metal-only check passed a bad input"; exit 1; fi; \
+	      grep -q "^FAIL $$item " $$folder/reports/metal_only.rpt || \
+	        { echo "$$recipe: $$item did not fail"; cat $$folder/reports/metal_only.rpt; exit 1; }; \
+	      echo "$$recipe: the metal-only check failed as it should:"; grep "^FAIL" $$folder/reports/metal_only.rpt | cut -c1-240 ;; \
+	    equiv) \
+	      if [ "$$(cat $$folder/eco.status)" != 0 ] || [ $$metal != pass ]; then \
+	        echo "$$recipe: the stage or the metal-only check failed, so the proof would not be reached"; tail -5 $$folder/logs/eco.log; exit 1; fi; \
+	      if $(MAKE) --no-print-directory tile-eco-equiv TILE_ECO_DIR=$$folder > $$folder/logs/make_equiv.log 2>&1; then \
+	        echo "$$recipe: the proof passed a bad change"; exit 1; fi; \
+	      grep -qF -- "Verdict: $$item " $$folder/logs/eco_equiv.log || \
+	        { echo "$$recipe: the proof did not end with $$item"; tail -5 $$folder/logs/eco_equiv.log; exit 1; }; \
+	      echo "$$recipe: the proof failed as it should: $$(grep -o 'Verdict: .*' $$folder/logs/eco_equiv.log | cut -c1-120)" ;; \
+	    *) echo "$$recipe: no 'check:' line naming metal_only or equiv"; exit 1 ;; \
+	  esac; \
+	done
+
+# The rehearsal: one change that keeps the function, proved, timed and
+# compared, then the bad change.
+TILE_ECO_REHEARSAL = tests/cases/eco_two_inverters.tcl
+
+tile-eco-rehearsal:
+	$(MAKE) --no-print-directory tile-eco ECO_CHANGES=$(TILE_ECO_REHEARSAL)
+	$(MAKE) --no-print-directory tile-eco-equiv
+	$(MAKE) --no-print-directory tile-eco-signoff
+	$(MAKE) --no-print-directory tile-eco-cases
+
 # Picture of the placed tile.
 $(TILE_PLACED).png: $(TILE_PLACED).odb flow/tile/image.tcl
 	@$(call tile_run,image,$(TILE_ENV) TILE_STAGE=$(TILE_PLACED) $(VIEW_SCRIPT) flow/tile/image.tcl,$@)
@@ -214,7 +313,7 @@ $(TILE_PLACED).png: $(TILE_PLACED).odb flow/tile/image.tcl
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
-.PHONY: tile-equiv-final tile-gds tile-handoff tile-synth tile-cts tile-groute tile-route tile-finish tile-floorplan tile-gpl tile-place tile-equiv tile-check tile-check-cases tile-stage-check-cases tile-early tile-image tile-abstract tile-views FORCE
+.PHONY: tile-eco tile-eco-equiv tile-eco-signoff tile-eco-cases tile-eco-rehearsal tile-equiv-final tile-gds tile-handoff tile-synth tile-cts tile-groute tile-route tile-finish tile-floorplan tile-gpl tile-place tile-equiv tile-check tile-check-cases tile-stage-check-cases tile-early tile-image tile-abstract tile-views FORCE
 
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-cts: $(TILE_DIR)/8_cts.odb

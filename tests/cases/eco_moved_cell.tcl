@@ -1,6 +1,7 @@
 # ---------------------------------------------------------------------------
 # eco_moved_cell.tcl : the two inverters and one base cell moved
 # ---------------------------------------------------------------------------
+# check: metal_only
 # fails: cells
 # The first logic cell with a filler on its east side trades places with
 # that filler, which keeps the placement legal but is no metal-only change.
@@ -21,9 +22,10 @@ foreach inst [$block getInsts] {
   set key "[[$inst getBBox] xMax] [[$inst getBBox] yMin]"
   if {![dict exists $fillers $key]} continue
   set filler [dict get $fillers $key]
-  set dbu [$block getDbUnitsPerMicron]
-  move_cell [$inst getName] [expr {double([[$filler getMaster] getWidth]) / $dbu}] 0
-  move_cell [$filler getName] [expr {-double([$master getWidth]) / $dbu}] 0
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + [[$filler getMaster] getWidth]}] $y
+  $filler setLocation $x $y
+  puts "eco_moved_cell: [$inst getName] and [$filler getName] trade places"
   set moved 1
   break
 }
