@@ -676,3 +676,172 @@ The items below were not checked, or rest on a model narrower than the chip will
 - No check compared the top's abstract with its GDS.
 - Hold at FF is met with +13.6 ps in the tile and +11.1 ps in the top, and +8.0 ps in flat
   timing across the hierarchy, which leaves little room for an ECO.
+
+9 Spare cells and metal-only changes
+====================================
+
+Both levels hold groups of spare cells, so that a fault found after tape-out can be
+mended by a change of the metal and via layers alone. The groups are placed by each
+level's global placement stage before the logic is placed, and stand fixed. Every spare
+input is tied, every spare output is open, and no spare is in a scan chain or on the
+scan_en tree.
+
+9.1 Spare cells
+---------------
+
+The groups of each level are listed below. The tile's figures are those of the run
+"Tile spare cells and the metal-only change rehearsal" and the top's those of the run
+"Top spare cells and the metal-only change stage".
+
+===============================  =================================  =================================
+Figure                           Tile                               Top
+===============================  =================================  =================================
+Settings                         ``flow/tile/settings.tcl``         ``flow/top/setup.tcl``
+Grid                             4 x 4 over the core, 21.95 x       12 x 2 over the spine, 33.3 x
+                                 21.87 um apart                     22.8 um apart
+Groups                           16                                 24
+Cells                            272                                432
+Share of the other placed cells  1.0% of 26,554                     1.0% of 42,144
+Cell area                        30.3 um2                           49.7 um2
+Farthest placed cell from a      14.8 um (limit 30 um)              20.3 um
+group
+===============================  =================================  =================================
+
+Each group holds the cells below. The tile's gate inputs that are tied high are those of
+the NAND2 and OAI21, and all others are tied low, so that every gate output is at a
+constant level.
+
+===========================  ====  ===  ===================================================
+Cell                         Tile  Top  Inputs
+===========================  ====  ===  ===================================================
+INVx1_ASAP7_75t_R            3     0    Tied low
+INVx2_ASAP7_75t_R            0     3    Tied low
+BUFx2_ASAP7_75t_R            2     2    Tied low
+NAND2x1_ASAP7_75t_R          2     3    Tied high in the tile, low in the top
+NOR2x1_ASAP7_75t_R           2     2    Tied low
+AOI21x1_ASAP7_75t_R          1     2    Tied low
+OAI21x1_ASAP7_75t_R          1     2    Tied high in the tile, low in the top
+AOI22x1_ASAP7_75t_R          1     0    Tied low
+DFFASRHQNx1_ASAP7_75t_R      2     2    D and CLK tied low. SETN and RESETN tied high in the
+                                        tile, SETN high and RESETN low in the top
+TIEHIx1_ASAP7_75t_R          1     1    Drives the group's high inputs
+TIELOx1_ASAP7_75t_R          2     1    Drives the group's low inputs, at most 12 each in
+                                        the tile
+===========================  ====  ===  ===================================================
+
+The spare flops are the kit's only flops with a reset. Their clock pins are tied, so they
+are no clock sinks, and a change that uses one gives it a clock, data and a reset. The
+tile's spare flops hold whatever state they power up in, and the top's are held in
+reset. The tie nets, the tie cells and the spare gates are dont_touch, because repair
+would otherwise give every tied pin a tie cell of its own. The spare flops are not,
+because a dont_touch flop stops the clock tree builder.
+
+In the tile the groups stand at the centres of a grid of equal cells over the core, no
+farther apart than the pitch of 25 um. The cells of a group stand side by side eastward
+from that point, in the nearest row with room within a quarter of the pitch. The spares
+take their names from their group and kind (``spare_1_1_inv_0``), with the tie cells
+``spare_1_1_tielow_0`` and ``spare_1_1_tiehigh_0``. The floorplan check
+(``make tile-check``) passes the placed tile only when every group holds the mix, fixed,
+with each input on a tie net of its own group and no gate output in use (item
+``spares``), and when every placed cell lies within 30 um of a group's outline (item
+``spare_reach``). ``make tile-check-cases`` shows both items failing on a movable spare
+and on a tile with the middle columns' groups removed.
+
+The scan swap and the chain stitching take scan flops only, so the spare flops join no
+chain. The constraint check of each stage allows the spare flops' clock pins, and those
+only, as register pins without a clock. The scan flush leaves a spare flop out of its
+count only where the flop's name begins with ``spare_`` and its clock pin is held in
+shift mode. In the tile's flush 32 spare flops were so left out, and none of the 5,217
+scan flops was on no chain or on two.
+
+9.2 Metal-only change stage
+---------------------------
+
+A change is made by the command below, on a copy of the routed layout of either level.
+
+.. code-block:: text
+
+   make tile-eco ECO_CHANGES=FILE
+   make top-eco ECO_CHANGES=FILE
+
+The stage (``flow/tile/eco.tcl``, ``flow/top/eco.tcl``) writes ``final.odb``,
+``final.def``, ``final.v``, ``final.spef`` and ``final.gds`` into ``build/tile/eco`` or
+``build/top/eco``, beside the copy of the base (``base.odb``, ``base.def``, and in the
+tile ``base.gds``) and its own reports. The base layout is left as it is.
+
+The change list is a Tcl file of ``redrive`` commands, the same at both levels.
+
+.. code-block:: tcl
+
+   redrive NET {SPARE ...}
+
+NET keeps its driver and feeds the first spare, each spare feeds the next, and the last
+drives every load and output port that NET had. A spare is given by its instance name,
+or as ``{NAME PIN}`` for a cell of several inputs, whose other inputs stay tied. A spare
+whose output is in use already is refused. Names are those of the routed database, so a
+name with brackets goes in braces. The tile's stage runs the steps below.
+
+1. Every instance is recorded with its cell, place, orientation and placement status.
+2. Incremental global routing starts. Each spare input leaves its tie net, and the nets
+   are joined as the list says.
+3. Every net whose pins changed, and every net on a moved cell, loses its wires.
+   Incremental global routing and detailed routing route them again, with every other
+   wire kept.
+4. The router's violation markers are counted, and the antenna, placement, supply and
+   constraint checks of the layout stages run.
+5. The layout, netlist and parasitics are written. Setup and hold at both corners go to
+   ``reports/eco.summary.rpt``, and the paths through each change's last spare to
+   ``reports/eco.paths.rpt``.
+6. The stage fails if the router left a marker, or if any instance was added, removed,
+   moved or changed against step 1. Its outputs stay, so that the GDS of a bad change
+   can still be checked.
+7. The GDS is streamed from the new DEF as the tile's GDS step does, and
+   ``scripts/check_gds_metal_only.py`` compares it with the base GDS.
+
+The metal-only check compares the two layouts layer by layer and passes only when every
+layer that differs is a metal or via layer of the kit's layer map (M1 to M9, V0 to V9,
+with their pin and label purposes), the outlines and units are equal, every cell that
+draws a base layer stands in the same places in both, and no such cell is drawn
+differently.
+
+The changed tile is then proved equal to its RTL by the same proof as the final tile
+(``make tile-eco-equiv``), and signed off with ``signoff/dunlin_tile_eco.toml``, the tile's
+own configuration with a frozen table that compares the result with ``base.def``. It is
+read as ``signoff run signoff/dunlin_tile_eco.toml -D layout=eco/final``, and
+``make tile-eco-signoff`` runs its timing and frozen checks. The frozen table keeps the
+ports, pins and their order, the outline, the clock tree, the placement and the cell
+layers, and of the logic allows only what the sign-off counts as buffers and inverter
+pairs. A functional change needs resynthesized RTL and a configuration of its own.
+
+The stage handles re-driven nets only. It does not connect more than one input of a
+spare gate, give a spare flop a clock or remove a base cell, and such a change needs a
+script of its own on the same steps.
+
+9.3 Rehearsal on the tile
+-------------------------
+
+``make tile-eco-rehearsal`` rehearses the stage on the routed tile with
+``tests/cases/eco_two_inverters.tcl``, which re-drives the net ``_05882_`` through the two
+spare inverters ``spare_1_1_inv_0`` and ``spare_1_1_inv_1``. The net's driver, a NOR2,
+stands 2 um from the group, and its two loads 13 um north of it. The results are listed
+below, from the run "Tile spare cells and the metal-only change rehearsal".
+
+==========================================  ==============================================
+Figure                                      Result
+==========================================  ==============================================
+Stage                                       15 s, 4 nets rerouted, no router marker
+Cells added, removed, moved, resized        0, 0, 0, 0 (the sign-off's frozen check)
+Layers that differ from the base            M2 to M5, V1 to V4
+Metal-only check                            5 of 5 items passed
+Proof against the RTL                       EQUIVALENT
+Setup slack, func, SS                       +180.0 ps, as on the base
+Hold slack, func, FF                        +13.8 ps, as on the base
+Slack through the change                    +340.7 ps setup, +117.0 ps hold
+==========================================  ==============================================
+
+The target then runs ``make tile-eco-cases``, in which two bad change lists must each be
+refused. ``eco_moved_cell.tcl`` makes the same change and trades the places of a logic cell
+and the filler east of it. The stage stops on the two moved cells, and the metal-only
+check fails on items ``base_layers`` and ``cells``. ``eco_one_inverter.tcl`` re-drives the
+net through one inverter only. The stage and the metal-only check pass, and the proof
+ends NOT-EQUIVALENT.
