@@ -54,6 +54,10 @@ assertion_run_bench  = verilator --binary --timing -j $(THREADS) --timescale 1ns
 ASSERTION_RUNNER    ?= assertion_run
 ASSERTIONS_FIRED     = python3 tools/hooks/assertions_fired.py
 
+# The proof's verdict line when it finds the two sides different, as against
+# undecided (exit 2) or a fault of the hook.
+EQUIV_DIFFERENCE = Verdict: NOT-EQUIVALENT (exit 1)
+
 # Sign-off.
 SIGNOFF_RUN     = $(SIGNOFF) run
 SIGNOFF_LOCK    = $(SIGNOFF) lock
