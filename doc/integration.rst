@@ -833,7 +833,7 @@ Stage                                       15 s, 4 nets rerouted, no router mar
 Cells added, removed, moved, resized        0, 0, 0, 0 (the sign-off's frozen check)
 Layers that differ from the base            M2 to M5, V1 to V4
 Metal-only check                            5 of 5 items passed
-Proof against the RTL                       EQUIVALENT
+Proof against the RTL                       passed, equal
 Setup slack, func, SS                       +180.0 ps, as on the base
 Hold slack, func, FF                        +13.8 ps, as on the base
 Slack through the change                    +340.7 ps setup, +117.0 ps hold
@@ -844,4 +844,4 @@ refused. ``eco_moved_cell.tcl`` makes the same change and trades the places of a
 and the filler east of it. The stage stops on the two moved cells, and the metal-only
 check fails on items ``base_layers`` and ``cells``. ``eco_one_inverter.tcl`` re-drives the
 net through one inverter only. The stage and the metal-only check pass, and the proof
-ends NOT-EQUIVALENT.
+finds the changed tile different from its RTL.

@@ -10,19 +10,19 @@ The tile flow of commit 3f199af places 16 groups of spare cells before global pl
 views on 4 threads in a copy of a build of commit f96a679, every stage again because the
 stamps hold the thread count. It was then judged by its whole sign-off, and the
 metal-only change stage of commit dbf41fa was rehearsed on the routed result. The
-commands and their wall times are listed below. The build machine was shared with other
-runs, so the sign-off took more than twice its time of Release 1.0.
+commands and their wall times are listed below. The build machine ran other jobs at the
+same time, so the sign-off took more than twice its time of Release 1.0.
 
 ================================================================  =============  ==================================
 Command                                                           Wall time      Result
 ================================================================  =============  ==================================
 ``make tile-handoff THREADS=4``                                   1 min 56 s     synthesis to views
 ``make tile-check``, ``tile-scan-flush``, ``tile-equiv-final``    54 s           25 of 25 items, 4 of 4 chains,
-                                                                                 EQUIVALENT
+                                                                                 proof passed
 ``make tile-check-cases``, ``tile-stage-check-cases``             52 s           every recipe failed as it should
 ``signoff run signoff/dunlin_tile.toml -j 3``                     65 min 21 s    SIGNOFF PASS, 28 checks passed
 ``make tile-eco ECO_CHANGES=tests/cases/eco_two_inverters.tcl``   1 min 57 s     stage and metal-only check passed
-``make tile-eco-equiv``                                           31 s           EQUIVALENT
+``make tile-eco-equiv``                                           31 s           proof passed
 ``make tile-eco-signoff THREADS=1``                               28 min 49 s    timing and frozen checks passed
 ``make tile-eco-cases``                                           5 min 27 s     both bad changes refused
 ``make tile-eco-rehearsal THREADS=4``                             22 min 33 s    the four steps above again, with
@@ -85,14 +85,19 @@ Cells added, removed, moved,       --                      0, 0, 0, 0
 resized (frozen check)
 Layers that differ                 --                      M2 to M5, V1 to V4
 Metal-only check                   --                      PASS, 5 of 5 items
-Proof against the RTL              EQUIVALENT              EQUIVALENT
+Proof against the RTL              passed                  passed
 =================================  ======================  ======================
 
 The frozen check kept ports, logic, clock tree, placement, cell layers, pins, pin order
 and outline, each with no change. The four rerouted nets are ``_05882_``, the two new
 nets behind the inverters and the group's low tie net, which lost two loads.
 
-``make tile-eco-cases`` then refused both bad changes, as the lines below show.
+``make tile-eco-cases`` then refused both bad changes. The lines below show the moved
+cell refused by the stage and by the metal-only check. For the single inverter the stage
+and the metal-only check passed, and the proof found a difference (exit 1), which the
+target requires. The case was then changed to take that verdict from the tool layer
+rather than from its own line, and ``make tile-eco-cases THREADS=4`` ran again with the
+same result in 5 min 22 s.
 
 .. code-block:: text
 
@@ -101,7 +106,6 @@ nets behind the inverters and the group's low tie net, which lost two loads.
    FAIL base_layers      5 layers outside metal and via differ: 10/0: 2 shapes ...
    FAIL cells            63163 and 63163 placements of 168 cells with base layers,
      2 gone, 2 new: FILLER_ASAP7_75t_R at r0 *1 307152,196560 gone; ...
-   eco_one_inverter.tcl: the proof failed as it should: Verdict: NOT-EQUIVALENT (exit 1)
 
 4 Not checked
 =============

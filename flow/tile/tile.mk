@@ -264,7 +264,8 @@ tile-eco-signoff:
 # change moves a base cell, and the stage and the metal-only check must both
 # fail, the check on the item of the recipe's 'fails:' line. For equiv the
 # change is metal-only but alters the function, and the stage and the
-# metal-only check must pass and the proof end with the verdict of 'fails:'.
+# metal-only check must pass and the proof find a difference ('fails:
+# difference').
 TILE_ECO_CASES    = $(shell grep -l '^# fails: ' tests/cases/eco_*.tcl)
 TILE_ECO_CASE_DIR = $(TILE_DIR)/eco_cases
 
@@ -289,9 +290,10 @@ tile-eco-cases: $(TILE_GDS)
 	        echo "$$recipe: the stage or the metal-only check failed, so the proof would not be reached"; tail -5 $$folder/logs/eco.log; exit 1; fi; \
 	      if $(MAKE) --no-print-directory tile-eco-equiv TILE_ECO_DIR=$$folder > $$folder/logs/make_equiv.log 2>&1; then \
 	        echo "$$recipe: the proof passed a bad change"; exit 1; fi; \
-	      grep -qF -- "Verdict: $$item " $$folder/logs/eco_equiv.log || \
-	        { echo "$$recipe: the proof did not end with $$item"; tail -5 $$folder/logs/eco_equiv.log; exit 1; }; \
-	      echo "$$recipe: the proof failed as it should: $$(grep -o 'Verdict: .*' $$folder/logs/eco_equiv.log | cut -c1-120)" ;; \
+	      [ "$$item" = difference ] || { echo "$$recipe: an equiv recipe fails on 'difference' only"; exit 1; }; \
+	      grep -qF -- '$(EQUIV_DIFFERENCE)' $$folder/logs/eco_equiv.log || \
+	        { echo "$$recipe: the proof did not find a difference"; tail -5 $$folder/logs/eco_equiv.log; exit 1; }; \
+	      echo "$$recipe: the proof found a difference, as it should" ;; \
 	    *) echo "$$recipe: no 'check:' line naming metal_only or equiv"; exit 1 ;; \
 	  esac; \
 	done
