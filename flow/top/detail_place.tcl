@@ -32,6 +32,7 @@ check_legal 9_detail_place
 # Cells that placement and repair added join their supplies.
 global_connect
 check_supplies 9_detail_place
+report_spares 9_detail_place
 
 # ---------------------------------------------------------------------------
 # Reports

@@ -25,6 +25,7 @@ global_connect
 check_legal 13_finish
 check_supplies 13_finish
 check_constraints 13_finish
+report_spares 13_finish
 
 # ---------------------------------------------------------------------------
 # Final layout and netlist

@@ -9,6 +9,119 @@ open_stage 6_scan_swap
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Spans of each spine row taken by cells placed so far (taps), in database units.
+set row_height_dbu [ord::microns_to_dbu $row_height]
+set site_dbu       [ord::microns_to_dbu $site_width]
+set taken {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+      dict lappend taken [$row getName] [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+# The rows nearest y first, and in each a span of spare_row_width about x: each cell
+# takes the first free sites to the right of the one before it.
+proc place_spare_group {group x y} {
+  global block taken spare_prefix spare_cells spare_tie_low spare_tie_high spare_high_pins
+  global spare_row_width row_height_dbu site_dbu
+  set db   [ord::get_db]
+  set name [format "%s%02d" $spare_prefix $group]
+  set low  [odb::dbNet_create $block ${name}_low]
+  set high [odb::dbNet_create $block ${name}_high]
+  set cells [list [list ${name}_tie_low $spare_tie_low] [list ${name}_tie_high $spare_tie_high]]
+  foreach {kind master count} $spare_cells {
+    for {set i 0} {$i < $count} {incr i} {
+      lappend cells [list ${name}_${kind}_$i $master]
+    }
+  }
+
+  set rows [lsort -integer -index 0 [lmap row [$block getRows] {
+    set row_box [$row getBBox]
+    list [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $y)}] $row
+  }]]
+  set span  [ord::microns_to_dbu $spare_row_width]
+  set index 0
+  foreach entry $rows {
+    if {$index == [llength $cells]} break
+    set row     [lindex $entry 1]
+    set row_box [$row getBBox]
+    set start   [expr {[$row_box xMin] + (($x - $span / 2 - [$row_box xMin]) / $site_dbu) * $site_dbu}]
+    set cursor  $start
+    set spans   {}
+    if {[dict exists $taken [$row getName]]} {
+      set spans [dict get $taken [$row getName]]
+    }
+    while {$index < [llength $cells]} {
+      lassign [lindex $cells $index] cell_name master_name
+      set master [$db findMaster $master_name]
+      set width  [$master getWidth]
+      foreach used [lsort -integer -index 0 $spans] {
+        if {$cursor < [lindex $used 1] && $cursor + $width > [lindex $used 0]} {
+          set cursor [expr {[$row_box xMin] + int(ceil(double([lindex $used 1] - [$row_box xMin]) / $site_dbu)) * $site_dbu}]
+        }
+      }
+      if {$cursor + $width > $start + $span || $cursor + $width > [$row_box xMax]} break
+      set inst [odb::dbInst_create $block $master $cell_name]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $cursor [$row_box yMin]
+      $inst setPlacementStatus FIRM
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+        $iterm connect [expr {[[$iterm getMTerm] getName] in $spare_high_pins ? $high : $low}]
+      }
+      lappend spans [list $cursor [expr {$cursor + $width}]]
+      set cursor [expr {$cursor + $width}]
+      incr index
+    }
+    dict set taken [$row getName] $spans
+  }
+  if {$index < [llength $cells]} {
+    error "global_place: spare group $name found room for $index of [llength $cells] cells"
+  }
+  [[$block findInst ${name}_tie_low] findITerm L] connect $low
+  [[$block findInst ${name}_tie_high] findITerm H] connect $high
+
+  # Repair would give every tied pin a tie cell of its own, so the tie nets and all
+  # but the flops are dont_touch. A dont_touch flop stops the clock tree builder.
+  $low  setDoNotTouch 1
+  $high setDoNotTouch 1
+  foreach entry $cells {
+    set inst [$block findInst [lindex $entry 0]]
+    if {[[$inst getMaster] isSequential]} continue
+    $inst setDoNotTouch 1
+  }
+  return [llength $cells]
+}
+
+# A grid over the spine, as fine as the pitch asks, each group at the centre of its
+# box.
+lassign [spine_box] spine_left spine_bottom spine_right spine_top
+set pitch   [ord::microns_to_dbu $spare_pitch]
+set columns [expr {int(ceil(double($spine_right - $spine_left) / $pitch))}]
+set levels  [expr {int(ceil(double($spine_top - $spine_bottom) / $pitch))}]
+set step_x  [expr {($spine_right - $spine_left) / $columns}]
+set step_y  [expr {($spine_top - $spine_bottom) / $levels}]
+set group   0
+set spares  0
+for {set column 0} {$column < $columns} {incr column} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set x [expr {$spine_left + $column * $step_x + $step_x / 2}]
+    set y [expr {$spine_bottom + $level * $step_y + $step_y / 2}]
+    incr spares [place_spare_group $group $x $y]
+    incr group
+  }
+}
+puts [format "global_place: %d spare cells in %d groups, %d x %d at %.1f x %.1f um" \
+        $spares $group $columns $levels [ord::dbu_to_microns $step_x] [ord::dbu_to_microns $step_y]]
+
+# ---------------------------------------------------------------------------
 # Unit queries
 # ---------------------------------------------------------------------------
 # Cells of one unit, by the instance path that synthesis keeps in their names.
@@ -141,5 +254,6 @@ foreach region [$block getRegions] {
 # Cells that placement and repair added join their supplies.
 global_connect
 check_supplies 7_global_place
+report_spares 7_global_place
 report_stage 7_global_place
 save_stage 7_global_place

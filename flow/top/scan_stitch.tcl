@@ -44,9 +44,11 @@ proc is_first_stage {inst} {
 # ---------------------------------------------------------------------------
 # Flops by clock
 # ---------------------------------------------------------------------------
-# Each scan flop goes to the chains of the one clock that reaches it.
+# Each scan flop goes to the chains of the one clock that reaches it. Spare flops stay
+# out of the chains and off the scan_en tree.
 set flops [dict create clk {} pclk {}]
 foreach inst [$block getInsts] {
+  if {[string match "$spare_prefix*" [$inst getName]]} continue
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   set pin    [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]

@@ -19,6 +19,7 @@ set block [ord::get_db_block]
 set swapped 0
 set strays  {}
 foreach inst [$block getInsts] {
+  if {[string match "$spare_prefix*" [$inst getName]]} continue
   set master [$inst getMaster]
   if {![regexp {^(\w+)_ASAP7_75t_(R|L|SL)$} [$master getName] -> kind flavour]} continue
   if {![dict exists $scan_twins $kind]} {
@@ -53,7 +54,8 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# The tiles' clock gates stay; any other flop or latch left has no scan twin.
+# The tiles' clock gates stay; any other flop or latch left, spares aside, has no scan
+# twin.
 if {[llength $strays]} {
   error "scan_swap: [llength $strays] flops have no scan twin, such as [lrange $strays 0 4]"
 }

@@ -84,6 +84,30 @@ set tree_buffer      BUFx4_ASAP7_75t_R
 set scan_en_fanout   24
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Groups of spare cells for a metal-only change stand on a grid over the spine, no
+# more than spare_pitch apart in x or y. Every input is tied in its group and every
+# output is left open. The flops are the kit's only ones with a reset: RESETN is tied
+# low, so that each holds a known state from power-up, and their clock pins are tied,
+# so that they are no clock sinks.
+set spare_prefix     spare_
+set spare_pitch      36.0
+set spare_row_width  4.0
+set spare_tie_low    TIELOx1_ASAP7_75t_R
+set spare_tie_high   TIEHIx1_ASAP7_75t_R
+set spare_high_pins  {SETN}
+set spare_cells {
+  flop       DFFASRHQNx1_ASAP7_75t_R  2
+  inverter   INVx2_ASAP7_75t_R        3
+  buffer     BUFx2_ASAP7_75t_R        2
+  nand       NAND2x1_ASAP7_75t_R      3
+  nor        NOR2x1_ASAP7_75t_R       2
+  aoi        AOI21x1_ASAP7_75t_R      2
+  oai        OAI21x1_ASAP7_75t_R      2
+}
+
+# ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 # Signals on M2 to M7, M1 holding the cell pins and rails; M8 and M9 carry the grid.
@@ -209,7 +233,7 @@ proc check_supplies {stage} {
 }
 
 # Every register pin and port is timed: unconstrained endpoints, missing port delays,
-# unclocked registers and loops all stop the stage. The board resets are bounded by
+# unclocked registers other than the spare flops, and loops all stop the stage. The board resets are bounded by
 # set_max_delay without an input delay, and scan_en is left free in the flow's mode, so
 # these ports and the pins that only they reach are the only ones that may be listed.
 # Each reset must then show its bound on the path to its synchronizer's first stage,
@@ -221,17 +245,28 @@ set reset_bounds   {rst_n u_sync_rst.meta_q*/D presetn u_sync_preset.meta_q*/D}
 set reset_bound_ps 1111
 set enable_buffers {BUF*}
 
+# The spare flops' clock pins are tied, so they are the only register pins without a
+# clock.
+set open_clock_pins [list "${spare_prefix}*/CLK"]
+
 proc check_constraints {stage} {
   tee -variable log [list check_setup -verbose]
   write_text $::reports/$stage.setup.rpt $log
   set faults  {}
   set allowed {}
   set enables {}
+  set heading {}
   foreach line [split $log \n] {
     if {[regexp {^Warning: (.*)$} $line -> warning]} {
+      set heading {}
       switch -glob -- $warning {
         "*input ports missing set_input_delay*" { set allowed $::open_ports }
         "*unconstrained endpoints*"             { set allowed $::open_endpoints }
+        "*unclocked register/latch pins*" {
+          # A register other than a spare flop brings the warning itself in.
+          set allowed $::open_clock_pins
+          set heading $warning
+        }
         default {
           lappend faults $warning
           set allowed {}
@@ -247,7 +282,13 @@ proc check_constraints {stage} {
         break
       }
     }
-    if {!$known} { lappend faults $item }
+    if {!$known} {
+      if {$heading ne ""} {
+        lappend faults $heading
+        set heading {}
+      }
+      lappend faults $item
+    }
     if {$known && [string match */SE $item]} { lappend enables $item }
   }
   lappend faults {*}[check_reset_bounds] {*}[check_scan_enables $enables]
@@ -371,4 +412,92 @@ proc report_stage {stage} {
     puts [format "$stage %-12s %s" $name $value]
   }
   close $summary
+}
+
+# Spare cells by group, each group's centre, and the distance from every placed cell
+# of the top's own logic to the nearest centre. A spare is free while its outputs
+# drive nothing. A spare that is not fixed, or whose inputs have left its group's
+# tie cells while its outputs stay open, stops the stage.
+proc report_spares {stage} {
+  set block  [ord::get_db_block]
+  set groups {}
+  set kinds  {}
+  set faults {}
+  set free   0
+  set spares 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp "^$::spare_prefix\(\\d+\)_" $name -> group]} continue
+    incr spares
+    set box [$inst getBBox]
+    dict lappend groups $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict incr kinds [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend faults "$name is [$inst getPlacementStatus]"
+    }
+    if {[[$inst getMaster] getName] in [list $::spare_tie_low $::spare_tie_high]} continue
+    set driven 0
+    set tied   1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
+      if {[$iterm isOutputSignal]} {
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { set driven 1 }
+      } elseif {![string match "$::spare_prefix*" [$net getName]]} {
+        set tied 0
+      }
+    }
+    if {!$driven} {
+      incr free
+      if {!$tied} { lappend faults "$name has an input off its tie cells" }
+    }
+  }
+  if {!$spares} {
+    error "$stage: no spare cells"
+  }
+  set centres [dict map {group members} $groups {
+    list [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / [llength $members]}] \
+         [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
+  }]
+
+  set farthest 0
+  set far_cell {}
+  set cells    0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    if {[string match DECAP* [$master getName]] || [string match "$::spare_prefix*" [$inst getName]]} continue
+    if {![$inst isPlaced]} continue
+    incr cells
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach centre [dict values $centres] {
+      set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set far_cell [$inst getName]
+    }
+  }
+
+  set report [open $::reports/$stage.spares.rpt w]
+  foreach channel [list stdout $report] {
+    puts $channel [format "$stage spares: %d cells in %d groups, %d free, %d top cells within %.1f um of a group centre (farthest %s)" \
+      $spares [dict size $groups] $free $cells [ord::dbu_to_microns [expr {round($farthest)}]] $far_cell]
+    dict for {master count} $kinds {
+      puts $channel [format "  %-26s %4d" $master $count]
+    }
+  }
+  dict for {group centre} $centres {
+    puts $report [format "  group %s at %8.2f %8.2f um, %d cells" $group \
+      [ord::dbu_to_microns [expr {round([lindex $centre 0])}]] [ord::dbu_to_microns [expr {round([lindex $centre 1])}]] \
+      [llength [dict get $groups $group]]]
+  }
+  close $report
+  if {[llength $faults]} {
+    error "$stage: [llength $faults] spare faults, such as [lrange $faults 0 4]"
+  }
 }
