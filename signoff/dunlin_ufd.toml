@@ -18,7 +18,7 @@ layout = "final"
 [files]
 synth = "build/top/1_synth.v"
 def   = "build/top/$layout.def"
-gds   = "build/top/final.gds"
+gds   = "build/top/$layout.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

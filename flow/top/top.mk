@@ -161,6 +161,30 @@ $(TOP_FINAL).gds: $(TOP_DIR)/gds.sum
 	  --tech $(KIT_DIR)/KLayout/asap7.lyt --top dunlin_ufd --out $@,$@)
 
 # ---------------------------------------------------------------------------
+# Metal-only change
+# ---------------------------------------------------------------------------
+# make top-eco ECO_CHANGES=FILE makes the changes of FILE (Tcl) on a copy of the routed
+# top, in TOP_ECO_DIR, and streams its GDS as the top's GDS step does. The base
+# layout is left as it is.
+ECO_CHANGES      ?=
+TOP_ECO_DIR      ?= $(TOP_DIR)/eco
+
+top-eco: $(TOP_DIR)/13_finish.odb | $(TILE_GDS)
+	@test -n "$(ECO_CHANGES)" && test -r "$(ECO_CHANGES)" || \
+	  { echo "top-eco: give a readable change list as ECO_CHANGES=FILE"; exit 1; }
+	@rm -rf $(TOP_ECO_DIR); mkdir -p $(TOP_ECO_DIR)
+	cp $(TOP_FINAL).odb $(TOP_ECO_DIR)/base.odb
+	cp $(TOP_FINAL).def $(TOP_ECO_DIR)/base.def
+	cp $(ECO_CHANGES) $(TOP_ECO_DIR)/changes.tcl
+	@$(call top_run,eco,$(TOP_LATE_ENV) TOP_DIR=$(TOP_ECO_DIR) ECO_BASE=$(TOP_ECO_DIR)/base.odb \
+	  ECO_CHANGES=$(TOP_ECO_DIR)/changes.tcl $(PNR_SCRIPT) flow/top/eco.tcl,$(TOP_ECO_DIR)/final.odb)
+	@cat $(TOP_ECO_DIR)/reports/eco.summary.rpt $(TOP_ECO_DIR)/reports/eco.changes.rpt
+	@$(call top_run,eco_gds,$(LAYOUT_PYTHON) scripts/write_gds.py --def $(TOP_ECO_DIR)/final.def \
+	  --lef $(abspath $(TOP_LEFS) $(TILE_LEF)) --gds $(abspath $(TOP_CELL_GDS) $(TILE_GDS)) \
+	  --tech $(KIT_DIR)/KLayout/asap7.lyt --top dunlin_ufd --out $(TOP_ECO_DIR)/final.gds,$(TOP_ECO_DIR)/final.gds)
+	@ls -l $(TOP_ECO_DIR)/final.*
+
+# ---------------------------------------------------------------------------
 # Bumps and the grid-only IR drop
 # ---------------------------------------------------------------------------
 # The bump map and the feed points come from the grid of 5_pdn. The committed
@@ -239,7 +263,7 @@ top-stage-check-cases: $(TOP_PLACED).odb
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
-.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-finish top-gds \
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-finish top-gds top-eco \
         top-handoff top-views top-views-check top-views-check-cases top-ir-grid top-bump-map top-early-placed top-stage-check-cases \
         top-image top-image-final
 
