@@ -1073,8 +1073,8 @@ Every recipe of a group is applied by the make target listed below. A
 ``stage_check_`` recipe edits the tile's constraints (``.sed``) or its placed
 database (``.tcl``), and a ``top_stage_check_`` recipe does the same for the
 top. The check that its ``check:`` line names must stop with the message in
-its ``fails:`` line, after the unedited tile or top has passed all three
-checks. An ``eco_`` recipe is a change list of the tile's metal-only change
+its ``fails:`` line, after the unedited tile or top has passed all of its
+stage checks. An ``eco_`` recipe is a change list of the tile's metal-only change
 stage. ``eco_two_inverters.tcl`` is the rehearsal's good change, and each of
 the others must be refused by the check on its ``check:`` line.
 

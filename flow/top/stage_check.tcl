@@ -9,7 +9,7 @@ foreach name {CHECK_STAGE CHECK_NAMES CHECK_REPORT CHECK_DEF} {
     error "stage_check: $name is not set"
   }
 }
-set checks {check_constraints check_supplies check_legal}
+set checks {check_constraints check_supplies check_legal report_spares}
 foreach check $::env(CHECK_NAMES) {
   if {$check ni $checks} {
     error "stage_check: no check named '$check'"

@@ -219,11 +219,11 @@ $(TOP_FINAL).png: $(TOP_FINAL).def flow/top/image.tcl
 # ---------------------------------------------------------------------------
 # The stages' own checks on bad inputs
 # ---------------------------------------------------------------------------
-# The unedited placed top must first pass all three checks, so that a fault of
+# The unedited placed top must first pass all four checks, so that a fault of
 # the driver cannot pass for a check that fails. Each recipe then edits the
 # constraints (.sed) or the open database (.tcl), and the check that its
 # 'check:' line names must fail with the message of its 'fails:' line.
-TOP_STAGE_CHECKS       = check_constraints check_supplies check_legal
+TOP_STAGE_CHECKS       = check_constraints check_supplies check_legal report_spares
 TOP_STAGE_CHECK_CASES  = $(wildcard tests/cases/top_stage_check_*)
 TOP_STAGE_CHECK_DIR    = $(TOP_DIR)/stage_check_cases
 
