@@ -1060,6 +1060,7 @@ RECIPE_TARGETS = [
     ("proof_request_buffer_", "make proof-request-buffer-cases", "the request buffer proof"),
     ("assertion_", "make assertion-cases", "the RTL assertions in the bench"),
     ("eco_", "make tile-eco-rehearsal", "the tile's ECO stage and its metal-only check"),
+    ("top_eco_", "make top-eco-cases", "the top's metal-only change stage"),
 ]
 
 RECIPE_HEAD = """\
@@ -1076,7 +1077,8 @@ top. The check that its ``check:`` line names must stop with the message in
 its ``fails:`` line, after the unedited tile or top has passed all of its
 stage checks. An ``eco_`` recipe is a change list of the tile's metal-only change
 stage. ``eco_two_inverters.tcl`` is the rehearsal's good change, and each of
-the others must be refused by the check on its ``check:`` line.
+the others must be refused by the check on its ``check:`` line. A ``top_eco_`` recipe is a change list that the top's
+metal-only change stage must refuse with the message of its ``fails:`` line.
 
 """
 

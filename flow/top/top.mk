@@ -184,6 +184,26 @@ top-eco: $(TOP_DIR)/13_finish.odb | $(TILE_GDS)
 	  --tech $(KIT_DIR)/KLayout/asap7.lyt --top dunlin_ufd --out $(TOP_ECO_DIR)/final.gds,$(TOP_ECO_DIR)/final.gds)
 	@ls -l $(TOP_ECO_DIR)/final.*
 
+# Each bad change list must stop the stage with the message of its 'fails:' line.
+TOP_ECO_CASES    = $(wildcard tests/cases/top_eco_*.tcl)
+TOP_ECO_CASE_DIR = $(TOP_DIR)/eco_cases
+
+top-eco-cases: $(TOP_DIR)/13_finish.odb
+	@if [ -z "$(TOP_ECO_CASES)" ]; then echo "top-eco-cases: no recipe in tests/cases"; exit 1; fi; \
+	for recipe in $(TOP_ECO_CASES); do \
+	  folder=$(TOP_ECO_CASE_DIR)/$$(basename $$recipe .tcl); \
+	  item=$$(sed -n 's/^# fails: //p' $$recipe); \
+	  if [ -z "$$item" ]; then echo "$$recipe: no 'fails:' line"; exit 1; fi; \
+	  rm -rf $$folder; mkdir -p $$folder/reports; \
+	  if $(TOP_LATE_ENV) TOP_DIR=$$folder ECO_BASE=$(abspath $(TOP_FINAL)).odb ECO_CHANGES=$$recipe \
+	       $(PNR_SCRIPT) flow/top/eco.tcl > $$folder/eco.log 2>&1; then \
+	    echo "$$recipe: the stage took a bad change"; exit 1; \
+	  fi; \
+	  grep -qF -- "$$item" $$folder/eco.log || \
+	    { echo "$$recipe: the stage did not stop with '$$item'"; tail -5 $$folder/eco.log; exit 1; }; \
+	  echo "$$recipe: stopped as it should:"; grep -F -- "$$item" $$folder/eco.log | head -1 | cut -c1-240; \
+	done
+
 # ---------------------------------------------------------------------------
 # Bumps and the grid-only IR drop
 # ---------------------------------------------------------------------------
@@ -263,7 +283,7 @@ top-stage-check-cases: $(TOP_PLACED).odb
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
-.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-finish top-gds top-eco \
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-finish top-gds top-eco top-eco-cases \
         top-handoff top-views top-views-check top-views-check-cases top-ir-grid top-bump-map top-early-placed top-stage-check-cases \
         top-image top-image-final
 
