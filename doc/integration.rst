@@ -691,7 +691,8 @@ scan_en tree.
 
 The groups of each level are listed below. The tile's figures are those of the run
 "Tile spare cells and the metal-only change rehearsal" and the top's those of the run
-"Top spare cells and the metal-only change stage".
+"Top spare cells and the metal-only change stage", both built from their own commits
+ahead of the release and measured again by the release run (section 9.5).
 
 ===============================  =================================  =================================
 Figure                           Tile                               Top
@@ -746,6 +747,51 @@ with each input on a tie net of its own group and no gate output in use (item
 ``spares``), and when every placed cell lies within 30 um of a group's outline (item
 ``spare_reach``). ``make tile-check-cases`` shows both items failing on a movable spare
 and on a tile with the middle columns' groups removed.
+
+At the top the groups stand on a grid over the spine, whose extent the flow takes from
+the rows, no more than 36 um apart in either direction. The
+spine of 399.7 x 45.6 um then holds 12 columns of 2 groups, 33.3 um apart along the spine
+and 22.8 um across it. The channels between the tiles hold no group, and every placed top
+cell lies within 20.3 um of a group's centre.
+
+At the top the spare flops' RESETN is held low, so each holds a known state from
+power-up. The four-state simulation of the top (``make top-four-state``) reads the 48 spare flops among its 8,856
+flop outputs and found none of them unknown. The clock pin is tied, so the spare flops are
+no clock sinks. A change that uses a spare flop ties RESETN high and gives it a clock and
+data.
+
+Spare cells are named by the prefix ``spare_``, their group and their kind
+(``spare_15_inverter_0``, with the tie nets ``spare_15_low`` and ``spare_15_high``).
+``flow/top/setup.tcl`` holds the mix, the pitch and the prefix. Each layout stage from
+global placement on reports the groups in ``reports/STAGE.spares.rpt`` and stops when a
+spare is not fixed or a free spare has an input off its tie cells.
+
+The spares cost the top 17.9 ps of setup slack at SS and 0.2 ps of hold slack at FF. The
+table below compares the routed top of that build with one built the same way from the
+commit before the spares (f96a679), both with the same tile
+(``13_finish.summary.rpt``).
+
+=======================  ===============  ===============
+Figure                   Without spares   With spares
+=======================  ===============  ===============
+Setup slack, SS          +89.0 ps         +71.1 ps
+Hold slack, FF           +10.0 ps         +9.8 ps
+Placed top cells         42,122           42,576
+Cell area                6,486.7 um2      6,528.9 um2
+Spine utilization        35.6%            35.8%
+Die                      99,498 um2       99,498 um2
+=======================  ===============  ===============
+
+The sign-off's checks that the spares touch ran on the build with spares (``signoff run
+signoff/dunlin_ufd.toml --only design,timing,placement,routing,structure,grid -j 4``,
+27 min 35 s). All 13 checks passed, in every mode at every corner, with +83.8 ps of
+setup slack at SS and +10.3 ps of hold slack at FF. The sign-off's other checks, the
+tile with spares and the hierarchy's flat timing were not run on it. The stage checks
+and their recipes (``make top-stage-check-cases``), the scan flush of all 36 chains
+(``make top-scan-flush``) and its recipes (``make scan-flush-cases``), and the four-state
+simulation passed on it. Recipes ``tests/cases/top_stage_check_spare_*.tcl`` show the
+spare check failing on a spare that is not fixed and on a free spare with an input off
+its tie net.
 
 The scan swap and the chain stitching take scan flops only, so the spare flops join no
 chain. The constraint check of each stage allows the spare flops' clock pins, and those
@@ -845,3 +891,51 @@ and the filler east of it. The stage stops on the two moved cells, and the metal
 check fails on items ``base_layers`` and ``cells``. ``eco_one_inverter.tcl`` re-drives the
 net through one inverter only. The stage and the metal-only check pass, and the proof
 finds the changed tile different from its RTL.
+
+9.4 Trial at the top
+--------------------
+
+The top's stage (``flow/top/eco.tcl``) runs the same steps, with the GDS streamed with the
+tile's GDS merged in as the top's own GDS step does, and it stops at the first step that
+fails. ``make top-eco-cases`` shows the stage stopping on a change list that names one spare
+twice and on one that changes the status of a base cell (``tests/cases/top_eco_*.tcl``).
+
+The stage was run once on the routed top with ``eco/top_spine_inverters.tcl``, which
+re-drives the QN net of u_window_ctrl.step_q[0] (5 loads, 17 um from group 15) through two
+of its spare inverters and so keeps the function. Its results are listed below.
+
+====================================  ==============================================
+Item                                  Result
+====================================  ==============================================
+Cells added, removed, changed, moved  None
+Routing violations                    0
+Setup through the change, SS          +208.2 ps
+Hold through the change, FF           +69.2 ps
+Setup and hold of the top             +71.1 ps at SS and +9.8 ps at FF, as before
+GDS against the base, by              Differs in M2 to M5 and V1 to V4 only, with
+``scripts/check_gds_metal_only.py``
+                                      623,505 placements of 321 cells with base
+                                      layers unchanged
+Wall time                             43 s, and 6 min 23 s for the GDS comparison
+====================================  ==============================================
+
+A change is signed off with ``signoff/dunlin_ufd_eco.toml``, the top's own configuration
+with a frozen table that compares the result with ``base.def``::
+
+    signoff run signoff/dunlin_ufd_eco.toml -D layout=eco/final
+
+The frozen table allows no change of placement, pins or outline, and no change of the
+cell layers. Of the logic it allows only the changes that the sign-off counts as buffers
+and inverter pairs. A functional change needs a patch of the RTL in ``eco/`` and a
+configuration of its own, with its own targets.
+
+For the rehearsal, the checks frozen, equiv, slack and routing of that configuration were
+run (``--only frozen,equiv,slack,routing -j 4``, 11 min 24 s), and all four passed. The
+frozen check found 0 cells added, removed, resized or moved and 4 nets rerouted. The
+equivalence proof compared the routed netlist with the synthesized one with scan_en at 0,
+and the slack check gave +83.8 ps of setup slack at SS and +10.3 ps of hold slack at FF,
+as on the base. The changed net also feeds the scan input of the next flop of chain 33,
+so the scan flush was run on the changed netlist (``make scan-flush-run LEVEL=top``), and
+all 36 chains passed, chain 33 with its two new inverters. The other checks of the
+sign-off were not run on the changed top.
+
