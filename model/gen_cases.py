@@ -1075,10 +1075,11 @@ Every recipe of a group is applied by the make target listed below. A
 database (``.tcl``), and a ``top_stage_check_`` recipe does the same for the
 top. The check that its ``check:`` line names must stop with the message in
 its ``fails:`` line, after the unedited tile or top has passed all of its
-stage checks. An ``eco_`` recipe is a change list of the tile's metal-only change
-stage. ``eco_two_inverters.tcl`` is the rehearsal's good change, and each of
-the others must be refused by the check on its ``check:`` line. A ``top_eco_`` recipe is a change list that the top's
-metal-only change stage must refuse with the message of its ``fails:`` line.
+stage checks. An ``eco_`` recipe is a change list of the tile's metal-only
+change stage. ``eco_two_inverters.tcl`` is the rehearsal's good change, and
+each of the others must be refused by the check on its ``check:`` line. A
+``top_eco_`` recipe is a change list that the top's metal-only change stage
+must refuse with the message of its ``fails:`` line.
 
 """
 
