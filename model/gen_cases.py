@@ -149,6 +149,7 @@ class StreamBuilder:
                 for index, checks in enumerate(self.checks)]
 
 
+# Entry s - 2 of a trace holds the tiles that grow in step s.
 def all_tiles_growing(trace):
     return len(trace) > 1 and all(len(tiles) == model.TILES
                                   for tiles in trace[:-1])
@@ -165,6 +166,7 @@ class Case:
         self.weights = weights
         self.absent = absent
         self.builder = StreamBuilder(weights)
+        self.growth = False
 
     def window(self, positions, raw=False):
         self.builder.append_defects(positions, raw)
@@ -357,15 +359,16 @@ def case_sustained(windows=12):
     return case
 
 
-def case_peak(windows=4):
+def case_peak(windows=8):
     # Each window is the first draw of the 1 percent stream in which every
-    # tile holds a growing vertex in every step after step 1. Draws that miss
+    # tile grows in every growth step, step 2 to the last. Draws that miss
     # are discarded with the stream state they would have left.
     rates, weights = calibrated_weights(PEAK_RATE, SEED_PEAK)
     case = Case("peak_1p0",
                 "Phenomenological noise at 1 percent, windows in which every "
-                "tile grows in every step after step 1.",
+                "tile grows in every growth step.",
                 weights, absent=0)
+    case.growth = True
     stream = NoisyStream(rates)
     case.draws = []
     for number in range(windows):
@@ -912,7 +915,7 @@ def write_case(case, root):
     folder = os.path.join(root, case.name)
     os.makedirs(folder, exist_ok=True)
     rounds = case.rounds()
-    results = model.decode_stream(rounds, case.weights)
+    results = model.decode_stream(rounds, case.weights, keep_trace=case.growth)
     words = [word for result in results for word in result.words]
 
     write_lines(os.path.join(folder, "count.hex"),
@@ -924,7 +927,26 @@ def write_case(case, root):
                  for index, checks in rounds])
     write_lines(os.path.join(folder, "expect.hex"),
                 ["%08x" % word for word in words])
+    if case.growth:
+        write_lines(os.path.join(folder, "growth.hex"),
+                    [GROWTH_BANNER] + growth_lines(results))
     return results
+
+
+GROWTH_BANNER = "// growth.hex : written by model/gen_cases.py, tiles growing per step"
+
+
+# Step s grows with the flags of the clusters formed at the end of step
+# s - 1, so the growth steps are 2 to the last step of the window.
+def growth_lines(results):
+    lines = []
+    for result in results:
+        for step in range(2, result.steps + 1):
+            mask = 0
+            for tile in result.trace[step - 2]:
+                mask |= 1 << tile
+            lines.append("%08x" % ((result.number << 24) | (step << 8) | mask))
+    return lines
 
 
 README_HEAD = """\
@@ -956,6 +978,9 @@ weights.hex   152 WEIGHT words, line ``19*t + w`` is word ``w`` of tile ``t``
 rounds.hex    One syndrome round per line, ``{index[95:84], checks[83:0]}``
 expect.hex    Expected ``cor_data`` words, window by window, corrections in
               ascending order followed by the trailer
+growth.hex    peak_1p0 only, one line per window and growth step,
+              ``{window[31:24], step[23:8], tiles[7:0]}``, bit ``t`` of
+              ``tiles`` set when tile ``t`` grows in that step
 ============  ==============================================================
 
 Every case starts from the reset state (zero reference round, zero carry,
@@ -968,6 +993,13 @@ In the noise cases (sustained_0p5, peak_1p0 and dense_10p) the absent W0 and
 W1 slots of tiles with c > 0 hold weight 0, which must never fill. In the
 directed cases they hold the case's base weight, and in the two random-weight
 cases (random_weights and low_weights) a random weight like every other slot.
+
+A growth step is a decoding step of the union-find growth (Dunlin-UFD
+weighted union-find decoder specification, section 4.2). Step 1 does not
+grow, and step ``s`` grows the vertices of the clusters formed at the end of
+step ``s - 1``, so a window of ``N`` steps has the growth steps 2 to ``N``.
+``growth.hex`` starts with a comment line that names its generator, which
+``$readmemh`` skips.
 
 ``weights_uniform_2.hex`` holds the WEIGHT words of the reset state (weight 2
 on every slot) for checks after a reset.
