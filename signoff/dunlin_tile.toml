@@ -79,6 +79,16 @@ input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
 # ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# The peak workload of tile 0, counted over the decoding of its windows back to
+# back and not over the weight load before them.
+[power]
+workload = "test=peak_workload"
+from_ns  = "peak_start_ns"
+to_ns    = "peak_end_ns"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 [[inserted]]

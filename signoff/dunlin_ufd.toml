@@ -119,9 +119,12 @@ reason = "written on clk when the request is seen, before the acknowledge rises,
 # Power
 # ---------------------------------------------------------------------------
 # The peak workload: the syndrome stream at a 1% error rate, every tile growing on
-# every step.
+# every step. The window holds the decoding of its windows back to back and not the
+# weight load before them.
 [power]
 workload = "test=peak_workload"
+from_ns  = "peak_start_ns"
+to_ns    = "peak_end_ns"
 
 # ---------------------------------------------------------------------------
 # Scan

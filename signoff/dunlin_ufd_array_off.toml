@@ -1,0 +1,56 @@
+# ---------------------------------------------------------------------------
+# dunlin_ufd_array_off.toml : top power with the array off
+# ---------------------------------------------------------------------------
+
+# Power only, beside the top's sign-off in dunlin_ufd.toml:
+#   signoff run signoff/dunlin_ufd_array_off.toml --only power
+# Design, layout, modes and tile are those of dunlin_ufd.toml.
+include = ["signoff/dunlin_ufd.limits.toml", "signoff/dunlin_ufd.bumps.toml"]
+design  = "designs/dunlin_ufd.json"
+patience = 4
+
+[files]
+synth = "build/top/1_synth.v"
+def   = "build/top/final.def"
+gds   = "build/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dunlin_ufd.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dunlin_ufd.sdc"]
+
+[[mode]]
+name = "array_off"
+sdc  = ["constraints/dunlin_ufd.sdc"]
+
+[[macro]]
+name = "dunlin_tile"
+lef  = "build/tile/dunlin_tile.lef"
+gds  = "build/tile/final.gds"
+lib  = { slow = "build/tile/dunlin_tile_slow.lib", typical = "build/tile/dunlin_tile_typical.lib", fast = "build/tile/dunlin_tile_fast.lib" }
+
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]",
+          "scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]"]
+stage  = "layout"
+reason = "scan flops replace the top's flops after the floorplan; after global placement they are stitched by location into chains 32 to 34 of the clk registers and chain 35 of the pclk registers, and scan_en reaches them through a buffer tree; the RTL leaves scan_in[35:32] unread and ties scan_out[35:32] low"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# The array-off interval of the power-cycle run: tiles unclocked, in reset and
+# isolated, clk and pclk running, the top on VDD. With VDD_DEC off the tiles draw
+# nothing, but power.macro_mw takes only a value above zero, so each tile counts
+# with its leakage with the rail on, from the tile's peak-workload run. The top's own
+# figure is power_mw less macro_power_mw.
+[power]
+workload = "test=power_cycle"
+from_ns  = "array_off_start_ns"
+to_ns    = "array_off_end_ns"
+mode     = "array_off"
+macro_mw = { dunlin_tile = 0.005 }
