@@ -31,9 +31,6 @@ name = "dunlin_tile"
 lef  = "build/tile/dunlin_tile.lef"
 gds  = "build/tile/final.gds"
 lib  = { slow = "build/tile/dunlin_tile_slow.lib", typical = "build/tile/dunlin_tile_typical.lib", fast = "build/tile/dunlin_tile_fast.lib" }
-# Each tile counts with the power of its own run at the operating point
-# (signoff/dunlin_tile_operating.toml, run first).
-report = "build/signoff/dunlin_tile_operating/report.json"
 
 [[inserted]]
 hold   = { scan_en = 0 }
@@ -51,3 +48,8 @@ reason = "scan flops replace the top's flops after the floorplan; after global p
 workload = "test=sustained +round_period_cycles=900"
 from_ns  = "operating_start_ns"
 to_ns    = "operating_end_ns"
+
+# A tile's power comes from its own run only when that run passed whole, so each tile
+# counts with power_mw of its power-only run at the operating point
+# (signoff/dunlin_tile_operating.toml), which must be run again after a tile change.
+macro_mw = { dunlin_tile = 8.3519 }
