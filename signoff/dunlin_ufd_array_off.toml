@@ -32,7 +32,6 @@ lef  = "build/tile/dunlin_tile.lef"
 gds  = "build/tile/final.gds"
 lib  = { slow = "build/tile/dunlin_tile_slow.lib", typical = "build/tile/dunlin_tile_typical.lib", fast = "build/tile/dunlin_tile_fast.lib" }
 
-
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]",
@@ -45,9 +44,9 @@ reason = "scan flops replace the top's flops after the floorplan; after global p
 # ---------------------------------------------------------------------------
 # The array-off interval of the power-cycle run: tiles unclocked, in reset and
 # isolated, clk and pclk running, the top on VDD. With VDD_DEC off the tiles draw
-# nothing, but power.macro_mw takes only a value above zero, so each tile counts
-# with its leakage with the rail on, from the tile's peak-workload run. The top's own
-# figure is power_mw less macro_power_mw.
+# nothing. Each tile counts here with its leakage with the rail on (0.005 mW, from the
+# tile's peak-workload run) as an upper bound, and the top's own figure on VDD is
+# power_mw less macro_power_mw.
 [power]
 workload = "test=power_cycle"
 from_ns  = "array_off_start_ns"
