@@ -1,4 +1,9 @@
 name,figure,value
+dunlin_tile,bench_array_off_end_ns,4418.53
+dunlin_tile,bench_array_off_start_ns,2903.22
+dunlin_tile,bench_peak_end_ns,18494.2
+dunlin_tile,bench_peak_growth_pct,100
+dunlin_tile,bench_peak_start_ns,14189.7
 dunlin_tile,bench_round_interval_cycles,134
 dunlin_tile,cell_area_um2,3965.83
 dunlin_tile,core_area_um2,7681.09
@@ -12,6 +17,11 @@ dunlin_tile,setup_slack_ns,0.179801
 dunlin_tile,synth_cells,24473
 dunlin_tile,timed_endpoints,31970
 dunlin_tile,wire_length_um,182503
+dunlin_ufd,bench_array_off_end_ns,4418.53
+dunlin_ufd,bench_array_off_start_ns,2903.22
+dunlin_ufd,bench_peak_end_ns,18494.2
+dunlin_ufd,bench_peak_growth_pct,100
+dunlin_ufd,bench_peak_start_ns,14189.7
 dunlin_ufd,bench_round_interval_cycles,134
 dunlin_ufd,cell_area_um2,6486.7
 dunlin_ufd,core_area_um2,18238.7
