@@ -157,9 +157,12 @@ the reference model.
      - The static IR figures are judged at the mean power of the whole peak_workload run,
        whose larger part is the weight load, so each tile's sts_busy is high for 4.2%
        to 7.8% of its cycles and not at the peak that the requirements define.
-     - Open. The peak stream must keep every tile growing on every step of a measured
-       interval, with the power window set on that interval at both levels.
-     - None yet
+     - peak_1p0 holds 8 windows in which every tile grows in every growth step by the
+       reference model, decoded back to back, and both levels count power from the
+       round that completes window 0 to the last trailer. Static IR and the per-rail
+       sum were judged again at that load, each rail within its limit.
+     - ``test=peak_workload`` (FIGURE peak_growth_pct 100.0), the power and ir checks
+       at both levels and ``make checks-ir`` (runs/peak_power.rst)
    * - RL-2
      - medium
      - No bench run fills a tile's 4-entry request buffer, and the occupancy figures
@@ -195,8 +198,11 @@ the reference model.
    * - RL-6
      - low
      - No power figure at the operating point or with the array off.
-     - Open.
-     - None yet
+     - Power-only configurations at the operating point (one round every 900 cycles
+       at 0.5%, over whole round periods) and with the array off, by rail in the
+       integration notes, section 2.3.
+     - ``signoff/dunlin_tile_operating.toml``, ``signoff/dunlin_ufd_operating.toml``,
+       ``signoff/dunlin_ufd_array_off.toml`` (runs/peak_power.rst)
    * - RL-7
      - medium
      - No spare cells, so an error found after tape-out cannot be mended in metal.

@@ -131,24 +131,52 @@ Row  y (um)    Nets                                        VDD       VDD_DEC   V
 Over the tiles VDD_DEC and VSS alternate in a checkerboard, so every tile has VDD_DEC bumps
 in both of its bump rows. The block counts 8 VDD, 16 VDD_DEC and 16 VSS bumps.
 
-2.3 Peak power
---------------
+2.3 Power
+---------
 
-The power of the peak workload (the syndrome stream at 1%, every tile growing on every
-step) is listed below by rail, from the top's power check in the run
-"Second whole sign-off of both levels" on the final netlist with its parasitics. The
-tiles count with the power of the tile's own run, and VDD is the rest of the top's total.
-The static drop of section 2.4 is analysed at 1.25 times these figures.
+The power of the block is listed below by rail for three workloads. Each figure comes from
+the sign-off's power check on the final netlist with its parasitics at TT, with the
+activity of a bench run between two FIGURE lines that the run prints. VDD carries the
+top's own cells, and VDD_DEC the eight tiles, each counted with the power of a tile's run
+on the same workload. The runs are recorded in runs/peak_power.rst.
 
-=========  ======================  =======================
-Rail       Peak workload           1.25 times
-=========  ======================  =======================
-VDD        14.02 mW                17.52 mW
-VDD_DEC    65.94 mW (8.24 a tile)  82.43 mW (10.30 a tile)
-VSS        79.96 mW                99.96 mW
-=========  ======================  =======================
+=================  ===============================  =====================================
+Workload           Activity                         Configurations
+=================  ===============================  =====================================
+Peak workload      ``test=peak_workload`` from      ``signoff/dunlin_tile.toml``, then
+                   ``peak_start_ns`` to             ``signoff/dunlin_ufd.toml`` with the
+                   ``peak_end_ns``, 8 windows       tile's power as ``power.macro_mw``
+                   decoded back to back with
+                   every tile growing in every
+                   growth step (4,304.6 ns)
+Operating point    ``test=sustained                 ``signoff/dunlin_tile_operating.toml``,
+                   +round_period_cycles=900`` from  then ``signoff/dunlin_ufd_operating.toml``
+                   ``operating_start_ns`` to
+                   ``operating_end_ns``, 44 round
+                   periods of 900 cycles at 0.5%
+                   (44,035 ns)
+Array off          ``test=power_cycle`` from        ``signoff/dunlin_ufd_array_off.toml``
+                   ``array_off_start_ns`` to        in the array_off mode
+                   ``array_off_end_ns``, tile
+                   clocks stopped (1,525 ns)
+=================  ===============================  =====================================
 
-The power in array_off, with the tiles off and clk running, was not simulated.
+The figures are listed below. The static drop of section 2.4 is analysed at 1.25 times the
+peak.
+
+=========  =======================  =======================  ===========  =======================
+Rail       Peak workload            Operating point          Array off    1.25 times the peak
+=========  =======================  =======================  ===========  =======================
+VDD        14.07 mW                 13.97 mW                 14.02 mW     17.59 mW
+VDD_DEC    67.21 mW (8.40 a tile)   66.82 mW (8.35 a tile)   0            84.02 mW (10.50 a tile)
+VSS        81.29 mW                 80.79 mW                 14.02 mW     101.61 mW
+=========  =======================  =======================  ===========  =======================
+
+A tile draws nearly the same power at the operating point as at the peak, because 8.34 mW
+of its 8.40 mW goes to the clock tree and the flip-flops, which are clocked in every cycle
+while the tile clock runs. For the same reason the top draws about as much with the
+array off as during decoding. With the array off VDD_DEC carries no current, and the top's
+figure leaves out the 0.005 mW a tile that the run counted as an upper bound.
 
 2.4 Static IR drop
 ------------------
@@ -156,15 +184,15 @@ The power in array_off, with the tiles off and clk running, was not simulated.
 The limit is 3% of 0.7 V a rail at 1.25 times the peak power, divided as 0.5% inside the
 tile and 2.5% in the top grid (specification, section 11). The drop of the worst tile
 copy is added to the top's worst drop on the same rail. The figures below come from the
-per-rail IR check (``make checks-ir``) on the routed layouts of the run
-"Second whole sign-off of both levels".
+per-rail IR check (``make checks-ir``) at the peak power of section 2.3, on the routed
+layouts of Release 1.0 (runs/peak_power.rst).
 
 =========  =================  =================  =================  =======
 Rail       Tile               Top                Sum                Limit
 =========  =================  =================  =================  =======
-VDD        none               3.54 mV, 0.506%    3.54 mV, 0.506%    3%
-VDD_DEC    1.25 mV, 0.179%    3.60 mV, 0.514%    4.85 mV, 0.693%    3%
-VSS        1.31 mV, 0.187%    6.15 mV, 0.879%    7.46 mV, 1.066%    3%
+VDD        none               3.55 mV, 0.507%    3.55 mV, 0.507%    3%
+VDD_DEC    1.27 mV, 0.181%    3.67 mV, 0.524%    4.94 mV, 0.706%    3%
+VSS        1.33 mV, 0.190%    6.22 mV, 0.889%    7.55 mV, 1.079%    3%
 =========  =================  =================  =================  =======
 
 The top grid was fed at the bumps of section 2.2 (24 feed points on VDD and 96 each on
@@ -671,8 +699,8 @@ The items below were not checked, or rest on a model narrower than the chip will
 - The abstract of the top was compared with the DEF of the run "Tile and top on the 52%
   tile outline" only (section 7.3).
 - The drop was analysed static only. Dynamic drop and electromigration were not analysed.
-- Power comes from simulated activity of the bench's peak workload. The array_off power
-  was not simulated.
+- Power comes from zero-delay simulated activity, so glitch power is left out, and each
+  tile counts with the power of tile 0.
 - No check compared the top's abstract with its GDS.
 - Hold at FF is met with +13.6 ps in the tile and +11.1 ps in the top, and +8.0 ps in flat
   timing across the hierarchy, which leaves little room for an ECO.

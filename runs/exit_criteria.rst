@@ -22,10 +22,16 @@ Criterion                                      Result
 SIGNOFF PASS at the tile and the top in        Met. Tile whole run at eb11716, top whole run at
 func, shift and array_off                      8c487b9, both recorded in runs/signoff.csv;
                                                both again at 5827702
-Static IR per rail at the load                 Met. Tile 0.228% (limit 0.4%), top 0.614% VDD,
-                                               0.685% VDD_DEC, 0.963% VSS (limit 2.0%)
-Per-rail sum at 1.25 times the peak workload   Met. 0.506% VDD, 0.693% VDD_DEC, 1.066% VSS
-                                               (limit 3%), ``make checks-ir``
+Static IR per rail at the load                 Met at the peak workload's own interval
+                                               (runs/peak_power.rst). Tile 0.232% (limit
+                                               0.4%), top 0.616% VDD, 0.699% VDD_DEC, 0.966%
+                                               VSS (limit 2.0%). At the whole run's mean of
+                                               Release 1.0: tile 0.228%, top 0.614%, 0.685%,
+                                               0.963%
+Per-rail sum at 1.25 times the peak workload   Met at the peak workload's own interval. 0.507%
+                                               VDD, 0.706% VDD_DEC, 1.079% VSS (limit 3%),
+                                               ``make checks-ir``. At the whole run's mean:
+                                               0.506%, 0.693%, 1.066%
 Four-state final netlists, array off           Met. 0 unknown top flops or outputs in 77,186
                                                cycles, 6,470 with the rail off
 Decode after power-up, reset, weight reload    Met. 18 windows and 71 corrections equal to the

@@ -37,3 +37,4 @@ top_release_1_0,top,whole sign-off and release bars (make signoff; make release)
 tile_spares,tile,whole sign-off with spare cells,180.0,0,13.8,0,0,3985.2,26826,0.246,,0.198,Tile spare cells and the metal-only change rehearsal
 tile_eco_rehearsal,tile,metal-only change (timing and frozen checks),180.0,0,13.8,,0,,26826,,,,Tile spare cells and the metal-only change rehearsal
 top_spares,top,design timing placement routing structure grid with spare cells,83.8,0,10.3,,0,6528.9,42576,,,,Top spare cells and the metal-only change stage
+top_peak_power,top,power and IR at the peak workload's interval (--only power;ir),,,,,,,,0.616,0.699,0.966,Power and IR at the peak workload's interval
