@@ -49,7 +49,7 @@ workload = "test=sustained +round_period_cycles=900"
 from_ns  = "operating_start_ns"
 to_ns    = "operating_end_ns"
 
-# A tile's power comes from its own run only when that run passed whole, so each tile
-# counts with power_mw of its power-only run at the operating point
-# (signoff/dunlin_tile_operating.toml), which must be run again after a tile change.
+# The top takes no power from the report of a tile's power-only run, so each tile
+# counts with power_mw of signoff/dunlin_tile_operating.toml, which must be run again
+# and this figure renewed after a tile change.
 macro_mw = { dunlin_tile = 8.3519 }
