@@ -166,6 +166,8 @@ gates of the tiles stop only the tiles' clocks.
 Activity comes from zero-delay simulation, so glitch power is left out. Only tile 0 was
 simulated at the tile level, and every copy counts with its power. The operating point
 and the array off have no IR analysis of their own, since the peak bounds both. Dynamic
-drop was not analysed. The power runs were not whole sign-off runs, so runs/signoff.csv
-keeps the power_mw of Release 1.0 (8.2431 and 79.9645 mW), which lie within 2% of the
-new figures, until a whole run records them.
+drop was not analysed. The tile's power_mw in runs/signoff.csv was renewed by a tile run
+with ``--only power --record`` (8.40171 mW, 628 s at ``-j 6``). The top's power-only run
+cannot record its figure, since with the top's own configuration it counts the tiles at
+0 mW (section 1), so the file keeps the top's 79.9645 mW of Release 1.0, 1.6% below the new
+figure, until a whole run records it.

@@ -12,7 +12,7 @@ dunlin_tile,excepted_endpoints,0
 dunlin_tile,exceptions,3
 dunlin_tile,hold_slack_ns,0.013609
 dunlin_tile,period_ns,1.111
-dunlin_tile,power_mw,8.2431
+dunlin_tile,power_mw,8.40171
 dunlin_tile,setup_slack_ns,0.179801
 dunlin_tile,synth_cells,24473
 dunlin_tile,timed_endpoints,31970
