@@ -24,6 +24,8 @@ top peak run, ``--only power,ir -j 4`` (below)                          81.29 mW
 ``signoff run signoff/dunlin_ufd_array_off.toml --only power -j 4``     14.06 mW, 14.02 mW on VDD      617 s
 ``signoff run signoff/dunlin_tile.toml --only bench --record -j 2``     12 runs passed, 41.2 s        274 s
 ``signoff run signoff/dunlin_ufd.toml --only bench --record -j 2``      12 runs passed, 39.6 s        266 s
+``signoff run signoff/dunlin_ufd.toml --only coverage,mutants -j 6``    26 of 30, 19 of 20            1,400 s
+``signoff run signoff/dunlin_tile.toml --only coverage,mutants -j 6``   29 of 30, 16 of 20            607 s
 ======================================================================  ============================  =========
 
 All sign-off runs ended SIGNOFF PARTIAL with every other check not run. The bench times
@@ -34,6 +36,11 @@ wrote the bench's new figures to runs/signoff.csv. ``make top-handoff THREADS=8`
 copied build rebuilt nothing (29 s). With ``THREADS=4`` every stage ran again, because
 each stage's stamp holds the thread count, so that attempt was stopped and the build
 copied afresh.
+
+Coverage and mutants were run again because the peak run changed. Line and branch
+coverage stayed at 99.9% and 98.3% at the top and 99.7% and 97.5% at the tile, and the
+caught mutants and their survivors (top 1, 12, 17, 19 and 92, tile 27, 102, 103, 105
+and 111) are those of runs/bench_mutants.rst, section 4.
 
 A first top run, pointed at the report of the tile's power-only run, took no power from
 it. Its power check noted that the tile's power is only what Liberty and
