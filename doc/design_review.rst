@@ -206,8 +206,14 @@ the reference model.
    * - RL-7
      - medium
      - No spare cells, so an error found after tape-out cannot be mended in metal.
-     - Open.
-     - None yet
+     - Groups of spare cells at both levels, about 1% of each level's cells, placed
+       fixed before global placement with inputs tied and outputs open, outside the
+       chains, and a metal-only change stage at each level that re-drives a net through
+       spares on the routed database (integration notes, section 9).
+     - ``make tile-check`` and ``make top-stage-check-cases`` (spare mix, ties and reach),
+       ``make tile-eco-rehearsal`` (proof, timing, frozen and metal-only checks, with
+       bad changes refused), ``make top-eco-cases`` (runs/tile_spares_eco.rst,
+       runs/top_spares_eco.rst)
    * - RL-8
      - medium
      - The top flow's constraint check passes with the resets' set_max_delay removed
