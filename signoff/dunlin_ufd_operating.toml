@@ -52,4 +52,4 @@ to_ns    = "operating_end_ns"
 # The top takes no power from the report of a tile's power-only run, so each tile
 # counts with power_mw of signoff/dunlin_tile_operating.toml, which must be run again
 # and this figure renewed after a tile change.
-macro_mw = { dunlin_tile = 8.3519 }
+macro_mw = { dunlin_tile = 8.2495 }
