@@ -967,3 +967,32 @@ so the scan flush was run on the changed netlist (``make scan-flush-run LEVEL=to
 all 36 chains passed, chain 33 with its two new inverters. The other checks of the
 sign-off were not run on the changed top.
 
+
+9.5 Spares and changes on the released layouts
+----------------------------------------------
+
+The spares and both change stages were measured again on the layouts of the run "Release
+1.1 of Dunlin-UFD", on copies of its build. The figures are listed below.
+
+==========================================  ===========================  ============================
+Figure                                      Tile                         Top
+==========================================  ===========================  ============================
+Spare cells, groups                         272, 16                      432, 24
+Other placed cells                          26,554                       42,423
+Farthest placed cell from a group           14.8 um                      20.3 um
+Change list                                 ``eco_two_inverters.tcl``    ``top_spine_inverters.tcl``
+Nets rerouted, router markers               4, 0                         4, 0
+Cells added, removed, moved                 0, 0, 0                      0, 0, 0
+Metal-only check                            5 of 5 passed                5 of 5 passed
+Proof of the changed layout                 equal to the RTL             equal to the synthesized
+                                                                         netlist
+Setup at SS and hold at FF, sign-off        +180.0 ps, +13.8 ps          +31.4 ps, +9.8 ps
+Slack through the change, setup and hold    +340.7 ps, +117.0 ps         +212.2 ps, +71.1 ps
+==========================================  ===========================  ============================
+
+The tile's change list is in tests/cases and the top's in eco. At the tile
+``make tile-eco-rehearsal`` ran the whole rehearsal in 15 min 31 s, with both
+bad change lists refused. At the top ``make top-eco`` took 47 s, the metal-only check 6
+min 49 s, and ``signoff run signoff/dunlin_ufd_eco.toml -D layout=eco/final --only
+frozen,equiv,slack,routing -j 4`` passed its 4 checks in 12 min 41 s. The changed layouts'
+other sign-off checks were not run.
