@@ -138,7 +138,8 @@ The power of the block is listed below by rail for three workloads. Each figure 
 the sign-off's power check on the final netlist with its parasitics at TT, with the
 activity of a bench run between two FIGURE lines that the run prints. VDD carries the
 top's own cells, and VDD_DEC the eight tiles, each counted with the power of a tile's run
-on the same workload. The runs are recorded in runs/peak_power.rst.
+on the same workload. The figures are those of the layouts of Release 1.1
+(runs/release_1_1.rst), and runs/peak_power.rst records how the workloads were set up.
 
 =================  ===============================  =====================================
 Workload           Activity                         Configurations
@@ -167,13 +168,13 @@ peak.
 =========  =======================  =======================  ===========  =======================
 Rail       Peak workload            Operating point          Array off    1.25 times the peak
 =========  =======================  =======================  ===========  =======================
-VDD        14.07 mW                 13.97 mW                 14.02 mW     17.59 mW
-VDD_DEC    67.21 mW (8.40 a tile)   66.82 mW (8.35 a tile)   0            84.02 mW (10.50 a tile)
-VSS        81.29 mW                 80.79 mW                 14.02 mW     101.61 mW
+VDD        14.05 mW                 13.95 mW                 13.99 mW     17.56 mW
+VDD_DEC    66.39 mW (8.30 a tile)   66.00 mW (8.25 a tile)   0            82.99 mW (10.37 a tile)
+VSS        80.44 mW                 79.94 mW                 13.99 mW     100.55 mW
 =========  =======================  =======================  ===========  =======================
 
-A tile draws nearly the same power at the operating point as at the peak, because 8.34 mW
-of its 8.40 mW goes to the clock tree and the flip-flops, which are clocked in every cycle
+A tile draws nearly the same power at the operating point as at the peak, because 8.24 mW
+of its 8.30 mW goes to the clock tree and the flip-flops, which are clocked in every cycle
 while the tile clock runs. For the same reason the top draws about as much with the
 array off as during decoding. With the array off VDD_DEC carries no current, and the top's
 figure leaves out the 0.005 mW a tile that the run counted as an upper bound.
@@ -185,14 +186,14 @@ The limit is 3% of 0.7 V a rail at 1.25 times the peak power, divided as 0.5% in
 tile and 2.5% in the top grid (specification, section 11). The drop of the worst tile
 copy is added to the top's worst drop on the same rail. The figures below come from the
 per-rail IR check (``make checks-ir``) at the peak power of section 2.3, on the routed
-layouts of Release 1.0 (runs/peak_power.rst).
+layouts of Release 1.1 (runs/release_1_1.rst).
 
 =========  =================  =================  =================  =======
 Rail       Tile               Top                Sum                Limit
 =========  =================  =================  =================  =======
-VDD        none               3.55 mV, 0.507%    3.55 mV, 0.507%    3%
-VDD_DEC    1.27 mV, 0.181%    3.67 mV, 0.524%    4.94 mV, 0.706%    3%
-VSS        1.33 mV, 0.190%    6.22 mV, 0.889%    7.55 mV, 1.079%    3%
+VDD        none               3.53 mV, 0.504%    3.53 mV, 0.504%    3%
+VDD_DEC    1.25 mV, 0.179%    3.63 mV, 0.519%    4.88 mV, 0.697%    3%
+VSS        1.32 mV, 0.189%    6.08 mV, 0.869%    7.40 mV, 1.057%    3%
 =========  =================  =================  =================  =======
 
 The top grid was fed at the bumps of section 2.2 (24 feed points on VDD and 96 each on
@@ -685,8 +686,9 @@ The items below were not checked, or rest on a model narrower than the chip will
   pins and checked that every pin and port is on its net, with the tile's inside left to
   the tile's own run. No device-level comparison was made.
 - The kit's DRC deck ran on sampled windows, 36 of 90 in the tile and 205 of 1,025 in the
-  top. They held no violation besides 15,563 and 249,024 markers in 11 and 14 rules that the
-  kit's stock blocks also break (run "Release 1.0 of Dunlin-UFD"). The rest of the area was not checked.
+  top. They held no violation besides 15,741 and 248,120 markers in 13 and 16 rules that the
+  kit's stock blocks also break (run "Release 1.1 of Dunlin-UFD"). The rest of the area was
+  not checked.
 - The kit has no antenna rules, so no antenna check was made.
 - The kit's cell simulation models hold RVT cells only. The netlist simulations (scan
   flush, four-state) map the LVT and SLVT cells onto the RVT models after showing that
@@ -702,8 +704,15 @@ The items below were not checked, or rest on a model narrower than the chip will
 - Power comes from zero-delay simulated activity, so glitch power is left out, and each
   tile counts with the power of tile 0.
 - No check compared the top's abstract with its GDS.
-- Hold at FF is met with +13.6 ps in the tile and +11.1 ps in the top, and +8.0 ps in flat
+- Hold at FF is met with +13.8 ps in the tile and +9.8 ps in the top, and +9.8 ps in flat
   timing across the hierarchy, which leaves little room for an ECO.
+- The top's operating-point configuration carries each tile's power as a figure written
+  in it (``power.macro_mw``), because the top takes no power from a tile's power-only run.
+  It must be renewed after a tile change.
+- The change stages re-drive nets only. A change that uses a further input of a spare
+  gate, clocks a spare flop or removes a base cell needs a script of its own.
+- The tile's spare flops hold whatever state they power up in, and the top's are held in
+  reset.
 
 9 Spare cells and metal-only changes
 ====================================
