@@ -363,44 +363,37 @@ module ufd_link_port
   // request buffer proof's reader of this file does not take, and the case
   // inequality keeps them off while the reset is still unknown in a four-state
   // simulation.
-`ifndef SYNTHESIS
-  // The checks start at the first reset, because before it a gate-level top
-  // can hand the tile a released reset and arbitrary messages.
-  bit checks_on = 1'b0;
-  always @(posedge clk) if (rst_n === 1'b0) checks_on <= 1'b1;
-`endif
-
-  request_expected: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+  request_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !req_in_valid
     || req_in_data[MSG_DST_LSB +: 3] == tile_id && req_in_data[MSG_SRC_LSB +: 3] != tile_id
        && (req_in_data[MSG_TYPE_LSB +: 3] == MSG_RD || req_in_data[MSG_TYPE_LSB +: 3] == MSG_LINK))
     else $error("unexpected message: request %h at tile %0d", $sampled(req_in_data), tile_id);
 
-  read_expected: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+  read_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(req_in_valid && req_in_data[MSG_TYPE_LSB +: 3] == MSG_RD)
     || req_in_data[8:6] == tile_id && req_in_data[5:0] < 6'(TILE_CHECKS)
        && (command_op == CMD_FIND || command_op == CMD_UNION || command_op == CMD_ADD || command_op == CMD_REFRESH))
     else $error("unexpected message: RD %h at tile %0d after command %0d",
                 $sampled(req_in_data), tile_id, $sampled(command_op));
 
-  link_expected: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+  link_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(req_in_valid && req_in_data[MSG_TYPE_LSB +: 3] == MSG_LINK)
     || req_in_data[17:15] == tile_id && req_in_data[14:9] < 6'(TILE_CHECKS) && command_op == CMD_UNION)
     else $error("unexpected message: LINK %h at tile %0d after command %0d",
                 $sampled(req_in_data), tile_id, $sampled(command_op));
 
-  response_expected: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+  response_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !rsp_in_valid
     || rsp_in_data[MSG_DST_LSB +: 3] == tile_id && rsp_in_data[MSG_SRC_LSB +: 3] != tile_id
        && (rsp_type == MSG_PTR || rsp_type == MSG_LACK || rsp_type == MSG_ADD))
     else $error("unexpected message: response %h at tile %0d", $sampled(rsp_in_data), tile_id);
 
-  add_expected: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+  add_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(rsp_in_valid && rsp_type == MSG_ADD) || rsp_in_data[38:36] == tile_id && command_op == CMD_ADD)
     else $error("unexpected message: ADD %h at tile %0d after command %0d",
                 $sampled(rsp_in_data), tile_id, $sampled(command_op));
 
-  notice_expected: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+  notice_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !notice_in_valid || command_op == CMD_UNION || command_op == CMD_ADD)
     else $error("unexpected message: notice of root %0d at tile %0d after command %0d",
                 $sampled(notice_in_root), tile_id, $sampled(command_op));

@@ -169,15 +169,8 @@ module ufd_merge_arbiter
 
   assign busy = add_valid;
 
-`ifndef SYNTHESIS
-  // The checks start at the first reset, because before it a gate-level top
-  // can hand the tile a released reset and arbitrary messages.
-  bit checks_on = 1'b0;
-  always @(posedge clk) if (rst_n === 1'b0) checks_on <= 1'b1;
-`endif
-
   // Adds land on roots only, because no link happens in the ADD phase.
-  add_on_root: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+  add_on_root: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     remote_add_valid |-> remote_add_root < 6'(TILE_CHECKS) && root[remote_add_root])
     else $error("unexpected message: ADD at tile %0d on vertex %0d, which is not a root", tile_id, $sampled(remote_add_root));
 

@@ -82,13 +82,6 @@ module ufd_parent_table
   output logic                   busy
 );
 
-`ifndef SYNTHESIS
-  // The checks start at the first reset, because before it a gate-level top
-  // can hand the tile a released reset and arbitrary messages.
-  bit checks_on = 1'b0;
-  always @(posedge clk) if (rst_n === 1'b0) checks_on <= 1'b1;
-`endif
-
   // ---------------------------------------------------------------------------
   // Engine state
   // ---------------------------------------------------------------------------
@@ -201,7 +194,7 @@ module ufd_parent_table
     // reset and before LOAD the flag is clear while vertex 0 of tile 0 points
     // to itself, so only a vertex that points elsewhere is followed. The case
     // inequality keeps the check off while the reset is still unknown.
-    lost_root: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+    lost_root: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !load && (linked || !root[v] && parent[v] != {tile_id, LOCAL}) |=> parent[v] != {tile_id, LOCAL})
       else $error("lost root: vertex %0d of tile %0d points to itself after losing a link", v, tile_id);
   end
@@ -497,11 +490,11 @@ module ufd_parent_table
   // ---------------------------------------------------------------------------
   // Unexpected answers
   // ---------------------------------------------------------------------------
-  pointer_expected: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+  pointer_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ptr_valid |-> state == ENGINE_WAIT_PTR)
     else $error("unexpected message: PTR at tile %0d with no read outstanding", tile_id);
 
-  answer_expected: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+  answer_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     lack_valid |-> state == ENGINE_WAIT_LACK)
     else $error("unexpected message: LACK at tile %0d with no link outstanding", tile_id);
 
