@@ -373,7 +373,8 @@ the bench evaluates them at both levels, because the sign-off's bench is built w
 assertions on. Synthesis ignores them, and the tile's and the top's synthesized netlists
 are the same with and without them. A failed assertion fails the run with an error that
 begins with ``unexpected message`` or ``lost root``. Each assertion is held off while the
-reset is asserted or unknown. The phase below is the last command that the tile took,
+reset is asserted or unknown, and the testbench starts them only once the first reset has
+reached the tiles, because before it a netlist's registers hold arbitrary states. The phase below is the last command that the tile took,
 and a barrier ends a phase only when no message is in flight.
 
 The table below gives each assertion, the unit that holds it, the condition on which it
