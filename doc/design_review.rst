@@ -11,7 +11,8 @@ faults that a failing case shows. A second reading of the plan added cases R2-1 
 The fixes are part of the specification.
 
 Rows RL-1 to RL-8 come from a reading of Release 1.0 as the hand-off that chip
-integration takes, and row RL-9 from the sign-off of Release 1.1. An open row names no
+integration takes, and row RL-9 from the sign-off of the Release 1.1
+candidate. An open row names no
 covering test.
 
 2 Findings
@@ -228,7 +229,8 @@ the reference model.
      - The protocol assertions fired in every run of the top's gate-level simulation at
        the first clk edge, since the netlist's reset synchronizer and crossbar registers
        start in arbitrary states and hand the tiles a released reset and a notice.
-     - The testbench starts the design's assertions once the first reset has reached
-       the tiles. The RTL is unchanged, because the sign-off refuses a switch that only
-       simulation reads.
-     - The sign-off's gatesim check at the top (runs/release_1_1.rst, section 1)
+     - Open. The testbench starts the design's assertions once the first reset has
+       reached the tiles, which clears the synthesized netlist's runs, but the routed
+       netlist's runs at seeds 2 and 3 still fire notice_expected 187 ns in, for a cause
+       not traced (signoff/pending).
+     - None yet

@@ -138,8 +138,8 @@ The power of the block is listed below by rail for three workloads. Each figure 
 the sign-off's power check on the final netlist with its parasitics at TT, with the
 activity of a bench run between two FIGURE lines that the run prints. VDD carries the
 top's own cells, and VDD_DEC the eight tiles, each counted with the power of a tile's run
-on the same workload. The figures are those of the layouts of Release 1.1
-(runs/release_1_1.rst), and runs/peak_power.rst records how the workloads were set up.
+on the same workload. The figures are those of the layouts of the Release 1.1
+candidate (runs/release_1_1_candidate.rst), and runs/peak_power.rst records how the workloads were set up.
 
 =================  ===============================  =====================================
 Workload           Activity                         Configurations
@@ -186,7 +186,7 @@ The limit is 3% of 0.7 V a rail at 1.25 times the peak power, divided as 0.5% in
 tile and 2.5% in the top grid (specification, section 11). The drop of the worst tile
 copy is added to the top's worst drop on the same rail. The figures below come from the
 per-rail IR check (``make checks-ir``) at the peak power of section 2.3, on the routed
-layouts of Release 1.1 (runs/release_1_1.rst).
+layouts of the Release 1.1 candidate (runs/release_1_1_candidate.rst).
 
 =========  =================  =================  =================  =======
 Rail       Tile               Top                Sum                Limit
@@ -687,8 +687,8 @@ The items below were not checked, or rest on a model narrower than the chip will
   the tile's own run. No device-level comparison was made.
 - The kit's DRC deck ran on sampled windows, 36 of 90 in the tile and 205 of 1,025 in the
   top. They held no violation besides 15,741 and 248,120 markers in 13 and 16 rules that the
-  kit's stock blocks also break (run "Release 1.1 of Dunlin-UFD"). The rest of the area was
-  not checked.
+  kit's stock blocks also break (run "Release 1.1 candidate runs"). The rest of the area
+  was not checked.
 - The kit has no antenna rules, so no antenna check was made.
 - The kit's cell simulation models hold RVT cells only. The netlist simulations (scan
   flush, four-state) map the LVT and SLVT cells onto the RVT models after showing that
@@ -729,7 +729,7 @@ scan_en tree.
 The groups of each level are listed below. The tile's figures are those of the run
 "Tile spare cells and the metal-only change rehearsal" and the top's those of the run
 "Top spare cells and the metal-only change stage", both built from their own commits
-ahead of the release and measured again by the release run (section 9.5).
+ahead of the release candidate and measured again on its layouts (section 9.5).
 
 ===============================  =================================  =================================
 Figure                           Tile                               Top
@@ -977,8 +977,8 @@ all 36 chains passed, chain 33 with its two new inverters. The other checks of t
 sign-off were not run on the changed top.
 
 
-9.5 Spares and changes on the released layouts
-----------------------------------------------
+9.5 Spares and changes on the candidate layouts
+-----------------------------------------------
 
 The spares and both change stages were measured again on the layouts of the run "Release
 1.1 of Dunlin-UFD", on copies of its build. The figures are listed below.
