@@ -19,8 +19,8 @@ b850635    ``make signoff SIGNOFF_WHOLE_JOBS=8             Tile SIGNOFF PASS, 27
                                                            24 items (62 min). ``make checks`` 14 of 14
 af43634    the same                                        Tile SIGNOFF FAIL on design (rtl/
                                                            tool_switches), mutants and rtl; stopped
-843bbf6    ``make signoff SIGNOFF_WHOLE_JOBS=12``          Stopped after the tile's whole run, see
-                                                           below
+843bbf6    ``make signoff SIGNOFF_WHOLE_JOBS=12``          Tile SIGNOFF PASS, 28 checks with the record
+                                                           check (24 min 7 s); stopped in the top's run
 =========  ==============================================  =============================================
 
 In the first run every run of the top's synthesized netlist failed at the first clk edge
@@ -39,7 +39,8 @@ synthesized netlist and failed the 12 of the routed netlist at seeds 2 and 3 (14
 In each, notice_expected of u_tile_5 fired 187 ns into the run, with a notice of root
 181 after command 2, the message naming tile 1. Release 1.0's netlists, without
 assertions, had passed every item. The cause was not traced, and the item is listed in
-signoff/pending. The third run, begun before that result, was stopped.
+signoff/pending. The third run, begun before that result, was stopped in the top's whole run once the
+tile's had passed, with every figure within the record.
 
 The whole runs of the first run wrote their figures to runs/signoff.csv with
 ``--record`` (commit 843bbf6). The power-only runs at the operating point and with the
