@@ -29,6 +29,10 @@ a97a740     21 of 21 passed           49 min 56 s      other jobs
                                                        landed with, 854 s by its report)
 2a1eb7f     15 of 15 passed           18 min 41 s      none
 be223e8     15 of 15 passed           15 min 48 s      two bench checks at 4 threads
+de85267     19 of 19 passed           29 min 10 s      a whole top sign-off at 8 threads
+                                                       and power runs at 4 threads
+1341f74     19 of 19 passed           27 min 26 s      a top sign-off at 12 threads for its
+                                                       first 9 minutes
 ==========  ========================  ===============  ====================================
 
 2 Steps
