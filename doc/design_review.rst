@@ -226,11 +226,15 @@ the reference model.
        top_stage_check_inverted_enable
    * - RL-9
      - medium
-     - The protocol assertions fired in every run of the top's gate-level simulation at
-       the first clk edge, since the netlist's reset synchronizer and crossbar registers
-       start in arbitrary states and hand the tiles a released reset and a notice.
-     - Open. The testbench starts the design's assertions once the first reset has
-       reached the tiles, which clears the synthesized netlist's runs, but the routed
-       netlist's runs at seeds 2 and 3 still fire notice_expected 187 ns in, for a cause
-       not traced (signoff/pending).
-     - None yet
+     - The protocol assertions fired in the top's gate-level runs, first at the first
+       clk edge of every run and then, in the routed netlist at seeds 2 and 3, at the
+       first edge of the tile clock after TCLK_EN is set (187 ns). There a tile's reset
+       register, tile id register and input registers still held their starting states,
+       since the tile clock had not yet run with TRST set; the clamps hold every tile
+       output then, so nothing reaches the top.
+     - Closed in the testbench: the assertions are off from time 0 and from the start of
+       each POWER write that starts the tile clock, and on again once a POWER write has
+       released TRST with the clock running in reset (specification, section 5.8; the
+       power-up edges in section 8.3). The RTL is unchanged.
+     - The top's gate-level runs, 24 of 24 on the Release 1.1 layouts (run record Release
+       1.1); ``make assertion-cases`` still sees each assertion fail on its recipe

@@ -373,9 +373,12 @@ the bench evaluates them at both levels, because the sign-off's bench is built w
 assertions on. Synthesis ignores them, and the tile's and the top's synthesized netlists
 are the same with and without them. A failed assertion fails the run with an error that
 begins with ``unexpected message`` or ``lost root``. Each assertion is held off while the
-reset is asserted or unknown, and the testbench starts them only once the first reset has
-reached the tiles, because before it a netlist's registers hold arbitrary states. The phase below is the last command that the tile took,
-and a barrier ends a phase only when no message is in flight.
+tile's reset register is low or unknown. That register, like every register of the tile,
+holds its power-up state from the first edge of the tile clock until the clock has run
+with TRST set (section 8.3), so the testbench keeps the assertions off from time 0 and
+from the start of each POWER write that starts the tile clock, and turns them on when a
+POWER write releases TRST with the clock running. The phase below is the last command
+that the tile took, and a barrier ends a phase only when no message is in flight.
 
 The table below gives each assertion, the unit that holds it, the condition on which it
 fails and the rule that it guards.
@@ -590,6 +593,12 @@ The power-down order is: clear CTRL.DECODE_EN, wait for STATUS.BUSY low, set ISO
 TRST, clear TCLK_EN, and then the rail may fall. The power-up order is: the rail rises, set
 TCLK_EN with ISO and TRST still set, clear TRST, clear ISO, write the weights and set
 CTRL.DECODE_EN. Each step is one POWER write.
+
+At the first edges of the tile clock after TCLK_EN is set, the tile's registers act on
+whatever they powered up with, its reset and tile id registers among them, until the
+reset has passed the tile's input flop. Nothing of it leaves the tile: ISO clamps every
+tile output, and TRST holds the tile in reset from its second edge on, so its state is
+the reset state when TRST is cleared.
 
 8.4 Modes
 ---------
