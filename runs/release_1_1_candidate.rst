@@ -5,6 +5,12 @@ Release 1.1 candidate runs
 1 Runs
 ======
 
+The gate-level item that kept these runs from a release was traced and closed by commit
+1cd3e4c, and a clean checkout of that commit built the same layouts and passed every
+sign-off and release bar (run "Release 1.1 of Dunlin-UFD", runs/release_1_1.rst). The
+candidate's pictures are the release's, runs/release_1_1_top.png and
+runs/release_1_1_tile.png.
+
 Three clean checkouts were built and judged by ``make signoff`` on the build machine of
 15 cores, each with an empty build folder. All three built the same layouts: the final
 DEF and GDS of the tile and of the top have the same sha256 in each. None of them gave

@@ -40,3 +40,5 @@ top_spares,top,design timing placement routing structure grid with spare cells,8
 top_peak_power,top,power and IR at the peak workload's interval (--only power;ir),,,,,,,,0.616,0.699,0.966,Power and IR at the peak workload's interval
 tile_candidate_1_1,tile,whole sign-off (make signoff at b850635),180.0,0,13.8,0,0,3985.2,26826,0.248,,,Release 1.1 candidate runs
 top_candidate_1_1,top,whole sign-off (make signoff at b850635; gatesim failed),31.4,0,9.8,,0,6594.2,42855,0.674,0.690,0.951,Release 1.1 candidate runs
+tile_release_1_1,tile,whole sign-off and release bars (make signoff and make release at 1cd3e4c),180.0,0,13.8,0,0,3985.2,26826,0.248,,,Release 1.1 of Dunlin-UFD
+top_release_1_1,top,whole sign-off and release bars (make signoff and make release at 1cd3e4c),31.4,0,9.8,,0,6594.2,42855,0.674,0.690,0.951,Release 1.1 of Dunlin-UFD
