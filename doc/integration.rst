@@ -138,8 +138,11 @@ The power of the block is listed below by rail for three workloads. Each figure 
 the sign-off's power check on the final netlist with its parasitics at TT, with the
 activity of a bench run between two FIGURE lines that the run prints. VDD carries the
 top's own cells, and VDD_DEC the eight tiles, each counted with the power of a tile's run
-on the same workload. The figures are those of the layouts of the Release 1.1
-candidate (runs/release_1_1_candidate.rst), and runs/peak_power.rst records how the workloads were set up.
+on the same workload. The figures are those of the layouts of Release 1.1
+(runs/release_1_1.rst): the peak workload's from its whole runs, and the others from
+power-only runs on the candidate's build of the same layouts
+(runs/release_1_1_candidate.rst, section 3). runs/peak_power.rst records how the
+workloads were set up.
 
 =================  ===============================  =====================================
 Workload           Activity                         Configurations
@@ -186,7 +189,7 @@ The limit is 3% of 0.7 V a rail at 1.25 times the peak power, divided as 0.5% in
 tile and 2.5% in the top grid (specification, section 11). The drop of the worst tile
 copy is added to the top's worst drop on the same rail. The figures below come from the
 per-rail IR check (``make checks-ir``) at the peak power of section 2.3, on the routed
-layouts of the Release 1.1 candidate (runs/release_1_1_candidate.rst).
+layouts of Release 1.1 (runs/release_1_1.rst).
 
 =========  =================  =================  =================  =======
 Rail       Tile               Top                Sum                Limit
@@ -591,34 +594,35 @@ setup or hold check or 2.0 ps for a clock-to-output arc.
 
 Setup and hold checks are the same timing arcs on both sides and agreed within 0.05 ps, so
 1.0 ps stands well above their rounding. The clock-to-output arcs are nominal in the view
-and derated as a whole in the wrapper, and the view read up to 1.50 ps later than the top
-(scan_out[21], func at SS, a 964 ps arrival). The cause of that gap was not traced. With
+and derated as a whole in the wrapper, and on the layouts of Release 1.0 the view read up
+to 1.50 ps later than the top (scan_out[21], func at SS, a 964 ps arrival). The cause of that gap was not traced. With
 5.76 fF, a point of the arc's table, the gap stayed at 1.61 ps, so it is not the table's
 interpolation in load. The tolerance of 2.0 ps leaves 0.5 ps above the largest gap, about
 0.2% of the longest arrival. ``make top-views-check-cases`` shows the check failing on a
 view whose cor_ready setup arc was made 10 ps late (``tests/cases/check_views_*.awk``).
 
-The views were written by ``make top-handoff`` on a copy of the build of the run "Release
-1.0 of Dunlin-UFD" (commit 5827702), and the func views came out byte for byte equal to
-that build's. The check compared 536 figures a corner in func, 572 in shift and 440 in
-array_off, and every view passed. The figures of the ports that earlier releases listed are
-given below for mode func, in ps.
+The views of the released top were written by ``make top-handoff`` in the run "Release 1.1
+of Dunlin-UFD" (commit 1cd3e4c), and ``make handoff`` ran the check on them there. It
+compared 536 figures a corner in func, 572 in shift and 440 in array_off, and every view
+passed. The largest differences were 0.027 ps on a setup or hold check (apb_penable, shift
+at TT) and 1.35 ps on a clock-to-output arc (scan_out[23], func at SS). The figures of the
+ports that earlier releases listed are given below for mode func, in ps.
 
 =============================  ========  ========  ========  ========  ========  ========
 Arc                            SS view   SS top    TT view   TT top    FF view   FF top
 =============================  ========  ========  ========  ========  ========  ========
-syn_data[29] setup             -123.91   -123.92   -127.22   -127.22   -122.48   -122.48
-syn_data[52] hold              289.95    289.95    241.85    241.85    213.18    213.18
-cor_ready setup                74.85     74.85     21.90     21.90     -1.18     -1.18
-apb_pwdata[8] setup            88.73     88.73     54.75     54.75     37.76     37.76
-apb_pwdata[24] hold            4.00      4.00      9.27      9.27      9.04      9.04
-rst_n setup, clocked           -97.14    -97.14    -86.13    -86.13    -78.61    -78.61
-presetn setup, clocked         15.60     15.60     7.13      7.13      2.75      2.75
-clk to cor_data[1], late       670.03    669.04    487.76    487.01    384.55    383.99
-clk to cor_data[13], early     527.06    527.43    390.04    390.24    311.52    311.70
-clk to syn_ready, late         629.24    628.23    460.15    459.41    365.11    364.55
-pclk to apb_prdata[24], late   276.21    275.99    183.37    183.09    131.58    131.50
-pclk to apb_prdata[4], early   195.56    195.61    133.98    133.99    99.27     99.27
+syn_data[29] setup             -44.32    -44.32    -78.49    -78.49    -90.18    -90.18
+syn_data[52] hold              192.74    192.74    179.95    179.95    172.25    172.25
+cor_ready setup                100.72    100.72    34.13     34.13     4.09      4.09
+apb_pwdata[8] setup            84.47     84.47     51.17     51.17     34.81     34.80
+apb_pwdata[24] hold            -11.44    -11.44    -0.22     -0.22     2.55      2.55
+rst_n setup, clocked           -111.35   -111.35   -107.31   -107.31   -100.63   -100.64
+presetn setup, clocked         18.58     18.58     7.56      7.56      2.91      2.91
+clk to cor_data[1], late       640.61    639.61    466.30    465.56    368.37    367.82
+clk to cor_data[13], early     509.37    509.75    378.22    378.43    303.51    303.55
+clk to syn_ready, late         614.26    613.32    453.65    452.94    363.25    362.72
+pclk to apb_prdata[24], late   273.07    272.86    181.88    181.59    131.08    130.99
+pclk to apb_prdata[4], early   200.46    200.51    137.92    137.92    102.59    102.59
 =============================  ========  ========  ========  ========  ========  ========
 
 The largest figures of modes shift and array_off, on clk, are listed below from the same
@@ -628,14 +632,14 @@ array_off the clamped tile chains leave scan_out[31:0] without an arc.
 ==========  ======================================  ==================================
 Mode        Check                                   SS, TT, FF
 ==========  ======================================  ==================================
-shift       scan_in[12] setup                       326.69, 177.81, 95.89 (equal)
-shift       clk to scan_out, latest                 1180.29 (1179.11), 830.83 (829.70),
-                                                    649.58 (648.75)
-shift       clk to scan_out[35] on pclk, latest     691.90 (691.05), 482.52 (482.33),
-                                                    370.25 (369.97)
-array_off   cor_ready setup                         74.85, 21.90, -1.18 (equal)
-array_off   clk to cor_valid, late                  701.68 (700.69), 507.44 (506.70),
-                                                    398.40 (397.85)
+shift       scan_in[15] setup                       366.46, 202.21, 111.98 (equal)
+shift       clk to scan_out, latest (scan_out[16])  1148.54 (1147.69), 833.95 (832.83),
+                                                    657.09 (656.28)
+shift       clk to scan_out[35] on pclk, latest     826.85 (825.97), 548.63 (548.18),
+                                                    394.38 (393.86)
+array_off   cor_ready setup                         100.72, 34.13, 4.09 (equal)
+array_off   clk to cor_valid, late                  690.64 (689.69), 502.56 (501.84),
+                                                    395.11 (394.58)
 ==========  ======================================  ==================================
 
 The abstract was compared with the final DEF of the same run. Its size, 401.868 x 247.590
@@ -687,7 +691,7 @@ The items below were not checked, or rest on a model narrower than the chip will
   the tile's own run. No device-level comparison was made.
 - The kit's DRC deck ran on sampled windows, 36 of 90 in the tile and 205 of 1,025 in the
   top. They held no violation besides 15,741 and 248,120 markers in 13 and 16 rules that the
-  kit's stock blocks also break (run "Release 1.1 candidate runs"). The rest of the area
+  kit's stock blocks also break (run "Release 1.1 of Dunlin-UFD"). The rest of the area
   was not checked.
 - The kit has no antenna rules, so no antenna check was made.
 - The kit's cell simulation models hold RVT cells only. The netlist simulations (scan
@@ -695,8 +699,8 @@ The items below were not checked, or rest on a model narrower than the chip will
   their Liberty functions are the same.
 - The SPEF of each level is extracted at one RC corner, which serves SS, TT and FF, so the
   spread of wire resistance and capacitance between SS and FF is not in the timing.
-- The views' clock-to-output arcs read up to 1.50 ps later than the routed top, for a
-  cause that was not traced (section 7.3).
+- The views' clock-to-output arcs read up to 1.50 ps (Release 1.0) and 1.35 ps (Release
+  1.1) later than the routed top, for a cause that was not traced (section 7.3).
 - The views carry the resets as clocked inputs, not their set_max_delay bound (section 7.2).
 - The abstract of the top was compared with the DEF of the run "Tile and top on the 52%
   tile outline" only (section 7.3).

@@ -718,10 +718,9 @@ The top's straps were sized by a grid-only analysis before the first placement, 
 15 mW on each tile and 10 mW in the spine. The spine's M5 and M6 straps stop 2.16 um short
 of every tile, since a strap that ends at a tile's pin edge blocks the pins beneath it.
 On the 401.9 um die the bumps stand in 8 columns: 8 VDD bumps over the spine and 16 each of
-VDD_DEC and VSS over the tiles. The static drop on the layouts of the Release 1.1
-candidate is listed below at the power of the peak workload's own interval from the
-sign-off, and at 1.25 times that power from the project's own analysis
-(runs/release_1_1_candidate.rst).
+VDD_DEC and VSS over the tiles. The static drop on the layouts of Release 1.1 is listed
+below at the power of the peak workload's own interval from the sign-off, and at 1.25
+times that power from the project's own analysis (runs/release_1_1.rst).
 
 ===========  ====================  =================================  ===========
 Rail         Sign-off, at the      1.25 times the peak, tile and      Limit at
