@@ -121,21 +121,25 @@ step_table = passed=0; failed=0; missed=""; \
 # stage, its equivalence, early sign-off of both levels, the floorplan check,
 # the bad-input cases of the checks that need no routed layout, the RTL
 # assertions' cases, and the request buffer's proof and occupancy runs. The top's
-# early sign-off reads its synthesized netlist. The two lanes run side by
-# side, because the top's bench groups take about as long as all the rest.
+# early sign-off reads its synthesized netlist. Three lanes run side by side:
+# the top's bench groups, the tile's, and the layout and proof steps, which
+# use one to four cores each. With the tile's bench groups ahead of the layout
+# steps in one lane, that lane took longest (1,447 s against 1,171 s).
 CI_LANE_BENCH   = lock ci-bench-top
-CI_LANE_LAYOUT  = ci-bench-tile tile-synth tile-place tile-equiv tile-early tile-check \
+CI_LANE_TILE    = ci-bench-tile
+CI_LANE_LAYOUT  = tile-synth tile-place tile-equiv tile-early tile-check \
                   tile-check-cases tile-stage-check-cases top-synth top-early \
                   top-stage-check-cases checks-upf-cases checks-ir-power-case assertion-cases \
                   proof-request-buffer proof-request-buffer-cases bench-occupancy
-CI_STEPS        = $(CI_LANE_BENCH) $(CI_LANE_LAYOUT)
+CI_STEPS        = $(CI_LANE_BENCH) $(CI_LANE_TILE) $(CI_LANE_LAYOUT)
 
 ci:
 	@rm -rf $(STEPS_DIR)/ci; mkdir -p $(STEPS_DIR)/ci
 	@begin=$$(date +%s); \
 	{ $(call run_steps,ci,$(CI_LANE_BENCH)); } & bench=$$!; \
+	{ $(call run_steps,ci,$(CI_LANE_TILE)); } & tile=$$!; \
 	{ $(call run_steps,ci,$(CI_LANE_LAYOUT)); } & layout=$$!; \
-	wait $$bench; wait $$layout; \
+	wait $$bench; wait $$tile; wait $$layout; \
 	$(call step_table,ci,$(CI_STEPS),$$begin)
 
 # ---------------------------------------------------------------------------
