@@ -733,7 +733,8 @@ scan_en tree.
 The groups of each level are listed below. The tile's figures are those of the run
 "Tile spare cells and the metal-only change rehearsal" and the top's those of the run
 "Top spare cells and the metal-only change stage", both built from their own commits
-ahead of the release candidate and measured again on its layouts (section 9.5).
+ahead of the release candidate and measured again on its layouts, which are the released
+ones (section 9.5).
 
 ===============================  =================================  =================================
 Figure                           Tile                               Top
@@ -981,11 +982,12 @@ all 36 chains passed, chain 33 with its two new inverters. The other checks of t
 sign-off were not run on the changed top.
 
 
-9.5 Spares and changes on the candidate layouts
------------------------------------------------
+9.5 Spares and changes on the released layouts
+----------------------------------------------
 
-The spares and both change stages were measured again on the layouts of the run "Release
-1.1 of Dunlin-UFD", on copies of its build. The figures are listed below.
+The spares and both change stages were measured again on copies of the build of the first
+run of "Release 1.1 candidate runs", whose final DEF and GDS have the same sha256 as those
+of the run "Release 1.1 of Dunlin-UFD". The figures are listed below.
 
 ==========================================  ===========================  ============================
 Figure                                      Tile                         Top

@@ -33,6 +33,8 @@ de85267     19 of 19 passed           29 min 10 s      a whole top sign-off at 8
                                                        and power runs at 4 threads
 1341f74     19 of 19 passed           27 min 26 s      a top sign-off at 12 threads for its
                                                        first 9 minutes
+0ed6981     19 of 19 passed           24 min 17 s      none (two lanes)
+7de95b4     19 of 19 passed           20 min 28 s      none (three lanes)
 ==========  ========================  ===============  ====================================
 
 2 Steps
@@ -68,3 +70,42 @@ also runs ``make tile-stage-check-cases`` and ``make top-stage-check-cases``: th
 flows' own stage checks (constraints, supplies and grid, legal placement) on the placed
 tile and top and on seven and nine bad-input recipes, about 10 and 15 seconds once the
 layouts are placed, and about 35 seconds to place the top.
+
+3 Three lanes
+=============
+
+In the run of 0ed6981 the lane that ran the tile's bench groups ahead of the layout steps
+took 1,447 s and the top's lane 1,171 s. From commit 7de95b4 the tile's bench groups run
+in a lane of their own, beside the top's and beside the layout and proof steps, which use
+one to four cores each. The run of 7de95b4 took 1,216 s by the step table (1,228 s for
+the whole of .ci/run), with the top's lane the longest. Its step times, and those of
+0ed6981, are listed below.
+
+==========================  ==========  ==========
+Step                        0ed6981     7de95b4
+==========================  ==========  ==========
+lock                        7 s         8 s
+ci-bench-top                1,164 s     1,208 s
+ci-bench-tile               763 s       797 s
+tile-synth                  13 s        14 s
+tile-place                  20 s        53 s
+tile-equiv                  15 s        38 s
+tile-early                  106 s       129 s
+tile-check                  14 s        19 s
+tile-check-cases            40 s        41 s
+tile-stage-check-cases      16 s        19 s
+top-synth                   67 s        75 s
+top-early                   109 s       124 s
+top-stage-check-cases       52 s        83 s
+checks-upf-cases            5 s         13 s
+checks-ir-power-case        7 s         11 s
+assertion-cases             59 s        100 s
+proof-request-buffer        52 s        52 s
+proof-request-buffer-cases  8 s         8 s
+bench-occupancy             101 s       102 s
+Wall time, step table       1,447 s     1,216 s
+==========================  ==========  ==========
+
+The layout steps take longer beside the two bench lanes than after the tile's, since the
+machine's 15 cores are then shared by three lanes, but they end well before the top's
+lane. The top's bench groups, mutants above all, now set the wall time.
