@@ -5,7 +5,7 @@
 # Power only, beside the tile's sign-off in dunlin_tile.toml:
 #   signoff run signoff/dunlin_tile_operating.toml --only power
 # Design, layout and modes are those of dunlin_tile.toml.
-include = "signoff/dunlin_tile.limits.toml"
+include = "signoff/dunlin_tile_operating.limits.toml"
 design  = "designs/dunlin_tile.json"
 
 [files]

@@ -5,7 +5,7 @@
 # Power only, beside the top's sign-off in dunlin_ufd.toml:
 #   signoff run signoff/dunlin_ufd_operating.toml --only power
 # Design, layout, modes and tile are those of dunlin_ufd.toml.
-include = ["signoff/dunlin_ufd.limits.toml", "signoff/dunlin_ufd.bumps.toml"]
+include = ["signoff/dunlin_ufd_operating.limits.toml", "signoff/dunlin_ufd.bumps.toml"]
 design  = "designs/dunlin_ufd.json"
 patience = 4
 
