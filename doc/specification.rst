@@ -452,7 +452,9 @@ root compare and the compression write-back select, in one cycle.
 The tile reset comes from the POWER register through a flip-flop in the top. It must last
 at least 8 tile clock cycles with the tile clock running, which clears every pipeline and
 credit counter of the tile. Consecutive POWER writes are at least 18 clk cycles apart
-(two pclk cycles), so the power-up order in 8.3 always meets it.
+(two pclk cycles), so the power-up order in 8.3 always meets it. The tile clock gate
+follows TCLK_EN alone while TRST is set and for 8 cycles after it is cleared, so the reset
+always sees a running clock, and idle gating (8.5) starts only after that.
 
 6.4 Commands and status
 -----------------------
@@ -544,8 +546,9 @@ while a window is decoded. ``syn_ready`` is low when both halves are full.
 ----------
 
 ``clk`` is the 900 MHz decoder clock. ``pclk`` is the 100 MHz APB clock, asynchronous to
-``clk``. Each tile receives ``clk`` through its own clock gate in the top. In scan shift
-both run at 100 MHz.
+``clk``. Each tile receives ``clk`` through its own clock gate in the top, which also
+closes while the tile is idle (8.5). In scan shift both run at 100 MHz, and every clock
+gate is open.
 
 8.2 Resets
 ----------
@@ -615,6 +618,86 @@ shift       tile   clk 10 ns                 scan_en = 1
 array_off   top    clk 1.111 ns, pclk 10 ns  scan_en = 0, ISO = 1, TCLK_EN = 0
 array_off   tile   clk 1.111 ns              scan_en = 0, rst_n = 0
 ==========  =====  ========================  ==============================================
+
+8.5 Clock gating
+----------------
+
+At Release 1.1 the block drew 79.94 mW at the operating point, 99.4% of the peak
+workload's 80.44 mW, because nearly all of it was clocked (run record Power by unit and
+register bank, Release 1.1). A tile's 8.25 mW was 2.58 mW of clock tree and 5.66 mW of
+flip-flops whose clock pins toggle in every cycle, against 0.01 mW of logic, while the
+tile's ``sts_busy`` was high in 4.4% to 5.6% of the cycles. The top's own 13.95 mW was
+4.50 mW of tree and 9.42 mW of flops, and it drew the same with the array off. Every
+register bank of both levels changed in well under 1% of the cycles, except the window
+controller's barrier counter. The clocks are therefore gated at two grains: each tile as
+a whole while it has nothing to do, and the register banks that hold their value in most
+cycles.
+
+The gate of each tile in its boundary unit closes while the tile is fully on and has no
+work. The tile is fully on while TCLK_EN is set, the isolation register is clear and the
+tile reset register has been released for 8 cycles. It has work in a cycle in which any of
+the following holds, and for 8 cycles after the last such cycle (the hold-off): a command
+is on its bus or in its boundary register, the crossbar offers it a request, a response,
+a notice or a credit return, the collector returns a report credit, a neighbour bus that
+it reads is about to change, or its ``sts_busy`` is high. The 8 cycles cover the longest
+register path from a tile input to its busy flag, as for the barrier (5.1). Every term is
+known in the cycle before the tile's input registers take it, so the gate opens in time
+and no cycle is lost or late. In every other POWER state the gate follows TCLK_EN alone,
+so power-up, reset and weight reload clock the tile exactly as before (6.3, 8.3).
+
+Two assertions in the top check the gate of every tile in every bench run. They are
+evaluated like the protocol assertions (5.8) and ignored by synthesis.
+
+====================  =================================================================
+Assertion             Fails when
+====================  =================================================================
+offer_while_stopped   the tile is fully on with its gate closed, and a command, message,
+                      notice or credit is offered to it or a neighbour bus changes
+clock_held_open       the tile is fully on and has had no work for 9 cycles (the
+                      hold-off and one), and its gate is open
+====================  =================================================================
+
+The register banks below take integrated clock gates (ICGx1). The crossbar's input
+buffers are gated in the RTL, one gate a buffer. The other banks are gated by synthesis,
+which turns every enable shared by at least 16 register bits into a gate and keeps the
+multiplexer of smaller sets. Each gate opens during reset, since its enable includes the
+reset of its registers, and its test enable is ``scan_en``, so shift clocks every flop.
+The registers that load in every cycle, the one-cycle valid and credit registers among
+them, stay on the free-running clock.
+
+============================  =====  =====  ====================================  =========
+Bank                          Level  Bits   Enable                                mW at 1.1
+============================  =====  =====  ====================================  =========
+Crossbar message buffers      top    3,072  a message arrives or the head leaves  5.02
+Crossbar notice buffers       top    288    a notice arrives or is sent           0.55
+Crossbar output stage         top    768    the output's grant                    1.26
+Collector output buffer       top    1,093  push or pop, and the output word      1.61
+Round buffer                  top    672    a round is written to its half        1.06
+Ingress input and reference   top    214    a round is taken                      0.28
+Window control                top    134    command arguments, cycle and window   about 0.2
+                                            counters
+Weights, growth counters      tile   1,160  WEIGHT write of the word, LOAD or     1.84
+                                            GROW
+Root sizes and lowest ids     tile   756    the arbiter's update of the root      1.20
+Link port registers           tile   318    commands, requests, messages and      0.54
+                                            reports taken
+Other tile registers          tile   354    their own loads                       about 0.5
+============================  =====  =====  ====================================  =========
+
+The figures are those of the gated netlists. Synthesis gates 2,588 bits of the tile's
+5,217 behind 204 gates. In the top 6,251 of the 8,864 flops of the clk domain sit behind
+213 gates, the 24 of the crossbar's buffers and 189 that synthesis inferred, besides the
+8 tile gates. The parent pointers, tags and peeler levels of the tile keep their
+multiplexers, since each vertex has an enable of its own. Three banks stay on
+the free clock. The window controller's ``load_rounds_q`` (336 bits) has no reset and loads
+in every cycle, so a gate would leave it unknown from reset to the first LOAD, against
+exit criterion 3. The APB registers run on pclk at 100 MHz (0.16 mW), and the tile
+boundaries' command and neighbour registers (1.43 mW) sit beside the tile clock gates,
+where a gated tree of 15 flops took up to 70 ps more insertion than its neighbours.
+
+The tree cost of the gates is a deeper tile tree and a two-pass top tree (section 10).
+The tile's insertion from its clock pin rose from 186 to 191 ps at Release 1.1 to 219 to
+237 ps (flow report of the gated tile at SS).
 
 9 Floorplan
 ===========
