@@ -77,6 +77,12 @@ module dunlin_ufd
   logic [TILES-1:0]                  tile_clk;
   logic [TILES-1:0]                  tile_rst_n;
   logic [TILES-1:0]                  port_reset;
+  logic [TILES-1:0]                  tile_offer;
+  logic [TILES-1:0]                  nbr_w_moving;
+  logic [TILES-1:0]                  nbr_e_moving;
+  logic [TILES-1:0]                  nbr_x_moving;
+  logic [TILES-1:0]                  gate_fully_on;
+  logic [TILES-1:0]                  gate_open;
   logic [TILES-1:0]                  tile_cmd_valid;
   logic [TILES-1:0][3:0]             tile_cmd_op;
   logic [TILES-1:0][CMD_W-1:0]       tile_cmd_data;
@@ -266,7 +272,8 @@ module dunlin_ufd
     .rsp_out_credit (rsp_credit),
     .ntc_out_valid  (xbar_ntc_valid),
     .ntc_out_root   (xbar_ntc_root),
-    .idle           (xbar_idle)
+    .idle           (xbar_idle),
+    .scan_en        (scan_en)
   );
 
   // ---------------------------------------------------------------------------
@@ -302,6 +309,55 @@ module dunlin_ufd
   end
 
   // ---------------------------------------------------------------------------
+  // Work offered to each tile
+  // ---------------------------------------------------------------------------
+  // What reaches a tile's input registers in the next cycle: the crossbar's
+  // messages, notices and credit returns, the collector's report credit and a
+  // change on any neighbour bus that the tile reads. Commands are seen by the
+  // tile's own boundary.
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      tile_offer[t] = xbar_req_valid[t] || xbar_rsp_valid[t] || xbar_ntc_valid[t]
+                   || xbar_req_credit[t] || xbar_rsp_credit[t] || xbar_ntc_credit[t]
+                   || rpt_credit[t]
+                   || (t % 4 != 0 && nbr_e_moving[(t + TILES - 1) % TILES])
+                   || (t % 4 != 3 && nbr_w_moving[(t + 1) % TILES])
+                   || nbr_x_moving[t ^ 4];
+    end
+  end
+
+  // Gate checks
+  // A tile whose clock is stopped must see no new value at any input, and a
+  // tile with no work for HOLD_OFF + 1 cycles (9) must have its clock stopped.
+  for (genvar t = 0; t < TILES; t++) begin : g_gate_check
+    logic                                 offered;
+    logic                                 calm;
+    logic [4*SEAM+SPINE-1:0]              neighbours;
+
+    assign offered    = tile_cmd_valid[t] || xbar_req_valid[t] || xbar_rsp_valid[t] || xbar_ntc_valid[t]
+                     || xbar_req_credit[t] || xbar_rsp_credit[t] || xbar_ntc_credit[t] || rpt_credit[t];
+    assign calm       = gate_fully_on[t] && !offered && !cmd_valid[t] && !raw_sts_busy[t];
+    assign neighbours = {nbr_w_in[t], nbr_e_in[t], nbr_x_in[t]};
+
+    offer_while_stopped: assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
+      gate_fully_on[t] && !gate_open[t] |-> !offered && $stable(neighbours))
+      else $error("clock gate: tile %0d offered an input with its clock stopped", t);
+
+    clock_held_open: assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
+      calm && $stable(neighbours)
+        && $past(calm, 1) && $past(neighbours, 1) == $past(neighbours, 2)
+        && $past(calm, 2) && $past(neighbours, 2) == $past(neighbours, 3)
+        && $past(calm, 3) && $past(neighbours, 3) == $past(neighbours, 4)
+        && $past(calm, 4) && $past(neighbours, 4) == $past(neighbours, 5)
+        && $past(calm, 5) && $past(neighbours, 5) == $past(neighbours, 6)
+        && $past(calm, 6) && $past(neighbours, 6) == $past(neighbours, 7)
+        && $past(calm, 7) && $past(neighbours, 7) == $past(neighbours, 8)
+        && $past(calm, 8) && $past(neighbours, 8) == $past(neighbours, 9)
+        |-> !gate_open[t])
+      else $error("clock gate: tile %0d clocked with no work beyond the hold-off", t);
+  end
+
+  // ---------------------------------------------------------------------------
   // Top scan chains
   // ---------------------------------------------------------------------------
   // Chains 32 to 35 are stitched through the top's own flops in layout.
@@ -323,6 +379,12 @@ module dunlin_ufd
     .power_tclk_en   (power_tclk_en),
     .tile_clk        (tile_clk[0]),
     .tile_rst_n      (tile_rst_n[0]),
+    .tile_offer      (tile_offer[0]),
+    .gate_fully_on   (gate_fully_on[0]),
+    .gate_open       (gate_open[0]),
+    .nbr_w_moving    (nbr_w_moving[0]),
+    .nbr_e_moving    (nbr_e_moving[0]),
+    .nbr_x_moving    (nbr_x_moving[0]),
     .cmd_valid       (cmd_valid[0]),
     .cmd_op          (cmd_op),
     .cmd_data        (cmd_data[0]),
@@ -419,6 +481,12 @@ module dunlin_ufd
     .power_tclk_en   (power_tclk_en),
     .tile_clk        (tile_clk[1]),
     .tile_rst_n      (tile_rst_n[1]),
+    .tile_offer      (tile_offer[1]),
+    .gate_fully_on   (gate_fully_on[1]),
+    .gate_open       (gate_open[1]),
+    .nbr_w_moving    (nbr_w_moving[1]),
+    .nbr_e_moving    (nbr_e_moving[1]),
+    .nbr_x_moving    (nbr_x_moving[1]),
     .cmd_valid       (cmd_valid[1]),
     .cmd_op          (cmd_op),
     .cmd_data        (cmd_data[1]),
@@ -515,6 +583,12 @@ module dunlin_ufd
     .power_tclk_en   (power_tclk_en),
     .tile_clk        (tile_clk[2]),
     .tile_rst_n      (tile_rst_n[2]),
+    .tile_offer      (tile_offer[2]),
+    .gate_fully_on   (gate_fully_on[2]),
+    .gate_open       (gate_open[2]),
+    .nbr_w_moving    (nbr_w_moving[2]),
+    .nbr_e_moving    (nbr_e_moving[2]),
+    .nbr_x_moving    (nbr_x_moving[2]),
     .cmd_valid       (cmd_valid[2]),
     .cmd_op          (cmd_op),
     .cmd_data        (cmd_data[2]),
@@ -611,6 +685,12 @@ module dunlin_ufd
     .power_tclk_en   (power_tclk_en),
     .tile_clk        (tile_clk[3]),
     .tile_rst_n      (tile_rst_n[3]),
+    .tile_offer      (tile_offer[3]),
+    .gate_fully_on   (gate_fully_on[3]),
+    .gate_open       (gate_open[3]),
+    .nbr_w_moving    (nbr_w_moving[3]),
+    .nbr_e_moving    (nbr_e_moving[3]),
+    .nbr_x_moving    (nbr_x_moving[3]),
     .cmd_valid       (cmd_valid[3]),
     .cmd_op          (cmd_op),
     .cmd_data        (cmd_data[3]),
@@ -707,6 +787,12 @@ module dunlin_ufd
     .power_tclk_en   (power_tclk_en),
     .tile_clk        (tile_clk[4]),
     .tile_rst_n      (tile_rst_n[4]),
+    .tile_offer      (tile_offer[4]),
+    .gate_fully_on   (gate_fully_on[4]),
+    .gate_open       (gate_open[4]),
+    .nbr_w_moving    (nbr_w_moving[4]),
+    .nbr_e_moving    (nbr_e_moving[4]),
+    .nbr_x_moving    (nbr_x_moving[4]),
     .cmd_valid       (cmd_valid[4]),
     .cmd_op          (cmd_op),
     .cmd_data        (cmd_data[4]),
@@ -803,6 +889,12 @@ module dunlin_ufd
     .power_tclk_en   (power_tclk_en),
     .tile_clk        (tile_clk[5]),
     .tile_rst_n      (tile_rst_n[5]),
+    .tile_offer      (tile_offer[5]),
+    .gate_fully_on   (gate_fully_on[5]),
+    .gate_open       (gate_open[5]),
+    .nbr_w_moving    (nbr_w_moving[5]),
+    .nbr_e_moving    (nbr_e_moving[5]),
+    .nbr_x_moving    (nbr_x_moving[5]),
     .cmd_valid       (cmd_valid[5]),
     .cmd_op          (cmd_op),
     .cmd_data        (cmd_data[5]),
@@ -899,6 +991,12 @@ module dunlin_ufd
     .power_tclk_en   (power_tclk_en),
     .tile_clk        (tile_clk[6]),
     .tile_rst_n      (tile_rst_n[6]),
+    .tile_offer      (tile_offer[6]),
+    .gate_fully_on   (gate_fully_on[6]),
+    .gate_open       (gate_open[6]),
+    .nbr_w_moving    (nbr_w_moving[6]),
+    .nbr_e_moving    (nbr_e_moving[6]),
+    .nbr_x_moving    (nbr_x_moving[6]),
     .cmd_valid       (cmd_valid[6]),
     .cmd_op          (cmd_op),
     .cmd_data        (cmd_data[6]),
@@ -995,6 +1093,12 @@ module dunlin_ufd
     .power_tclk_en   (power_tclk_en),
     .tile_clk        (tile_clk[7]),
     .tile_rst_n      (tile_rst_n[7]),
+    .tile_offer      (tile_offer[7]),
+    .gate_fully_on   (gate_fully_on[7]),
+    .gate_open       (gate_open[7]),
+    .nbr_w_moving    (nbr_w_moving[7]),
+    .nbr_e_moving    (nbr_e_moving[7]),
+    .nbr_x_moving    (nbr_x_moving[7]),
     .cmd_valid       (cmd_valid[7]),
     .cmd_op          (cmd_op),
     .cmd_data        (cmd_data[7]),

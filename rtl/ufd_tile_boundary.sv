@@ -19,6 +19,13 @@ module ufd_tile_boundary
   output logic                   tile_clk,
   output logic                   tile_rst_n,
 
+  input  logic                   tile_offer,
+  output logic                   gate_fully_on,
+  output logic                   gate_open,
+  output logic                   nbr_w_moving,
+  output logic                   nbr_e_moving,
+  output logic                   nbr_x_moving,
+
   input  logic                   cmd_valid,
   input  logic [3:0]             cmd_op,
   input  logic [TILE_CHECKS-1:0] cmd_data,
@@ -74,6 +81,11 @@ module ufd_tile_boundary
   logic [2:0]             sts_q;
   logic [SPINE-1:0]       nbr_x_clamped;
   logic [SPINE-1:0]       nbr_x_q;
+  logic [3:0]             release_count;
+  logic [3:0]             idle_count;
+  logic                   fully_on;
+  logic                   tile_work;
+  logic                   clock_enable;
 
   // ---------------------------------------------------------------------------
   // Unit reset
@@ -90,7 +102,7 @@ module ufd_tile_boundary
   // ---------------------------------------------------------------------------
   ufd_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (power_tclk_en),
+    .enable    (clock_enable),
     .scan_en   (scan_en),
     .gated_clk (tile_clk)
   );
@@ -106,6 +118,43 @@ module ufd_tile_boundary
   end
 
   assign tile_rst_n = tile_rst_n_q;
+
+  // ---------------------------------------------------------------------------
+  // Idle gating
+  // ---------------------------------------------------------------------------
+  // The gate closes only while the tile is fully on: clock enabled, clamps open
+  // and the tile out of reset for RELEASE_CYCLES cycles. In every other POWER
+  // state it follows TCLK_EN, so power-up and reset clock the tile as before.
+  // The tile has work while a command, message, notice, credit or neighbour-bus
+  // change is offered to it or its busy flag is set, and the gate stays open for
+  // HOLD_OFF cycles after the last of these, which covers the longest register
+  // path from an input to the busy flag.
+  localparam logic [3:0] RELEASE_CYCLES = 4'd8;
+  localparam logic [3:0] HOLD_OFF       = 4'd8;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q || !tile_rst_n_q) begin
+      release_count <= '0;
+    end else if (release_count != RELEASE_CYCLES) begin
+      release_count <= release_count + 4'd1;
+    end
+  end
+
+  assign fully_on  = power_tclk_en && !iso_q && tile_rst_n_q && release_count == RELEASE_CYCLES;
+  assign tile_work = cmd_valid || cmd_valid_q || tile_offer || tile_sts_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q || tile_work) begin
+      idle_count <= '0;
+    end else if (idle_count != HOLD_OFF) begin
+      idle_count <= idle_count + 4'd1;
+    end
+  end
+
+  assign clock_enable = power_tclk_en && (!fully_on || tile_work || idle_count != HOLD_OFF);
+
+  assign gate_fully_on = fully_on;
+  assign gate_open     = clock_enable;
 
   // ---------------------------------------------------------------------------
   // Command bus register
@@ -207,6 +256,8 @@ module ufd_tile_boundary
     end
   end
 
+  assign nbr_x_moving = nbr_x_clamped != nbr_x_q;
+
   assign sts_busy = sts_q[2];
   assign sts_odd  = sts_q[1];
   assign sts_flag = sts_q[0];
@@ -232,9 +283,11 @@ module ufd_tile_boundary
       end
     end
 
-    assign nbr_w = nbr_w_q;
+    assign nbr_w        = nbr_w_q;
+    assign nbr_w_moving = nbr_w_clamped != nbr_w_q;
   end else begin : g_no_west
-    assign nbr_w = '0;
+    assign nbr_w        = '0;
+    assign nbr_w_moving = 1'b0;
   end
 
   if (EAST_SEAM) begin : g_east
@@ -255,9 +308,11 @@ module ufd_tile_boundary
       end
     end
 
-    assign nbr_e = nbr_e_q;
+    assign nbr_e        = nbr_e_q;
+    assign nbr_e_moving = nbr_e_clamped != nbr_e_q;
   end else begin : g_no_east
-    assign nbr_e = '0;
+    assign nbr_e        = '0;
+    assign nbr_e_moving = 1'b0;
   end
 
 endmodule

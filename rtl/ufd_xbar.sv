@@ -28,7 +28,9 @@ module ufd_xbar
   output logic [TILES-1:0]            ntc_out_valid,
   output logic [TILES-1:0][VID_W-1:0] ntc_out_root,
 
-  output logic                        idle
+  output logic                        idle,
+
+  input  logic                        scan_en
 );
 
   // Class 0 carries requests and class 1 responses, as type bit 2 does.
@@ -157,9 +159,6 @@ module ufd_xbar
       for (int c = 0; c < CLASSES; c++) begin
         for (int i = 0; i < TILES; i++) begin
           held_q[c][i] <= '0;
-          for (int e = 0; e < CREDITS; e++) begin
-            entry_q[c][i][e] <= '0;
-          end
         end
       end
       in_credit_q <= '0;
@@ -173,9 +172,37 @@ module ufd_xbar
             held_q[c][i]      <= shifted_held[c][i] | (in_valid[c][i] ? free_slot[c][i] : '0);
             in_credit_q[c][i] <= pop[c][i];
           end
-          entry_q[c][i] <= entry_next[c][i];
         end
       end
+    end
+  end
+
+  // Buffer entries
+  // The entries of a buffer load only when a message arrives or its head
+  // leaves, so each buffer takes a gated clock, held open during reset.
+  for (genvar c = 0; c < CLASSES; c++) begin : g_class
+    for (genvar i = 0; i < TILES; i++) begin : g_port
+      logic             entry_clk;
+      logic [MSG_W-1:0] entries [CREDITS];
+
+      ufd_clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    (!rst_n_q || pop[c][i] || in_valid[c][i]),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        for (int e = 0; e < CREDITS; e++) begin
+          if (!rst_n_q) begin
+            entries[e] <= '0;
+          end else begin
+            entries[e] <= entry_next[c][i][e];
+          end
+        end
+      end
+
+      assign entry_q[c][i] = entries;
     end
   end
 
@@ -295,9 +322,6 @@ module ufd_xbar
     if (!rst_n_q) begin
       for (int i = 0; i < TILES; i++) begin
         ntc_held_q[i] <= '0;
-        for (int e = 0; e < CREDITS; e++) begin
-          ntc_entry_q[i][e] <= '0;
-        end
       end
       ntc_credit_q <= '0;
       ntc_mask_q   <= '0;
@@ -312,7 +336,6 @@ module ufd_xbar
           ntc_held_q[i]   <= ntc_shifted_held[i] | (ntc_in_valid[i] ? ntc_free_slot[i] : '0);
           ntc_credit_q[i] <= ntc_grant[i];
         end
-        ntc_entry_q[i] <= ntc_entry_next[i];
       end
       if (ntc_grant != '0) begin
         ntc_mask_q <= mask_above(ntc_grant[TILES-2:0]);
@@ -320,6 +343,30 @@ module ufd_xbar
       end
       ntc_valid_q <= ntc_grant != '0;
     end
+  end
+
+  for (genvar i = 0; i < TILES; i++) begin : g_notice
+    logic             entry_clk;
+    logic [VID_W-1:0] entries [CREDITS];
+
+    ufd_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (!rst_n_q || ntc_grant[i] || ntc_in_valid[i]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      for (int e = 0; e < CREDITS; e++) begin
+        if (!rst_n_q) begin
+          entries[e] <= '0;
+        end else begin
+          entries[e] <= ntc_entry_next[i][e];
+        end
+      end
+    end
+
+    assign ntc_entry_q[i] = entries;
   end
 
   assign ntc_in_credit = ntc_credit_q;
