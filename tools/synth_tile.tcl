@@ -24,13 +24,14 @@ read_liberty {*}$::env(LIB_FILES)
 
 # Kept out of mapping:
 #   - the smallest drive strengths, whose pins crowd the M1 and M2 tracks;
-#   - scan flops and clock gates, which layout and the RTL place by name;
+#   - scan flops, which layout places by name, and every clock gate but
+#     ICGx1, the one that synthesis infers and the RTL instantiates;
 #   - DFFHQx4 and DFFLQx4, which have no scan twin, and the flops with an
 #     asynchronous set or reset, which the synchronous RTL never needs;
 #   - latches.
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
-  SDF* ICG*
+  SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
   DFFHQx4* DFFLQx4* DFFASRHQN*
   DHL* DLL*
 }
@@ -47,6 +48,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # ---------------------------------------------------------------------------
+# Clock gating
+# ---------------------------------------------------------------------------
+# Registers that share an enable over at least 16 bits take an inferred ICGx1
+# in place of their hold multiplexers. Its test enable is tied low here and
+# joined to scan_en in the scan stage of layout.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+
+# ---------------------------------------------------------------------------
 # Design and constraints
 # ---------------------------------------------------------------------------
 read_rtl -top $top {*}$::env(TILE_RTL)
@@ -56,6 +65,7 @@ read_sdc -read_dir /opt/signoff $::env(TILE_SDC)
 # Synthesis
 # ---------------------------------------------------------------------------
 synthesize -stages $out/1_synth.stages
+write_hints $out/1_synth.hints
 
 report_results                 > $reports/1_synth.results.rpt
 report_cell_usage              > $reports/1_synth.cells.rpt

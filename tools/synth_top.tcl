@@ -27,13 +27,14 @@ if {[info exists ::env(TILE_LIB)] && $::env(TILE_LIB) ne ""} {
 
 # Kept out of mapping:
 #   - the smallest drive strengths, whose pins crowd the M1 and M2 tracks;
-#   - scan flops and clock gates, which layout and the RTL place by name;
+#   - scan flops, which layout places by name, and every clock gate but
+#     ICGx1, the one that synthesis infers and the RTL instantiates;
 #   - DFFHQx4 and DFFLQx4, which have no scan twin, and the flops with an
 #     asynchronous set or reset, which the synchronous RTL never needs;
 #   - latches.
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
-  SDF* ICG*
+  SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
   DFFHQx4* DFFLQx4* DFFASRHQN*
   DHL* DLL*
 }
@@ -55,6 +56,14 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
 # ---------------------------------------------------------------------------
+# Clock gating
+# ---------------------------------------------------------------------------
+# Registers that share an enable over at least 16 bits take an inferred ICGx1
+# in place of their hold multiplexers. Its test enable is tied low here and
+# joined to scan_en in the scan stage of layout.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16 u_xbar u_collector u_ingress u_window_ctrl
+
+# ---------------------------------------------------------------------------
 # Design and constraints
 # ---------------------------------------------------------------------------
 read_rtl -top dunlin_ufd -blackbox dunlin_tile {*}$::env(TOP_RTL)
@@ -64,6 +73,7 @@ read_sdc -read_dir /opt/signoff $::env(TOP_SDC)
 # Synthesis
 # ---------------------------------------------------------------------------
 synthesize -stages $out/synth.stages
+write_hints $out/synth.hints
 
 report_results                 > $reports/synth.results.rpt
 report_cell_usage              > $reports/synth.cells.rpt
