@@ -397,7 +397,12 @@ if {[llength $lengths] == $scan_chains} {
   verdict chain_balance [expr {$spread <= 1}] "longest and shortest differ by $spread"
 }
 
-# Every SE pin hangs on scan_en through buffers alone.
+# Every SE pin, of the scan flops and of the clock gates, hangs on scan_en
+# through buffers alone.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { dict set gates [$inst getName] 1 }
+}
 set enable_port [$block findBTerm $scan_enable]
 set reached {}
 if {$enable_port ne "NULL" && [$enable_port getNet] ne "NULL"} {
@@ -407,8 +412,15 @@ if {$enable_port ne "NULL" && [$enable_port getNet] ne "NULL"} {
     }
   }
 }
-verdict scan_enable [expr {[dict size $reached] == [dict size $scan_flops]}] \
-  "[dict size $reached] of [dict size $scan_flops] SE pins on the $scan_enable tree"
+set flops_reached 0
+set gates_reached 0
+dict for {name seen} $reached {
+  if {[dict exists $scan_flops $name]} { incr flops_reached }
+  if {[dict exists $gates $name]} { incr gates_reached }
+}
+verdict scan_enable [expr {$flops_reached == [dict size $scan_flops] && $gates_reached == [dict size $gates] \
+                           && [dict size $reached] == $flops_reached + $gates_reached}] \
+  "$flops_reached of [dict size $scan_flops] scan flops and $gates_reached of [dict size $gates] clock gates on the $scan_enable tree, [dict size $reached] SE pins in all"
 
 # ---------------------------------------------------------------------------
 # Report

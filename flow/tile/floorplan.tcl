@@ -25,12 +25,12 @@ if {$site eq "NULL"} {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# Core from the synthesized area, grown as layout grew it, at the routed use;
-# near-square with an even number of rows, then whole sites.
+# Core of the frozen outline. The goal that the synthesized area, grown as
+# layout grew it, gives at the routed use is reported beside it.
 set synth_area [cell_area]
 set core_goal  [expr {$synth_area * $layout_growth / $routed_util}]
-set rows       [expr {2 * int(round(sqrt($core_goal * $aspect_ratio) / $row_height / 2))}]
-set sites      [expr {int(ceil($core_goal / ($rows * $row_height) / $site_width))}]
+set rows       $core_rows
+set sites      $core_sites
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 

@@ -182,8 +182,38 @@ proc load_groups {loads} {
   return $found
 }
 
-set enable [port_net $scan_enable]
-set loads  [lmap flop $flops { [lindex $flop 0] findITerm SE }]
+# Clock gates that synthesis inferred have their test enable tied low; they
+# join the scan_en tree, so that shift clocks every flop.
+proc inferred_gate_pins {} {
+  set pins {}
+  foreach inst [$::block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      lappend pins $pin
+      continue
+    }
+    set tie ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        set tie [$iterm getInst]
+      }
+    }
+    if {$tie eq ""} continue
+    $pin disconnect
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+set enable     [port_net $scan_enable]
+set gate_pins  [inferred_gate_pins]
+set loads      [concat [lmap flop $flops { [lindex $flop 0] findITerm SE }] $gate_pins]
 set level  0
 set made   0
 while {1} {
@@ -217,7 +247,7 @@ while {1} {
   set loads $next
   incr level
 }
-puts $report "scan_en tree: $made buffers in [expr {$level + 1}] levels, $scan_en_fanout loads a buffer at most"
+puts $report "scan_en tree: $made buffers in [expr {$level + 1}] levels, $scan_en_fanout loads a buffer at most, [llength $gate_pins] clock gates"
 close $report
 
 global_connect

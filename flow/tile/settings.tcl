@@ -27,6 +27,13 @@ set tree_growth      1.02
 set routed_util      0.52
 set aspect_ratio     1.0
 
+# The outline that the rule above gave at Release 1.1 stands, since chip
+# integration places the tile by it. Inferred clock gates have since taken
+# the synthesized area from 3,383.8 to about 3,140 um2, so the rule alone
+# would now draw a smaller core.
+set core_sites       1626
+set core_rows        324
+
 # Core to die margins in um, a whole number of rows and sites. The north
 # margin keeps cells out from under the pin field.
 set margin_south     1.08

@@ -65,7 +65,7 @@ $(TILE_DIR)/1_synth.sum: FORCE
 	@$(call tile_stamp,$@,tools/synth_tile.tcl $(TILE_SDC) $(TILE_RTL))
 
 $(TILE_DIR)/1_synth.v: $(TILE_DIR)/1_synth.sum
-	@rm -rf $(TILE_DIR)/1_synth.stages
+	@rm -rf $(TILE_DIR)/1_synth.stages $(TILE_DIR)/1_synth.hints
 	@$(call tile_run,1_synth,$(TILE_ENV) $(SYNTH_TILE),$@)
 	@cat $(TILE_DIR)/reports/1_synth.summary.rpt
 
@@ -248,7 +248,7 @@ tile-eco: $(TILE_GDS)
 # proof's hints come from synthesis, one folder up.
 tile-eco-equiv:
 	@test -s $(TILE_ECO_DIR)/final.odb || { echo "tile-eco-equiv: no changed tile, run make tile-eco first"; exit 1; }
-	@rm -rf $(TILE_ECO_DIR)/1_synth.stages && cp -r $(TILE_DIR)/1_synth.stages $(TILE_ECO_DIR)/
+	@rm -rf $(TILE_ECO_DIR)/1_synth.stages $(TILE_ECO_DIR)/1_synth.hints && cp -r $(TILE_DIR)/1_synth.stages $(TILE_DIR)/1_synth.hints $(TILE_ECO_DIR)/
 	@echo "tile: eco_equiv"
 	@$(TILE_ENV) TILE_DIR=$(TILE_ECO_DIR) TILE_STAGE=$(TILE_ECO_DIR)/final.odb $(EQUIV_TILE) \
 	  > $(TILE_ECO_DIR)/logs/eco_equiv.log 2>&1 || \

@@ -112,6 +112,22 @@ foreach tile [tile_instances] {
 }
 
 # ---------------------------------------------------------------------------
+# Bank clock gates
+# ---------------------------------------------------------------------------
+# The other clock gates take the clock from the tap of their quarter like any
+# register, one level below the taps, and each gated net gets a tree of its own.
+set bank_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $gates $inst] >= 0} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    error "cts: clock gate [$inst getName] drives nothing"
+  }
+  lappend bank_nets [$gated getName]
+}
+puts "cts: [llength $bank_nets] bank clock gates"
+
+# ---------------------------------------------------------------------------
 # Sinks to the taps
 # ---------------------------------------------------------------------------
 # A register goes to the tap of the quarter of the spine it stands in.
@@ -143,7 +159,9 @@ foreach cell [concat $trunk_cells $gates] {
 # ---------------------------------------------------------------------------
 # Tree
 # ---------------------------------------------------------------------------
-# A tree on each tap and on pclk; the trunk above the taps stays as placed.
+# A tree on each bank's gated net first, then on each tap and on pclk, so that
+# the tap trees balance the gated branches against the free registers; the
+# trunk above the taps stays as placed.
 # The tap nets and their drivers stay free until the balance below is done.
 set held {clk}
 foreach net $trunk_nets cell $trunk_cells {
@@ -154,6 +172,12 @@ set_dont_touch $held
 set_wire_rc -clock -layer $tree_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis \
+  -clk_nets      $bank_nets \
+  -buf_list      $tree_buffers \
+  -max_skew      $tree_max_skew \
+  -max_sink_slew $tree_sink_slew \
+  -apply_ndr     none
+clock_tree_synthesis \
   -clk_nets      [concat [lmap net $tap_nets { $net getName }] [list pclk]] \
   -root_buf      $tree_root \
   -buf_list      $tree_buffers \
@@ -163,15 +187,77 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------
+# Balance between the taps
+# ---------------------------------------------------------------------------
+# Each tap's tree is built alone, and the middle taps, which hold the crossbar's
+# deep gated branches, come out later than the end taps. Each round puts one
+# trunk buffer ahead of the tree of every tap whose registers' mean late arrival
+# at the slow corner lies more than half a trunk stage before that of the latest
+# tap as built, which stays the target so that no round lifts it.
+read_built_constraints
+estimate_parasitics -placement
+set top_pins [register_clock_pins clk]
+
+proc tap_of {pin tap_names} {
+  set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
+  for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
+    set at [lsearch -exact $tap_names [$net getName]]
+    if {$at >= 0} { return $at }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set input $iterm }
+    }
+    if {$input eq ""} break
+    set net [$input getNet]
+  }
+  error "cts: [get_full_name $pin] reaches no tap"
+}
+
+set tap_names [lmap net $tap_nets { $net getName }]
+set pin_taps  [lmap pin $top_pins { tap_of $pin $tap_names }]
+
+proc tap_means {} {
+  global top_pins pin_taps tap_count
+  set sums   [lrepeat $tap_count 0.0]
+  set counts [lrepeat $tap_count 0]
+  foreach pin $top_pins tap $pin_taps {
+    lset sums $tap [expr {[lindex $sums $tap] + [lindex [pin_arrival $pin clk slow] 1]}]
+    lset counts $tap [expr {[lindex $counts $tap] + 1}]
+  }
+  lmap sum $sums count $counts { expr {$count ? $sum / $count : 0.0} }
+}
+
+set stage_delay  20.0
+set tap_delays   {}
+set latest       ""
+for {set round 1} {$round <= 4} {incr round} {
+  set means [tap_means]
+  if {$latest eq ""} { set latest [tcl::mathfunc::max {*}$means] }
+  puts "cts: tap round $round, mean arrivals [join [lmap mean $means { format %.1f $mean }] {, }] ps"
+  set early {}
+  foreach net $tap_nets mean $means {
+    if {$latest - $mean > $stage_delay / 2} { lappend early $net }
+  }
+  if {![llength $early]} break
+  foreach net $early {
+    set tap [[$net getFirstOutput] getInst]
+    set location [list [ord::dbu_to_microns [[$tap getBBox] xMin]] [ord::dbu_to_microns [[$tap getBBox] yMin]]]
+    lappend tap_delays [insert_buffer -buffer_cell $trunk_buffer -net [$net getName] -location $location \
+      -buffer_name "[$net getName]_early_$round" -net_name "[$net getName]_early_$round"]
+  }
+  estimate_parasitics -placement
+}
+puts "cts: [llength $tap_delays] tap balance buffers"
+
+# ---------------------------------------------------------------------------
 # Balance across the hierarchy
 # ---------------------------------------------------------------------------
 # The mean late arrival at the tile registers (tile clock pin plus the view's own
 # insertion) is held to that of the top's registers within half a trunk stage at the
 # slow corner: each round puts one trunk buffer behind every tap when the tiles are
 # late, or ahead of every clock gate when they are early.
-read_built_constraints
-estimate_parasitics -placement
-set top_pins  [register_clock_pins clk]
 set tile_pins [lmap inst [tile_instances] { get_pins [$inst getName]/clk }]
 set inside    [dict get [tile_latency $::env(TILE_LIB)] late]
 
@@ -189,7 +275,6 @@ proc mean_gap {} {
   expr {$tile / [llength $tile_pins] - $top / [llength $top_pins]}
 }
 
-set stage_delay    20.0
 set balance_rounds 6
 set delay_cells    {}
 for {set round 1} {$round <= $balance_rounds} {incr round} {
@@ -219,7 +304,7 @@ puts "cts: [llength $delay_cells] balance buffers"
 
 # Repair would take the balance buffers out as doing nothing.
 set_dont_touch [concat [lmap net $tap_nets { [[$net getFirstOutput] getInst] getName }] \
-                       [lmap cell $delay_cells { get_full_name $cell }]]
+                       [lmap cell [concat $tap_delays $delay_cells] { get_full_name $cell }]]
 
 # The trunk runs on M6 and M7 at twice the spacing. The kit's table of widths has no
 # room for a wider wire on its vias, so the router wrote a double width back as the

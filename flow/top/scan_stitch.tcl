@@ -229,8 +229,38 @@ lassign [centre [[port $scan_enable] getBBox]] pin_x pin_y
 set root_x [expr {min(max($pin_x, $spine_left), $spine_right - $row_height_dbu)}]
 set root_y [expr {min(max($pin_y, $spine_bottom), $spine_top - $row_height_dbu)}]
 
-set enable [port_net $scan_enable]
-set loads  {}
+# Clock gates that synthesis inferred have their test enable tied low; they
+# join the scan_en tree, so that shift clocks every flop.
+proc inferred_gate_pins {} {
+  set pins {}
+  foreach inst [$::block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      lappend pins $pin
+      continue
+    }
+    set tie ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        set tie [$iterm getInst]
+      }
+    }
+    if {$tie eq ""} continue
+    $pin disconnect
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+set enable    [port_net $scan_enable]
+set gate_pins [inferred_gate_pins]
+set loads     $gate_pins
 dict for {clock members} $flops {
   foreach member $members {
     lappend loads [[lindex $member 0] findITerm SE]
@@ -268,7 +298,7 @@ while {1} {
   set loads $next
   incr level
 }
-puts $report "scan_en tree: $made buffers in [expr {$level + 1}] levels, $scan_en_fanout loads a buffer at most"
+puts $report "scan_en tree: $made buffers in [expr {$level + 1}] levels, $scan_en_fanout loads a buffer at most, [llength $gate_pins] clock gates"
 close $report
 
 # ---------------------------------------------------------------------------

@@ -78,7 +78,7 @@ $(TOP_DIR)/1_synth.sum: FORCE | $(TOP_TILE_LIB)
 	@$(call top_stamp,$@,tools/synth_top.tcl $(TOP_SDC) $(TOP_RTL) $(TOP_TILE_LIB))
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.sum
-	@rm -rf $(TOP_DIR)/synth.stages
+	@rm -rf $(TOP_DIR)/synth.stages $(TOP_DIR)/synth.hints
 	@$(call top_run,1_synth,$(TOP_ENV) TILE_LIB=$(TOP_TILE_LIB) $(SYNTH) tools/synth_top.tcl,$@)
 	@cat $(TOP_DIR)/reports/synth.summary.rpt
 
