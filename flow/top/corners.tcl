@@ -61,10 +61,14 @@ proc read_built_constraints {} {
   if {[llength $faults]} {
     error "constraints: [llength $faults] warnings, the first: [lindex $faults 0]"
   }
+  set_built_rc
+  set_propagated_clock [all_clocks]
+}
+
+proc set_built_rc {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
-  set_propagated_clock [all_clocks]
   set_wire_rc -clock -layer $::tree_wire_layer
 }
 

@@ -5,7 +5,14 @@
 source flow/top/setup.tcl
 source flow/top/corners.tcl
 
-open_built_stage 10_cts
+# The port budgets are read once the global routes are estimated. They count from the
+# register nearest the mean clock arrival, and one picked on the database alone, with no
+# wires, sat on a tap 15 ps early on these routes, so hold repair padded every syndrome
+# input for a skew that the routed tree does not have.
+read_kit_corners
+read_db $top_dir/10_cts.odb
+read_constraints
+set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 
 # ---------------------------------------------------------------------------
@@ -65,6 +72,9 @@ if {$short_edges > 0} {
   error "global_route: $short_edges gcell edges are short of tracks"
 }
 
+set_built_rc
+estimate_parasitics -global_routing
+read_built_constraints
 estimate_parasitics -global_routing
 report_built_stage 11_global_route.routed
 
