@@ -164,8 +164,9 @@ checks:
 # Sign-off
 # ---------------------------------------------------------------------------
 # Both levels built to their hand-off views, then the whole sign-off of the
-# tile and of the top, one whole run at a time, and the checks above.
-SIGNOFF_STEPS   = signoff-tile signoff-top checks
+# tile and of the top, each followed by its power at the operating point, one
+# run at a time, and the checks above.
+SIGNOFF_STEPS   = signoff-tile signoff-tile-operating signoff-top signoff-top-operating checks
 
 # SIGNOFF_WHOLE_FLAGS=--record writes a run's figures to runs/signoff.csv.
 SIGNOFF_WHOLE_FLAGS ?=
@@ -175,6 +176,22 @@ signoff-tile:
 
 signoff-top:
 	$(SIGNOFF_RUN) $(TOP_CONFIG) -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_WHOLE_FLAGS)
+
+# Power at the operating point, with the placement check and the goals. The
+# top's goals include the round interval, which only the bench measures. The
+# top's run takes each tile's power from the tile's run, through a [power]
+# table that the generator writes and the top's configuration includes.
+TILE_OPERATING_CHECKS = placement,power,goals
+TOP_OPERATING_CHECKS  = placement,bench,power,goals
+TILE_POWER_TOML       = build/signoff-power/dunlin_tile_power.toml
+
+signoff-tile-operating:
+	$(SIGNOFF_RUN) signoff/dunlin_tile_operating.toml --only $(TILE_OPERATING_CHECKS) -j $(SIGNOFF_WHOLE_JOBS)
+
+signoff-top-operating:
+	@mkdir -p $(dir $(TILE_POWER_TOML))
+	python3 scripts/tile_operating_power.py build/signoff/dunlin_tile_operating/report.json $(TILE_POWER_TOML)
+	$(SIGNOFF_RUN) signoff/dunlin_ufd_operating.toml --only $(TOP_OPERATING_CHECKS) -j $(SIGNOFF_WHOLE_JOBS)
 
 signoff: top-handoff
 	@rm -rf $(STEPS_DIR)/signoff; mkdir -p $(STEPS_DIR)/signoff
@@ -206,4 +223,4 @@ release:
 # Clean
 # ---------------------------------------------------------------------------
 clean::
-	rm -rf $(TILE_DIR) build/signoff $(STEPS_DIR)
+	rm -rf $(TILE_DIR) build/signoff build/signoff-power $(STEPS_DIR)

@@ -2,9 +2,9 @@
 # dunlin_tile_operating.toml : tile power at the operating point
 # ---------------------------------------------------------------------------
 
-# Power only, beside the tile's sign-off in dunlin_tile.toml:
-#   signoff run signoff/dunlin_tile_operating.toml --only power
-# Design, layout and modes are those of dunlin_tile.toml.
+# Placement, power and goals, beside the tile's sign-off in dunlin_tile.toml
+# (make signoff-tile-operating). Design, layout and modes are those of
+# dunlin_tile.toml.
 include = "signoff/dunlin_tile_operating.limits.toml"
 design  = "designs/dunlin_tile.json"
 

@@ -2,10 +2,12 @@
 # dunlin_ufd_operating.toml : top power at the operating point
 # ---------------------------------------------------------------------------
 
-# Power only, beside the top's sign-off in dunlin_ufd.toml:
-#   signoff run signoff/dunlin_ufd_operating.toml --only power
-# Design, layout, modes and tile are those of dunlin_ufd.toml.
-include = ["signoff/dunlin_ufd_operating.limits.toml", "signoff/dunlin_ufd.bumps.toml"]
+# Placement, power and goals, beside the top's sign-off in dunlin_ufd.toml
+# (make signoff-top-operating). Design, layout, modes and tile are those of
+# dunlin_ufd.toml. The last include is written by scripts/tile_operating_power.py
+# from the tile's operating run, and gives each tile's power.
+include = ["signoff/dunlin_ufd_operating.limits.toml", "signoff/dunlin_ufd.bumps.toml",
+           "build/signoff-power/dunlin_tile_power.toml"]
 design  = "designs/dunlin_ufd.json"
 patience = 4
 
@@ -48,8 +50,3 @@ reason = "scan flops replace the top's flops after the floorplan; after global p
 workload = "test=sustained +round_period_cycles=900"
 from_ns  = "operating_start_ns"
 to_ns    = "operating_end_ns"
-
-# The top takes no power from the report of a tile's power-only run, so each tile
-# counts with power_mw of signoff/dunlin_tile_operating.toml, which must be run again
-# and this figure renewed after a tile change.
-macro_mw = { dunlin_tile = 8.2495 }
