@@ -329,15 +329,20 @@ module dunlin_ufd
   // Gate checks
   // A tile whose clock is stopped must see no new value at any input, and a
   // tile with no work for HOLD_OFF + 1 cycles (9) must have its clock stopped.
+  // A neighbour bus that is about to change counts as work, since the gate
+  // opens a cycle ahead of the change.
   for (genvar t = 0; t < TILES; t++) begin : g_gate_check
     logic                                 offered;
+    logic                                 approaching;
     logic                                 calm;
     logic [4*SEAM+SPINE-1:0]              neighbours;
 
-    assign offered    = tile_cmd_valid[t] || xbar_req_valid[t] || xbar_rsp_valid[t] || xbar_ntc_valid[t]
-                     || xbar_req_credit[t] || xbar_rsp_credit[t] || xbar_ntc_credit[t] || rpt_credit[t];
-    assign calm       = gate_fully_on[t] && !offered && !cmd_valid[t] && !raw_sts_busy[t];
-    assign neighbours = {nbr_w_in[t], nbr_e_in[t], nbr_x_in[t]};
+    assign offered     = tile_cmd_valid[t] || xbar_req_valid[t] || xbar_rsp_valid[t] || xbar_ntc_valid[t]
+                      || xbar_req_credit[t] || xbar_rsp_credit[t] || xbar_ntc_credit[t] || rpt_credit[t];
+    assign approaching = (t % 4 != 0 && nbr_e_moving[(t + TILES - 1) % TILES])
+                      || (t % 4 != 3 && nbr_w_moving[(t + 1) % TILES]) || nbr_x_moving[t ^ 4];
+    assign calm        = gate_fully_on[t] && !offered && !approaching && !cmd_valid[t] && !raw_sts_busy[t];
+    assign neighbours  = {nbr_w_in[t], nbr_e_in[t], nbr_x_in[t]};
 
     offer_while_stopped: assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
       gate_fully_on[t] && !gate_open[t] |-> !offered && $stable(neighbours))
