@@ -12,8 +12,9 @@ The fixes are part of the specification.
 
 Rows RL-1 to RL-8 come from a reading of Release 1.0 as the hand-off that chip
 integration takes, and row RL-9 from the sign-off of the Release 1.1
-candidate. An open row names no
-covering test.
+candidate. Rows CG-1 to CG-8 are the hazards of the clock gating of Release 1.2
+(specification, section 8.5), and row RL-10 a fault of the testbench found on the way.
+An open row names no covering test.
 
 2 Findings
 ==========
@@ -238,3 +239,76 @@ the reference model.
        power-up edges in section 8.3). The RTL is unchanged.
      - The top's gate-level runs, 24 of 24 on the Release 1.1 layouts (run record Release
        1.1); ``make assertion-cases`` still sees each assertion fail on its recipe
+   * - CG-1
+     - high
+     - A tile held in TRST with its clock idle-gated gets no edge, so its reset never
+       passes and its outputs stay unknown.
+     - Idle gating applies only while TCLK_EN is set, ISO clear and the tile reset
+       released for 8 cycles; in every other POWER state the gate follows TCLK_EN
+       (specification, sections 6.3 and 8.5).
+     - ``test=power_cycle``, ``test=reset_clk``, ``test=reset_both``, the top's gate-level
+       runs and the four-state top netlist (``make top-four-state``)
+   * - CG-2
+     - high
+     - A tile woken late misses a command, message, credit or neighbour-bus change, or
+       takes it a cycle late.
+     - Every term of the gate's enable is known in the cycle before the tile's input
+       registers take it, and the assertion offer_while_stopped checks every input of
+       every tile in every cycle.
+     - ``make assertion-cases`` (recipe assertion_gate_misses_request), ``make
+       bench-occupancy`` (the twelve bench runs with every assertion evaluated), round
+       interval 134 cycles in the bench
+   * - CG-3
+     - medium
+     - A gate held open changes only the power, so no functional test sees it.
+     - The assertion clock_held_open fails when a fully-on tile has had no work for 9
+       cycles and its gate is open.
+     - ``make assertion-cases`` (recipe assertion_gate_held_open), ``make
+       bench-occupancy``, the operating runs of both levels (run record Release 1.2)
+   * - CG-4
+     - medium
+     - Clock-gate enables reach the gates late, or hold fails at the gates.
+     - The enables are timed as gating checks in every mode at SS, TT and FF.
+     - The sign-off's slack check at both levels (run record Release 1.2)
+   * - CG-5
+     - medium
+     - A register without a reset behind a gate stays unknown after reset
+       (``load_rounds_q`` has none and is known only because it loads in every cycle).
+     - Inferred gates open during the reset of their registers, and the registers that
+       load in every cycle, ``load_rounds_q`` among them, stay on the free clock.
+     - ``make top-four-state`` (no unknown flop or output after reset)
+   * - CG-6
+     - medium
+     - A gate whose test enable is not scan_en stops its flops in shift.
+     - The scan stage joins every inferred gate's SE pin to the scan_en tree, and the
+       RTL's gates take scan_en; the floorplan check counts every SE pin.
+     - ``make tile-check`` and its case check_floorplan_gate_tied, ``make
+       tile-scan-flush`` and ``make top-scan-flush`` (40 of 40 chains)
+   * - CG-7
+     - medium
+     - Gated branches arrive later than the free registers, which moves the mean arrival
+       that the port budgets count from and adds skew.
+     - The top builds the gated nets' trees first and the tap trees after them, then
+       evens the taps' mean arrivals with trunk buffers before the hierarchy balance
+       (specification, section 10).
+     - The sign-off's clocks check (port skew) and ``make flat-timing`` (insertion within
+       595 ps, skew within 100 ps)
+   * - CG-8
+     - medium
+     - The top's setup slack fell from +101.7 to +31.4 ps at Release 1.1: hold repair
+       at global route padded every syndrome input against a reference register picked
+       before any wire existed.
+     - The global-route stage reads the port budgets once the routes are estimated. On
+       the Release 1.1 database that alone gave +92.5 ps at SS with hold +10.3 ps.
+     - The sign-off's slack check (run record Release 1.2)
+   * - RL-10
+     - medium
+     - In the sign-off's bench, built in Verilator, no RTL assertion fires: a recipe that
+       adds an assertion that always fails to the top passes test=directed there, while
+       the project's simulator fires it. The testbench turns the assertions off at time
+       0 and on again at a POWER write, and the Verilator build never evaluates them after
+       that, so the sign-off's bench, mutant and gate-level runs check none of them. The
+       gate-level runs that closed RL-9 therefore did not evaluate them either.
+     - Open. The testbench is locked (signoff/pending). The project's simulator
+       evaluates every assertion in the twelve bench runs and in each recipe.
+     -

@@ -724,8 +724,10 @@ eight tiles and 4-entry buffers, and leaves the points below open.
 * The assertion of section 8.8 (lost_root) and the assertions on unexpected
   messages that rule 16 of section 7.2 calls for are in the tile's RTL, in
   the link port, the merge arbiter and the parent table (Dunlin-UFD
-  specification, section 5.8). Every bench run evaluates them, and each fails
-  first on a broken copy of the RTL (``make assertion-cases``). They check
+  specification, section 5.8). The project's simulator evaluates them in every
+  bench run (``make bench-occupancy``), and each fails first on a broken copy of
+  the RTL (``make assertion-cases``). The sign-off's Verilator bench does not
+  evaluate them (design review, row RL-10). They check
   what a tile receives and its own pointers, one tile at a time. They do not
   show that a walk met a link on the same root in the same cycle, which case
   8.8 aims at.

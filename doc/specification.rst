@@ -368,9 +368,11 @@ sections above leave open.
 5.8 Protocol assertions
 -----------------------
 
-The tile's RTL holds concurrent assertions on the rules of section 5.7, and every run of
-the bench evaluates them at both levels, because the sign-off's bench is built with
-assertions on. Synthesis ignores them, and the tile's and the top's synthesized netlists
+The tile's RTL holds concurrent assertions on the rules of section 5.7. The project's
+simulator evaluates them in the twelve runs of the top's bench (``make
+bench-occupancy``) and in each bad-input recipe (``make assertion-cases``). The
+sign-off's bench is built in Verilator, and there they are never evaluated once the
+testbench has turned them off at time 0 (design review, row RL-10). Synthesis ignores them, and the tile's and the top's synthesized netlists
 are the same with and without them. A failed assertion fails the run with an error that
 begins with ``unexpected message`` or ``lost root``. Each assertion is held off while the
 tile's reset register is low or unknown. That register, like every register of the tile,
@@ -645,8 +647,8 @@ known in the cycle before the tile's input registers take it, so the gate opens 
 and no cycle is lost or late. In every other POWER state the gate follows TCLK_EN alone,
 so power-up, reset and weight reload clock the tile exactly as before (6.3, 8.3).
 
-Two assertions in the top check the gate of every tile in every bench run. They are
-evaluated like the protocol assertions (5.8) and ignored by synthesis.
+Two assertions in the top check the gate of every tile. They are evaluated like the
+protocol assertions (5.8) and ignored by synthesis.
 
 ====================  =================================================================
 Assertion             Fails when
