@@ -5,7 +5,7 @@
 # fails: cells
 # The first logic cell with a filler on its east side trades places with
 # that filler, which keeps the placement legal but is no metal-only change.
-redrive _05882_ {spare_1_1_inv_0 spare_1_1_inv_1}
+redrive _20275_ {spare_1_1_inv_0 spare_1_1_inv_1}
 
 set block [ord::get_db_block]
 set fillers {}

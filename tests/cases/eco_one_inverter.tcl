@@ -5,4 +5,4 @@
 # fails: difference
 # The net of the rehearsal goes through one inverter only, which inverts it
 # at both loads, so the changed tile is no longer equal to its RTL.
-redrive _05882_ {spare_1_1_inv_0}
+redrive _20275_ {spare_1_1_inv_0}

@@ -6,4 +6,4 @@
 # the routes are unchanged, but the base is no longer as it was.
 
 redrive u_window_ctrl._0348_ {spare_15_inverter_0 spare_15_inverter_1}
-[$block findInst u_window_ctrl._2164_] setPlacementStatus FIRM
+[$block findInst u_window_ctrl._2460_] setPlacementStatus FIRM
