@@ -128,7 +128,8 @@ module ufd_tile_boundary
   // The tile has work while a command, message, notice, credit or neighbour-bus
   // change is offered to it or its busy flag is set, and the gate stays open for
   // HOLD_OFF cycles after the last of these, which covers the longest register
-  // path from an input to the busy flag.
+  // path from an input to the busy flag. The busy flag is taken behind its
+  // clamp, since a tile with its rail off drives an unknown value.
   localparam logic [3:0] RELEASE_CYCLES = 4'd8;
   localparam logic [3:0] HOLD_OFF       = 4'd8;
 
@@ -141,7 +142,7 @@ module ufd_tile_boundary
   end
 
   assign fully_on  = power_tclk_en && !iso_q && tile_rst_n_q && release_count == RELEASE_CYCLES;
-  assign tile_work = cmd_valid || cmd_valid_q || tile_offer || tile_sts_busy;
+  assign tile_work = cmd_valid || cmd_valid_q || tile_offer || sts_clamped[2];
 
   always_ff @(posedge clk) begin
     if (!rst_n_q || tile_work) begin
