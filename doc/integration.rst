@@ -138,11 +138,7 @@ The power of the block is listed below by rail for three workloads. Each figure 
 the sign-off's power check on the final netlist with its parasitics at TT, with the
 activity of a bench run between two FIGURE lines that the run prints. VDD carries the
 top's own cells, and VDD_DEC the eight tiles, each counted with the power of a tile's run
-on the same workload. The figures are those of the layouts of Release 1.1
-(runs/release_1_1.rst): the peak workload's from its whole runs, and the others from
-power-only runs on the candidate's build of the same layouts
-(runs/release_1_1_candidate.rst, section 3). runs/peak_power.rst records how the
-workloads were set up.
+on the same workload. runs/peak_power.rst records how the workloads were set up.
 
 =================  ===============================  =====================================
 Workload           Activity                         Configurations
@@ -165,22 +161,25 @@ Array off          ``test=power_cycle`` from        ``signoff/dunlin_ufd_array_o
                    clocks stopped (1,525 ns)
 =================  ===============================  =====================================
 
-The figures are listed below. The static drop of section 2.4 is analysed at 1.25 times the
-peak.
+The figures are listed below for Release 1.2, whose clocks are gated (Dunlin-UFD
+specification, section 8.5), from the runs of runs/release_1_2.rst, with those of Release
+1.1 in brackets. The static drop of section 2.4 is analysed at 1.25 times the peak.
 
-=========  =======================  =======================  ===========  =======================
-Rail       Peak workload            Operating point          Array off    1.25 times the peak
-=========  =======================  =======================  ===========  =======================
-VDD        14.05 mW                 13.95 mW                 13.99 mW     17.56 mW
-VDD_DEC    66.39 mW (8.30 a tile)   66.00 mW (8.25 a tile)   0            82.99 mW (10.37 a tile)
-VSS        80.44 mW                 79.94 mW                 13.99 mW     100.55 mW
-=========  =======================  =======================  ===========  =======================
+=========  =======================  =======================  ===============  =======================
+Rail       Peak workload            Operating point          Array off        1.25 times the peak
+=========  =======================  =======================  ===============  =======================
+VDD        5.73 mW (14.05)          5.41 mW (13.95)          5.37 mW (13.99)  7.17 mW
+VDD_DEC    45.41 mW, 5.68 a tile    7.56 mW, 0.945 a tile    0                56.77 mW
+           (66.39)                  (66.00)
+VSS        51.15 mW (80.44)         12.97 mW (79.94)         5.37 mW (13.99)  63.93 mW
+=========  =======================  =======================  ===============  =======================
 
-A tile draws nearly the same power at the operating point as at the peak, because 8.24 mW
-of its 8.30 mW goes to the clock tree and the flip-flops, which are clocked in every cycle
-while the tile clock runs. For the same reason the top draws about as much with the
-array off as during decoding. With the array off VDD_DEC carries no current, and the top's
-figure leaves out the 0.005 mW a tile that the run counted as an upper bound.
+A tile's clock runs only while the tile has work, so a tile draws 0.945 mW at the
+operating point against 5.68 mW at the peak, where it decodes back to back. The top's own
+power is mostly the registers that stay on the free clock, so it is nearly the same
+whether the block decodes or has its array off. With the array off VDD_DEC carries no
+current, and the top's figure leaves out the 0.005 mW a tile that the run counted as an
+upper bound.
 
 2.4 Static IR drop
 ------------------
@@ -380,7 +379,9 @@ Up 6    CTRL = 0x1                   0x4    Decoding enabled
 ======  ===========================  =====  ================================================
 
 A POWER write ends with PSLVERR while DECODE_EN or BUSY is set, and a WEIGHT write or a
-write that sets DECODE_EN ends with PSLVERR while POWER is not on. The block has no monitor
+write that sets DECODE_EN ends with PSLVERR while POWER is not on. In the on state each
+tile's clock gate also closes while the tile has no work (interface description, section
+5.2), so VDD_DEC carries little current between windows. The block has no monitor
 of VDD_DEC, so step Up 2 must wait until the regulator reports the rail in regulation.
 
 5.3 Ports in each mode

@@ -280,6 +280,11 @@ out of reset, isolated   1      0       1          Power-up and power-down step
 on                       0      0       1          Decoding
 =======================  =====  ======  =========  =====================================
 
+In the on state each tile's clock also stops while the tile has no work, and starts again
+in time for the next command, message, credit or neighbour-bus change, so the state is
+the same to software (Dunlin-UFD specification, section 8.5). In the other states the
+tile clocks follow TCLK_EN.
+
 6 Outcomes where requests meet
 ==============================
 

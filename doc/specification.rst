@@ -661,8 +661,8 @@ clock_held_open       the tile is fully on and has had no work for 9 cycles (the
 
 The register banks below take integrated clock gates (ICGx1). The crossbar's input
 buffers are gated in the RTL, one gate a buffer. The other banks are gated by synthesis,
-which turns every enable shared by at least 16 register bits into a gate and keeps the
-multiplexer of smaller sets. Each gate opens during reset, since its enable includes the
+which turns every enable shared by at least 16 register bits in the top, and 32 in the
+tile, into a gate and keeps the multiplexer of smaller sets. Each gate opens during reset, since its enable includes the
 reset of its registers, and its test enable is ``scan_en``, so shift clocks every flop.
 The registers that load in every cycle, the one-cycle valid and credit registers among
 them, stay on the free-running clock.
@@ -680,17 +680,19 @@ Window control                top    134    command arguments, cycle and window 
                                             counters
 Weights, growth counters      tile   1,160  WEIGHT write of the word, LOAD or     1.84
                                             GROW
-Root sizes and lowest ids     tile   756    the arbiter's update of the root      1.20
-Link port registers           tile   318    commands, requests, messages and      0.54
-                                            reports taken
-Other tile registers          tile   354    their own loads                       about 0.5
+Link port registers           tile   213    commands, messages and reports taken  about 0.34
+Peeler and defect registers   tile   157    their own loads                       about 0.25
 ============================  =====  =====  ====================================  =========
 
-The figures are those of the gated netlists. Synthesis gates 2,588 bits of the tile's
-5,217 behind 204 gates. In the top 6,251 of the 8,864 flops of the clk domain sit behind
+The figures are those of the gated netlists. The power of a bank at Release 1.1 is its
+flops' share of the record's bank table, or 1.58 uW a flop where the table groups the
+registers otherwise. Synthesis gates 1,530 bits of the tile's
+5,217 behind 53 gates. In the top 6,251 of the 8,864 flops of the clk domain sit behind
 213 gates, the 24 of the crossbar's buffers and 189 that synthesis inferred, besides the
-8 tile gates. The parent pointers, tags and peeler levels of the tile keep their
-multiplexers, since each vertex has an enable of its own. Three banks stay on
+8 tile gates. The parent pointers, root sizes, tags and peeler levels of the tile keep
+their multiplexers, since each vertex or root has an enable of its own of under 32
+bits. From 16 bits 204 gates held 2,588 bits, but took so much multiplexer area out that
+the tile, whose outline stands (9.1), routed at 50.7% against its 52%. Three banks stay on
 the free clock. The window controller's ``load_rounds_q`` (336 bits) has no reset and loads
 in every cycle, so a gate would leave it unknown from reset to the first LOAD, against
 exit criterion 3. The APB registers run on pclk at 100 MHz (0.16 mW), and the tile
@@ -698,8 +700,8 @@ boundaries' command and neighbour registers (1.43 mW) sit beside the tile clock 
 where a gated tree of 15 flops took up to 70 ps more insertion than its neighbours.
 
 The tree cost of the gates is a deeper tile tree and a two-pass top tree (section 10).
-The tile's insertion from its clock pin rose from 186 to 191 ps at Release 1.1 to 219 to
-237 ps (flow report of the gated tile at SS).
+The tile's insertion from its clock pin rose from 186 to 191 ps at Release 1.1 to 223.7
+to 235.0 ps (flow report of the gated tile at SS).
 
 9 Floorplan
 ===========
@@ -711,7 +713,11 @@ The tile's outline is sized from its synthesized cell area, grown as layout grew
 that the routed tile lands at 52% utilization. The first pass grew the area by 12% for
 scan and 20% for the tree and repair, and its routed tile held 3,999 um2 of cells and taps
 (45.5%), 18% over the synthesized area. The outline is now derived from that measured
-growth, as listed below (run "Tile and top on the 52% tile outline").
+growth, as listed below (run "Tile and top on the 52% tile outline"). That outline is
+frozen since, because chip integration places the tile by it. The clock gates of Release
+1.2 (8.5) replaced hold multiplexers, and the synthesized area is now 3,257.7 um2, with the
+gates inferred from 32 shared bits so that the routed tile still lands at 52% (run record
+Clock gating of Release 1.2: trials, section 1).
 
 ==============================================  ==================
 Figure                                          Value
@@ -722,6 +728,8 @@ Core, near-square, even rows, whole sites       87.804 x 87.480 um
 Die, with the margins and the pin band          89.964 x 90.720 um
 Die area (goal 8,180 um2)                       8,161.5 um2
 Utilization after routing                       52.1%
+Synthesized cell area, Release 1.2              3,257.7 um2
+Utilization after routing, Release 1.2          51.96%
 ==============================================  ==================
 
 Every signal pin stands on M5 along the north edge, which faces the spine in both rows,
@@ -754,24 +762,33 @@ clk at the south-west corner. The channels hold only wires and straps.
 ===========
 
 ``clk`` enters at the south-west corner. A placed trunk of BUFx16f buffers on M6 and M7
-runs north to the spine and east along it to four taps, and half-spine nets from the taps
-feed the eight tile clock gates and the leaf trees of the top's registers. Balance
-buffers at the taps delay the top's registers by the tiles' own insertion, as the tile
-views give it, so that both sides of every tile edge are clocked together. ``pclk`` has
-a tree of its own. Inside the tile a tree of LVT buffers, rooted at one BUFx16f beside the
-clock pin at the middle of the pin edge, is built to a skew of 20 ps.
+runs north to the spine and east along it to four taps. The half-spine nets one level
+above the taps feed the eight tile clock gates, and each tap feeds the top's registers
+and bank clock gates of its quarter of the spine. The tree of every gated net is built
+first and the tap trees after them, so that each tap's tree balances the flops behind its
+gates against its free registers. The taps' trees are built one at a time, and the two
+middle taps, which hold the crossbar's gated buffers, come out 25 to 35 ps later than the
+end taps, so trunk buffers then go ahead of each early tap until its mean arrival lies
+within half a trunk stage (10 ps) of the latest tap as built. Balance buffers at the taps
+then delay the top's registers by the tiles' own insertion, as the tile views give it, so
+that both sides of every tile edge are clocked together. ``pclk`` has a tree of its own.
+Inside the tile a tree of LVT buffers, rooted at one BUFx16f beside the clock pin at the
+middle of the pin edge, is built through its clock gates to a skew of 20 ps.
 
 The insertion from the corner to any flop must stay within 595 ps at SS, and the skew
 across the hierarchy within 100 ps. Flat timing across the hierarchy measures both, and
-its figures are listed below (run "Second whole sign-off of both levels").
+its figures are listed below for Release 1.2 (run record Release 1.2 of Dunlin-UFD, section
+2), with those of the run "Second whole sign-off of both levels" in brackets.
 
-===========================================  ==================  ==================
-Figure                                       SS                  FF
-===========================================  ==================  ==================
-Insertion, clk port to any flop              401.9 to 491.1 ps   245.6 to 304.1 ps
-Skew across the hierarchy                    26.6 ps             19.0 ps
-Tile, clk pin to its flops (flow's report)   185.8 to 191.2 ps
-===========================================  ==================  ==================
+===========================================  ===========================  ===========================
+Figure                                       SS                           FF
+===========================================  ===========================  ===========================
+Insertion, clk port to any flop              424.3 to 541.6 ps            253.0 to 330.5 ps
+                                             (401.9 to 491.1)             (245.6 to 304.1)
+Skew across the hierarchy                    47.8 ps (26.6)               35.2 ps (19.0)
+Tile, clk pin to its flops (flow's report)   223.7 to 235.0 ps
+                                             (185.8 to 191.2)
+===========================================  ===========================  ===========================
 
 Hold is repaired at FF to 15 ps in the tile and 10 ps in the top, and every level keeps at
 least 5 ps at FF in its own sign-off and in flat timing (the run above: +13.6 ps in the

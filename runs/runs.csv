@@ -42,3 +42,8 @@ tile_candidate_1_1,tile,whole sign-off (make signoff at b850635),180.0,0,13.8,0,
 top_candidate_1_1,top,whole sign-off (make signoff at b850635; gatesim failed),31.4,0,9.8,,0,6594.2,42855,0.674,0.690,0.951,Release 1.1 candidate runs
 tile_release_1_1,tile,whole sign-off and release bars (make signoff and make release at 1cd3e4c),180.0,0,13.8,0,0,3985.2,26826,0.248,,,Release 1.1 of Dunlin-UFD
 top_release_1_1,top,whole sign-off and release bars (make signoff and make release at 1cd3e4c),31.4,0,9.8,,0,6594.2,42855,0.674,0.690,0.951,Release 1.1 of Dunlin-UFD
+top_trial_budgets,top,"slack, clocks, sdc and electrical on the gated top with budgets read after the global routes (build/so-top-t1)",62.4,0,4.6,,,,44075,,,,Clock gating of Release 1.2: trials
+top_trial_tile32,top,"slack, clocks, sdc and electrical on the top over the tile gated from 32 bits (build/so-top-t2)",35.8,0,8.1,,,,50307,,,,Clock gating of Release 1.2: trials
+tile_release_1_2,tile,whole sign-off (clean-checkout make signoff at 16b591b; SIGNOFF PASS),185.5,0,13.9,0,0,3953.1,26724,0.153,,0.175,Release 1.2 of Dunlin-UFD
+top_release_1_2_16b591b,top,whole sign-off (clean-checkout make signoff at 16b591b; mutants failed),35.8,0,8.1,,0,7186.1,50307,0.383,0.472,0.566,Release 1.2 of Dunlin-UFD
+top_release_1_2,top,whole sign-off at 8837185 in the project's build (mutants open; levels run again),65.2,0,7.9,,0,7098.5,48659,0.381,0.472,0.616,Release 1.2 of Dunlin-UFD
