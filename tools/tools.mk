@@ -32,6 +32,10 @@ PNR_SCRIPT      = $(PNR) -exit -no_splash -threads $(THREADS)
 # The router's own timing settings for flat timing across the hierarchy.
 PNR_TIMING_HOOK = tools/hooks/flat_timing.tcl
 
+# The router's layers for clock nets above the leaves, and its repair options, from
+# the clock tree on at both levels.
+PNR_REPAIR_HOOK = tools/hooks/repair.tcl
+
 # Pictures and reading DEF back: OpenROAD itself, with no display.
 VIEW_SCRIPT     = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
