@@ -38,10 +38,11 @@ set_wire_rc -clock -layer $tree_wire_layer
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
+source $::env(REPAIR_HOOK)
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin
+repair_timing -hold  -hold_margin  $hold_margin {*}$hold_by_need
 detailed_placement
 global_connect
 

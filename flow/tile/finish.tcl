@@ -18,9 +18,10 @@ remove_fillers
 set places_before [instance_places]
 set pins_before   [net_pins]
 
+source $::env(REPAIR_HOOK)
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin
+repair_timing -setup -setup_margin $finish_setup_margin {*}$setup_by_need
+repair_timing -hold  -hold_margin  $hold_margin {*}$hold_by_need
 detailed_placement
 
 set places_after [instance_places]

@@ -7,6 +7,37 @@ source flow/tile/open.tcl
 
 open_built_stage $tile_dir/8_cts.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source $::env(REPAIR_HOOK)
+
+# ---------------------------------------------------------------------------
+# Clock nets above the leaves
+# ---------------------------------------------------------------------------
+# The router gives a clock gate's clock pin a register's treatment, so the
+# nets that feed the gates and no register would take the signal layers down
+# to M2. They are held to the clock layers, as the tree's upper nets are.
+set block [ord::get_db_block]
+set register_pins [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} continue
+  dict set register_pins [$block findITerm [get_full_name $pin]] 1
+}
+if {![dict size $register_pins]} {
+  error "global_route: no register clock pin"
+}
+set upper_clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $register_pins $iterm]} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf} { lappend upper_clock_nets [$net getName] }
+}
+hold_clock_layers $upper_clock_nets $clock_layers
+puts "global_route: [llength $upper_clock_nets] clock nets above the leaves on $clock_layers"
 
 # ---------------------------------------------------------------------------
 # Routes
@@ -31,7 +62,7 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin
+repair_timing -hold  -hold_margin  $hold_margin {*}$hold_by_need
 detailed_placement
 global_connect
 global_route -start_incremental

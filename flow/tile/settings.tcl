@@ -176,12 +176,19 @@ set tree_wire_layer  M5
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
-# Margins in ps. The design keeps 10 ps of hold at FF at every level. The
-# sign-off read hold 1.8 ps below the flow on the routed tile, and flat timing
-# reads it a few ps worse inside the tile than alone, so the flow repairs to
-# 15. Setup loses some to the detailed routes.
+# Margins in ps. Hold repair aims at 5 ps at FF plus two losses measured on
+# the tile with clock layers held at global route, each from worst to worst:
+# 1.4 ps from the global routes to the sign-off's extraction (15.0 to 13.6
+# ps), and none from the sign-off to flat timing (13.6 ps at the tile's
+# endpoints in both). Setup loses some to the detailed routes.
 set setup_margin     20
-set hold_margin      15
+set hold_margin      7
+
+# The tile keeps at least the +185.5 ps of setup at SS that Release 1.2 had.
+# The last repair, on extracted wires, aims at 180 ps and changes only cells
+# of the paths below it, since the sign-off read setup 12.6 ps above the flow
+# on these routes.
+set finish_setup_margin 180
 
 # ---------------------------------------------------------------------------
 # Routing and finishing

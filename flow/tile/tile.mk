@@ -93,7 +93,7 @@ $(eval $(call tile_stage,7_detail_place,detail_place,6_scan_stitch.odb))
 # From the clock tree on, each stage reads the fast corner's Liberty beside
 # the slow one, for hold.
 KIT_FAST_LIBS     = $(subst _SS_,_FF_,$(KIT_SLOW_LIBS))
-TILE_LATE_ENV     = $(TILE_ENV) FAST_LIB_FILES="$(strip $(KIT_FAST_LIBS))"
+TILE_LATE_ENV     = $(TILE_ENV) FAST_LIB_FILES="$(strip $(KIT_FAST_LIBS))" REPAIR_HOOK=$(PNR_REPAIR_HOOK)
 
 tile_late_stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && \
                   printf '%s\n' '$(TILE_LATE_ENV)' '$(TOOL_STAMP)' >> $(1).new && \
@@ -101,7 +101,7 @@ tile_late_stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && \
 
 define tile_late_stage
 $(TILE_DIR)/$(1).sum: FORCE | $(TILE_DIR)/$(3)
-	@$$(call tile_late_stamp,$$@,flow/tile/$(2).tcl $(TILE_COMMON) $(TILE_SDC) $(TILE_DIR)/$(3))
+	@$$(call tile_late_stamp,$$@,flow/tile/$(2).tcl $(TILE_COMMON) $(PNR_REPAIR_HOOK) $(TILE_SDC) $(TILE_DIR)/$(3))
 
 $(TILE_DIR)/$(1).odb: $(TILE_DIR)/$(1).sum
 	@rm -f $$@ $(TILE_DIR)/$(1).def

@@ -22,10 +22,13 @@ set trunk_layers      M6-M7
 set tree_max_skew     40
 set tree_sink_slew    45
 
-# Margins in ps. Hold inside a tile reads a few ps worse in flat timing than through
-# its view, and setup loses some to the detailed routes.
+# Margins in ps. Hold repair aims at 5 ps at FF plus two losses measured on the top
+# with clock layers held at global route, each from worst to worst: 5.1 ps from the
+# global routes to the sign-off's extraction (10.0 to 4.9 ps), and 4.8 ps from the
+# sign-off to flat timing (4.9 to 0.1 ps), where the syndrome inputs' reference
+# register lies in a tile and clocks earlier. Setup loses some to the detailed routes.
 set setup_margin      15
-set hold_margin       10
+set hold_margin       15
 
 # ---------------------------------------------------------------------------
 # Reading

@@ -323,9 +323,10 @@ foreach {name value} $tree_figures {
 # Repair
 # ---------------------------------------------------------------------------
 # Registers are never copied, so each one still pairs with its RTL register.
+source $::env(REPAIR_HOOK)
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -copy_registers off
-repair_timing -hold  -hold_margin  $hold_margin  -skip_pin_swap -copy_registers off
+repair_timing -hold  -hold_margin  $hold_margin  -skip_pin_swap -copy_registers off {*}$hold_by_need
 
 # ---------------------------------------------------------------------------
 # Legal placement

@@ -14,6 +14,46 @@ read_db $top_dir/10_cts.odb
 read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $trunk_layers
+source $::env(REPAIR_HOOK)
+
+# ---------------------------------------------------------------------------
+# Clock nets above the leaves
+# ---------------------------------------------------------------------------
+# The nets that feed the tile and crossbar gates and no register took M2 to M5 here,
+# which put tap 1 some 20 ps late on these routes and padded hold against a spread
+# that detailed routing, with these nets on M6 and M7, does not keep. Every clock net
+# that reaches no register is held to the trunk layers.
+set block [ord::get_db_block]
+set register_pins [dict create]
+foreach pin [concat [register_clock_pins clk] [register_clock_pins pclk]] {
+  dict set register_pins [$block findITerm [get_full_name $pin]] 1
+}
+set upper_clock_nets {}
+set leaf_clock_nets  {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $register_pins $iterm]} {
+      set leaf 1
+      break
+    }
+  }
+  if {$leaf} {
+    lappend leaf_clock_nets [$net getName]
+  } else {
+    lappend upper_clock_nets [$net getName]
+  }
+}
+hold_clock_layers $upper_clock_nets $trunk_layers
+puts "global_route: [llength $upper_clock_nets] clock nets above the leaves on $trunk_layers"
+
+# The tree prices its leaf wires on M5. On the signal layers the leaves went lower,
+# and the registers' arrivals spread over 66.7 ps at SS on the global routes and 60.9
+# ps after detailed routing, against 36.2 ps at the tree; held to M4 to M7, 58.1 and
+# 52.3 ps, with 131 fewer hold buffers.
+hold_clock_layers $leaf_clock_nets $clock_layers
+puts "global_route: [llength $leaf_clock_nets] leaf clock nets on $clock_layers"
 
 # ---------------------------------------------------------------------------
 # Layer capacity
@@ -85,8 +125,8 @@ report_built_stage 11_global_route.routed
 # limit of slew or load is broken here, and repair_design on these wires buffered some
 # 11,000 nets over the tiles for edges that no limit asks for, so it is left out.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -copy_registers off
-repair_timing -hold  -hold_margin  $hold_margin  -skip_pin_swap -copy_registers off
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -copy_registers off {*}$setup_by_need
+repair_timing -hold  -hold_margin  $hold_margin  -skip_pin_swap -copy_registers off {*}$hold_by_need
 detailed_placement
 tee -variable route_log [list global_route -end_incremental -guide_file $top_dir/11_global_route.guide]
 lassign [route_overflow $route_log] short_edges over_tracks

@@ -99,7 +99,7 @@ set spare_tie_high   TIEHIx1_ASAP7_75t_R
 set spare_high_pins  {SETN}
 set spare_cells {
   flop       DFFASRHQNx1_ASAP7_75t_R  2
-  inverter   INVx2_ASAP7_75t_R        3
+  inverter   INVx2_ASAP7_75t_R        4
   buffer     BUFx2_ASAP7_75t_R        2
   nand       NAND2x1_ASAP7_75t_R      3
   nor        NOR2x1_ASAP7_75t_R       2

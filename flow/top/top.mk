@@ -115,8 +115,9 @@ TOP_PLACED        = $(TOP_DIR)/9_detail_place
 # (flow/top/corners.tcl) are part of these stamps only.
 TOP_FAST_LIBS     = $(subst _SS_,_FF_,$(TOP_SLOW_LIBS))
 TILE_LIB_FAST    ?= $(TOP_TILE_DIR)/dunlin_tile_fast.lib
-TOP_LATE_COMMON   = $(TOP_COMMON) flow/top/corners.tcl
-TOP_LATE_ENV      = $(TOP_ENV) FAST_LIB_FILES="$(strip $(TOP_FAST_LIBS))" TILE_LIB_FAST=$(TILE_LIB_FAST)
+TOP_LATE_COMMON   = $(TOP_COMMON) flow/top/corners.tcl $(PNR_REPAIR_HOOK)
+TOP_LATE_ENV      = $(TOP_ENV) FAST_LIB_FILES="$(strip $(TOP_FAST_LIBS))" TILE_LIB_FAST=$(TILE_LIB_FAST) \
+                    REPAIR_HOOK=$(PNR_REPAIR_HOOK)
 
 top_late_stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && \
                  printf '%s\n' '$(TOP_LATE_ENV)' '$(TOOL_STAMP)' >> $(1).new && \
