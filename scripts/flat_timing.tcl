@@ -226,6 +226,23 @@ proc owner {name} {
   return top
 }
 
+# Worst hold at the blocks' own endpoints and at the top's, each level's
+# margin in flat timing.
+set hold_at [dict create block "" top ""]
+foreach path [find_timing_paths -path_delay min -slack_max 100 -group_path_count 1000000 -endpoint_path_count 1] {
+  set level [expr {[owner [get_full_name [get_property $path endpoint]]] eq "top" ? "top" : "block"}]
+  set slack [get_property $path slack]
+  if {[dict get $hold_at $level] eq "" || $slack < [dict get $hold_at $level]} {
+    dict set hold_at $level $slack
+  }
+}
+foreach level {block top} {
+  if {[dict get $hold_at $level] eq ""} {
+    stop hold "no hold path within 100 ps at the ${level}'s endpoints"
+  }
+  figure hold_${level}_ps [ps [dict get $hold_at $level]]
+}
+
 set late  {}
 set early {}
 set stopped 0

@@ -15,6 +15,8 @@ set columns {
   setup_wns_ps     WNS
   setup_tns_ps     TNS
   hold_wns_ps      hold
+  hold_block_ps    hold_blk
+  hold_top_ps      hold_top
   insertion_min_ps ins_min
   insertion_max_ps ins_max
   skew_ps          skew
@@ -23,7 +25,7 @@ set columns {
 }
 # Every session must give these; the crossing figures exist only where a
 # block's clock runs.
-set required {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps insertion_min_ps insertion_max_ps skew_ps}
+set required {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps hold_block_ps hold_top_ps insertion_min_ps insertion_max_ps skew_ps}
 
 set lines  {}
 set faults {}
