@@ -227,7 +227,7 @@ proc owner {name} {
 }
 
 # Worst hold at the blocks' own endpoints and at the top's, each level's
-# margin in flat timing.
+# margin in flat timing. With the blocks' clocks stopped only the top's counts.
 set hold_at [dict create block "" top ""]
 foreach path [find_timing_paths -path_delay min -slack_max 100 -group_path_count 1000000 -endpoint_path_count 1] {
   set level [expr {[owner [get_full_name [get_property $path endpoint]]] eq "top" ? "top" : "block"}]
@@ -236,7 +236,7 @@ foreach path [find_timing_paths -path_delay min -slack_max 100 -group_path_count
     dict set hold_at $level $slack
   }
 }
-foreach level {block top} {
+foreach level [expr {$clocked eq "" ? "top" : "block top"}] {
   if {[dict get $hold_at $level] eq ""} {
     stop hold "no hold path within 100 ps at the ${level}'s endpoints"
   }

@@ -23,9 +23,9 @@ set columns {
   cross_setup_ps   x_setup
   cross_hold_ps    x_hold
 }
-# Every session must give these; the crossing figures exist only where a
-# block's clock runs.
-set required {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps hold_block_ps hold_top_ps insertion_min_ps insertion_max_ps skew_ps}
+# Every session must give these; the crossing figures and the blocks' own
+# hold exist only where a block's clock runs.
+set required {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps hold_top_ps insertion_min_ps insertion_max_ps skew_ps}
 
 set lines  {}
 set faults {}
