@@ -14,6 +14,8 @@ Rows RL-1 to RL-8 come from a reading of Release 1.0 as the hand-off that chip
 integration takes, and row RL-9 from the sign-off of the Release 1.1
 candidate. Rows CG-1 to CG-8 are the hazards of the clock gating of Release 1.2
 (specification, section 8.5), and row RL-10 a fault of the testbench found on the way.
+Rows RL-11 and RL-12 are faults of the layout flows of Release 1.2 that Release 1.3
+removes, and row RL-13 a fault found while RL-10 was traced.
 An open row names no covering test.
 
 2 Findings
@@ -188,9 +190,14 @@ the reference model.
      - medium
      - Mutant survivors at both levels, with the top's 26 of 30 exactly on its bar.
      - A check on the trailer cycles of the random_weights run. The top's four
-       remaining all-modules survivors change no port in RTL.
-     - ``test=random_weights``, the netlist checks named in runs/bench_mutants.rst,
-       section 4
+       remaining all-modules survivors change no port in RTL. Since Release 1.2 the
+       top's draw catches 25 of 30. Each proof that would set a survivor aside runs
+       under the draw's fixed CPU limit of 20 s, which patience does not scale, and
+       ends with no verdict on the flat design. The six survivors (five over all
+       modules and control survivor 92) change no output port in any bench run.
+     - Open at the top as a 'tool:' row of signoff/pending. The port traces of
+       runs/release_1_2.rst, section 6, stand in. ``test=random_weights`` and the
+       netlist checks of runs/bench_mutants.rst, section 4, cover the tile.
    * - RL-5
      - medium
      - The top's Liberty views cover func mode only, and their comparison with the top
@@ -309,6 +316,46 @@ the reference model.
        0 and on again at a POWER write, and the Verilator build never evaluates them after
        that, so the sign-off's bench, mutant and gate-level runs check none of them. The
        gate-level runs that closed RL-9 therefore did not evaluate them either.
-     - Open. The testbench is locked (signoff/pending). The project's simulator
-       evaluates every assertion in the twelve bench runs and in each recipe.
+     - Open. The arming block sampled the APB signals on the rising pclk edge, and
+       Verilator, which runs the APB master's nonblocking assignments as blocking ones,
+       had dropped PSEL there by the end of a POWER write, so ``$asserton`` was never
+       reached. A fix that takes the write's completion on the falling edge and keeps
+       the ``$assertoff`` on the rising one was proven on a copy with the sign-off's own
+       runs (run record Release 1.3, section 4). It waits for row RL-13, and the
+       testbench is locked (signoff/pending). The project's simulator evaluates every
+       assertion in the twelve bench runs and in each recipe.
+     -
+   * - RL-11
+     - medium
+     - Clock nets that feed clock gates and no register took the signal layers on the
+       global routes (M3 for the top's spine halves), while detailed routing put them
+       on M6 and M7. The top's registers then spread over 59.3 ps at SS on the global
+       routes against 47.8 ps on the detailed ones, and hold repair padded for the
+       difference.
+     - The global-route stage of each level holds every clock net that reaches no
+       register to that level's clock layers (M6 and M7 at the top, M4 to M6 in the
+       tile).
+     - ``make flat-timing`` (insertion and skew) and the sign-off's clocks check, in
+       the release run of Release 1.3
+   * - RL-12
+     - medium
+     - Repair added cells the design does not need. Hold repair padded endpoints that
+       already met their margin (2,707 hold buffers at the top's global route), and
+       setup repair before detailed routing buffered paths with 60 ps and more to
+       spare whenever one endpoint failed (2,391 buffers there).
+     - Hold repair fixes only the endpoints that miss a margin of 5 ps plus the
+       measured losses to the sign-off and to flat timing, and the top's global-route
+       setup repair changes only cells of failing paths.
+     - The sign-off's slack check at both levels and ``make flat-timing`` (hold at FF
+       in each level and flat), in the release run of Release 1.3
+   * - RL-13
+     - medium
+     - With the testbench's arming fixed, the top's assertions clock_held_open and
+       offer_while_stopped fire in every Verilator bench run at both levels, in loop
+       instances 1 to 7 only, while the project's simulator fires neither. Inside a
+       generate loop, Verilator 5.046 evaluates ``$past``, ``$stable`` and the antecedent
+       of ``|=>`` of one iteration against another iteration's signal.
+     - Open. The properties of the ``g_gate_check`` loop (and lost_root of the tile's
+       ``g_vertex`` loop) are to be written without those operators on loop signals,
+       for example on registered copies, before the fixed testbench is taken.
      -

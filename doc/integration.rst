@@ -738,9 +738,9 @@ scan_en tree.
 
 The groups of each level are listed below. The tile's figures are those of the run
 "Tile spare cells and the metal-only change rehearsal" and the top's those of the run
-"Top spare cells and the metal-only change stage", both built from their own commits
-ahead of the release candidate and measured again on its layouts, which are the released
-ones (section 9.5).
+"Top spare cells and the metal-only change stage", both built from their own commits.
+The counts, shares and distances are those of Release 1.3, whose top groups hold a fourth
+inverter (run "Release 1.3 of Dunlin-UFD", section 3.3).
 
 ===============================  =================================  =================================
 Figure                           Tile                               Top
@@ -749,10 +749,10 @@ Settings                         ``flow/tile/settings.tcl``         ``flow/top/s
 Grid                             4 x 4 over the core, 21.95 x       12 x 2 over the spine, 33.3 x
                                  21.87 um apart                     22.8 um apart
 Groups                           16                                 24
-Cells                            272                                432
-Share of the other placed cells  1.0% of 26,554                     1.0% of 42,144
+Cells                            272                                456
+Share of the other placed cells  1.07% of 25,532                    1.01% of 45,220
 Cell area                        30.3 um2                           49.7 um2
-Farthest placed cell from a      14.8 um (limit 30 um)              20.3 um
+Farthest placed cell from a      14.6 um (limit 30 um)              20.2 um
 group
 ===============================  =================================  =================================
 
@@ -764,7 +764,7 @@ constant level.
 Cell                         Tile  Top  Inputs
 ===========================  ====  ===  ===================================================
 INVx1_ASAP7_75t_R            3     0    Tied low
-INVx2_ASAP7_75t_R            0     3    Tied low
+INVx2_ASAP7_75t_R            0     4    Tied low
 BUFx2_ASAP7_75t_R            2     2    Tied low
 NAND2x1_ASAP7_75t_R          2     3    Tied high in the tile, low in the top
 NOR2x1_ASAP7_75t_R           2     2    Tied low

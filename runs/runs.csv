@@ -53,3 +53,12 @@ top_eco_release_1_2,top,"frozen, equiv, slack and routing on the top's rehearsal
 top_trial_gr_flow,top,"global-route stage alone at 4 threads on the 10_cts database of 8837185, as in the flow",41.6,,10.2,,,,48659,,,,Clock gating of Release 1.2: trials
 top_trial_gr_clock_layers,top,"global-route stage alone, clock nets that feed gates and no register held to M6 and M7",32.6,,10.3,,,,47397,,,,Clock gating of Release 1.2: trials
 top_trial_dr_clock_layers,top,"slack, clocks and routing on the top routed with the clock nets that feed gates held to M6 and M7 (trial, 4 threads)",60.5,,9.3,,0,,47397,,,,Clock gating of Release 1.2: trials
+top_hold_by_need_margin_10,top,"slack check on the top with clock layers held and hold and setup repair by need, hold margin 10 ps (build/so13-top-slack1)",63.9,0,4.9,,,,44219,,,,Release 1.3 of Dunlin-UFD
+top_hold_margin_15_first_tile,top,"flow through detailed routing, hold margin 15 ps, on the tile's views before its setup repair at finish",52.8,,12.3,,0,,44961,,,,Release 1.3 of Dunlin-UFD
+top_hold_margin_15,top,"flow through detailed routing, hold margin 15 ps, final tile",56.9,,11.8,,0,,45807,,,,Release 1.3 of Dunlin-UFD
+top_place_no_kept_buffers,top,"flow through detailed routing, timing-driven placement without its kept buffers (not taken)",41.7,,12.1,,0,,45593,,,,Release 1.3 of Dunlin-UFD
+top_place_setup_by_need,top,"flow through detailed routing, setup repair of failing paths alone at detailed placement (not taken)",48.5,,11.1,,0,,45542,,,,Release 1.3 of Dunlin-UFD
+top_leaf_clock_layers,top,"slack check on the top with the leaf clock nets held to M4 to M7 as released (build/so13-top-slack3)",71.5,0,10.8,,0,,45676,,,,Release 1.3 of Dunlin-UFD
+tile_hold_margin_7,tile,"slack check on the tile with clock layers held and hold margin 7 ps, before the setup repair at finish (build/so13-tile-slack2)",180.8,0,5.6,,,,25804,,,,Release 1.3 of Dunlin-UFD
+tile_project_1_3,tile,"whole sign-off in the project's build, --record (SIGNOFF PASS, 27 checks)",205.6,0,5.7,,0,3886.7,25804,,,,Release 1.3 of Dunlin-UFD
+top_eco_release_1_3,top,"frozen, equiv, slack and routing on the top's rehearsal change of the Release 1.3 layout (build/so13-top-eco)",71.5,0,10.8,,,,45676,,,,Release 1.3 of Dunlin-UFD
