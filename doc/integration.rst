@@ -190,15 +190,15 @@ The limit is 3% of 0.7 V a rail at 1.25 times the peak power, divided as 0.5% in
 tile and 2.5% in the top grid (specification, section 11). The drop of the worst tile
 copy is added to the top's worst drop on the same rail. The figures below come from the
 per-rail IR check (``make checks-ir``) at the peak power of section 2.3, on the routed
-layouts of Release 1.2 (runs/release_1_2.rst, section 4), with the sums of Release 1.1 in
-brackets.
+layouts of Release 1.3 (run "Release 1.3 of Dunlin-UFD", section 1.1), with the sums of
+Release 1.2 in brackets.
 
 =========  =================  =================  ==========================  =======
 Rail       Tile               Top                Sum                         Limit
 =========  =================  =================  ==========================  =======
-VDD        none               1.49 mV, 0.213%    1.49 mV, 0.213% (0.504%)    3%
-VDD_DEC    0.87 mV, 0.124%    2.48 mV, 0.354%    3.35 mV, 0.479% (0.697%)    3%
-VSS        0.91 mV, 0.130%    3.25 mV, 0.464%    4.16 mV, 0.594% (1.057%)    3%
+VDD        none               1.49 mV, 0.213%    1.49 mV, 0.213% (0.213%)    3%
+VDD_DEC    0.87 mV, 0.124%    2.48 mV, 0.354%    3.35 mV, 0.478% (0.479%)    3%
+VSS        0.91 mV, 0.130%    3.29 mV, 0.470%    4.20 mV, 0.600% (0.594%)    3%
 =========  =================  =================  ==========================  =======
 
 The top grid was fed at the bumps of section 2.2 (24 feed points on VDD and 96 each on
@@ -605,12 +605,12 @@ interpolation in load. The tolerance of 2.0 ps leaves 0.5 ps above the largest g
 0.2% of the longest arrival. ``make top-views-check-cases`` shows the check failing on a
 view whose cor_ready setup arc was made 10 ps late (``tests/cases/check_views_*.awk``).
 
-The views of Release 1.2 were written by ``make top-handoff`` in the clean checkout of the
-run "Release 1.2 of Dunlin-UFD" (commit 1f1a53b), and ``make handoff`` ran the check on
+The views of Release 1.3 were written by ``make top-handoff`` in the clean checkout of the
+run "Release 1.3 of Dunlin-UFD" (commit 36e2eb0), and ``make handoff`` ran the check on
 them there. It compared 536 figures a corner in func, 572 in shift and 440 in array_off,
-and every view passed. The largest differences were 0.021 ps on a setup or hold check
-(apb_penable) and 1.469 ps on a clock-to-output arc (scan_out[11], shift at SS). At
-Release 1.1 (commit 1cd3e4c) they were 0.027 ps and 1.35 ps. The figures of the ports that
+and every view passed. The largest differences were 0.020 ps on a setup or hold check
+(apb_penable) and 1.358 ps on a clock-to-output arc (scan_out[20], shift at SS). At Release 1.2 (commit 1f1a53b) they
+were 0.021 ps and 1.469 ps, and at Release 1.1 (commit 1cd3e4c) 0.027 ps and 1.35 ps. The figures of the ports that
 earlier releases listed are given below for mode func, in ps, from the views of Release
 1.1.
 

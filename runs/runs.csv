@@ -62,3 +62,5 @@ top_leaf_clock_layers,top,"slack check on the top with the leaf clock nets held 
 tile_hold_margin_7,tile,"slack check on the tile with clock layers held and hold margin 7 ps, before the setup repair at finish (build/so13-tile-slack2)",180.8,0,5.6,,,,25804,,,,Release 1.3 of Dunlin-UFD
 tile_project_1_3,tile,"whole sign-off in the project's build, --record (SIGNOFF PASS, 27 checks)",205.6,0,5.7,,0,3886.7,25804,,,,Release 1.3 of Dunlin-UFD
 top_eco_release_1_3,top,"frozen, equiv, slack and routing on the top's rehearsal change of the Release 1.3 layout (build/so13-top-eco)",71.5,0,10.8,,,,45676,,,,Release 1.3 of Dunlin-UFD
+tile_release_1_3,tile,whole and release sign-off (clean-checkout make signoff at a456c4a and make release at 36e2eb0; SIGNOFF PASS),205.6,0,5.7,,0,3886.7,25804,,,,Release 1.3 of Dunlin-UFD
+top_release_1_3,top,whole sign-off (clean-checkout make signoff at a456c4a; SIGNOFF OPEN on the mutants' tool row),71.5,0,10.8,,0,6784.2,45676,0.404,0.472,0.622,Release 1.3 of Dunlin-UFD
