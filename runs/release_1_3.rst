@@ -167,7 +167,7 @@ made up all but 4.7 ps. The capture clock was the same to 0.2 ps.
 -----------
 
 Hold repair at the tree, global-route and finishing stages now fixes only the endpoints
-that miss the margin (``-hold_missed_only``), and each level's margin is 5 ps plus two
+that miss the margin (tools/README.rst, section 7), and each level's margin is 5 ps plus two
 losses measured from worst to worst on a build with the clock layers held and a 10 ps
 margin at the top and 15 ps in the tile.
 
@@ -194,7 +194,7 @@ flat-timing``, columns hold_blk and hold_top).
 The top's global-route stage of Release 1.2 was run again alone on its tree, with a probe
 after setup repair. Six endpoints failed its margin, the worst u_apb_regs.ack_q and the
 enables of the boundary gates of tiles 1 and 5, by 30 ps with the margin. The repair then
-sized and buffered the whole design (RSZ-9969), and left 2,379 new cells from 2,391
+sized and buffered the whole design, and left 2,379 new cells from 2,391
 inserted buffers. The slack at SS through each new cell's output:
 
 =========================  ======
@@ -210,7 +210,7 @@ unconstrained              31
 Most drive nets of the tile boundaries (620 cells behind u_boundary drivers) and the
 crossbar (445). Placement and the tree's repair had met these paths, and the six failed
 again only on the global routes. With the clock layers held, four endpoints failed there, and setup repair of the failing paths
-alone (``-few_cells``) met them by resizing 32 cells and adding none. The top's
+alone (tools/README.rst, section 7) met them by resizing 32 cells and adding none. The top's
 global-route stage now uses it.
 
 3.3 Cells by kind
