@@ -57,12 +57,29 @@ def global_id(r, b, k):
     return 64 * tile_of(r, b) + local_vertex(r, b, k)
 
 
+def column_odd(b):
+    return b % 2 == 1
+
+
+def diagonal_row(b, k):
+    # Row of the far end of E1 of (b, k), and the pair index of its slot
+    return k - 1 if column_odd(b) else k + 1
+
+
+def diagonal_pair(b, k):
+    return k - 1 if column_odd(b) else k
+
+
+def has_diagonal(b, k):
+    return k >= 1 if column_odd(b) else k < ROWS - 1
+
+
 def slot_offset(slot, b, k):
     cc = b % 3
     if slot == "E0":
         return ROWS * cc + k
     if slot == "E1":
-        return 21 + 6 * cc + k
+        return 21 + 6 * cc + diagonal_pair(b, k)
     if slot == "W0":
         return 39 + k
     if slot == "W1":
@@ -76,7 +93,12 @@ def local_edge(slot, r, b, k):
 
 def data_qubit(slot, b, k):
     gap = 0 if slot in ("W0", "W1") else b + 1
-    position = 2 * k if slot in ("E0", "W0") else 2 * k + 1
+    if slot in ("E0", "W0"):
+        position = 2 * k
+    elif slot == "W1":
+        position = 2 * k + 1
+    else:
+        position = 2 * diagonal_pair(b, k) + 1
     return 13 * gap + position
 
 
@@ -109,8 +131,8 @@ def build_graph():
                 # spatial edges
                 east = vertex_index(r, b + 1, k) if b < COLUMNS - 1 else BOUNDARY
                 slots["E0"] = Edge("E0", r, b, k, east)
-                if k < ROWS - 1:
-                    diagonal = (vertex_index(r, b + 1, k + 1)
+                if has_diagonal(b, k):
+                    diagonal = (vertex_index(r, b + 1, diagonal_row(b, k))
                                 if b < COLUMNS - 1 else BOUNDARY)
                     slots["E1"] = Edge("E1", r, b, k, diagonal)
                 if b == 0:
@@ -142,8 +164,11 @@ def build_ranks(own):
 
         take(index, "W0")
         take(index, "W1")
-        if b >= 1 and k >= 1:
-            take(vertex_index(r, b - 1, k - 1), "E1")
+        # the E1 that ends here from column b-1
+        if b >= 1:
+            west_row = k + 1 if column_odd(b - 1) else k - 1
+            if 0 <= west_row < ROWS:
+                take(vertex_index(r, b - 1, west_row), "E1")
         if b >= 1:
             take(vertex_index(r, b - 1, k), "E0")
         if r >= 1:
