@@ -274,14 +274,16 @@ module ufd_window_ctrl
   // Carry of the previous window
   // ---------------------------------------------------------------------------
   // After DECODE_EN is set during a window, that window's carry words are
-  // dropped, so the next window starts from a clean carry.
+  // dropped, so the next window starts from a clean carry. A window whose
+  // trailer is taken in the same cycle has already sent its carry words, so
+  // the discard is not set for it.
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       carry_q         <= '0;
       carry_discard_q <= 1'b0;
     end else begin
       if (decode_start) begin
-        carry_discard_q <= busy_q;
+        carry_discard_q <= busy_q && !trailer_done;
       end else if (trailer_done) begin
         carry_discard_q <= 1'b0;
       end
