@@ -274,8 +274,6 @@ module ufd_apb_regs
       cstate_q            <= C_WAIT_LOW;
       ack_q               <= 1'b0;
       engaged_q           <= 1'b0;
-      rdata_q             <= '0;
-      rerror_q            <= 1'b0;
       decode_en_q         <= 1'b0;
       decode_start_q      <= 1'b0;
       power_q             <= POWER_OFF;
@@ -297,8 +295,6 @@ module ufd_apb_regs
         end
         C_IDLE: begin
           if (request_sync) begin
-            rdata_q   <= write_q ? '0 : read_value;
-            rerror_q  <= access_error;
             engaged_q <= 1'b1;
             if (access_weight) begin
               weight_request_q <= 1'b1;
@@ -346,6 +342,22 @@ module ufd_apb_regs
           end
         end
       endcase
+    end
+  end
+
+  // Read response
+  // The acknowledge and the reset flag cross in separate synchronizer bits, so
+  // pclk can take an acknowledge from before a clk reset ahead of the flag. The
+  // reset therefore leaves the response alone until the request line is low.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (!request_sync) begin
+        rdata_q  <= '0;
+        rerror_q <= 1'b0;
+      end
+    end else if (cstate_q == C_IDLE && request_sync) begin
+      rdata_q  <= write_q ? '0 : read_value;
+      rerror_q <= access_error;
     end
   end
 

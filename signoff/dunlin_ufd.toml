@@ -113,7 +113,7 @@ reason = "held on pclk from the request until the acknowledge; clk reads them on
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.rdata_q*", "u_apb_regs.rerror_q*"]
-reason = "written on clk when the request is seen, before the acknowledge rises, and held until the next request; pclk reads them only after the synchronized acknowledge"
+reason = "written on clk when the request is seen, before the acknowledge rises, and held until the next request, since a clk reset clears them only once the synchronized request is low; pclk reads them only after the synchronized acknowledge, while its request is still high"
 
 # ---------------------------------------------------------------------------
 # Power
