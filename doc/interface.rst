@@ -164,18 +164,21 @@ holds its value until the next command.
 The buses carry flags of the seam vertices (3.4 of the specification). Each tile has a bus
 mode, set to grow by LOAD, to search by BFS_INIT and to peel by PEEL_INIT. On the east and
 west buses, seam index ``i = 7*lr + k`` names the vertex ``(lr, 0, k)`` of the tile east of
-the seam. Pair ``[2*i+1:2*i]`` of the buses is defined below. "Level L-1" is the last level
-set by BFS_INIT or BFS, and a "child with parity 1" is a vertex of the level just peeled.
+the seam. Its west neighbour through E1 is ``(lr, 2, k-1)`` of the west tile when that
+tile's column group c is even and ``(lr, 2, k+1)`` when c is odd (2.2 of the specification),
+written ``(lr, 2, w)`` below. Pair ``[2*i+1:2*i]`` of the buses is defined below. "Level
+L-1" is the last level set by BFS_INIT or BFS, and a "child with parity 1" is a vertex of the
+level just peeled.
 
 =============================  ======  ==================================================
 Bus (sender)                   Mode    Bits [2*i], [2*i+1]
 =============================  ======  ==================================================
 nbr_e_out (west owner)         grow    0, 0
                                search  E0 of (lr, 2, k) full and (lr, 2, k) in level
-                                       L-1; E1 of (lr, 2, k-1) full and (lr, 2, k-1) in
+                                       L-1; E1 of (lr, 2, w) full and (lr, 2, w) in
                                        level L-1
                                peel    (lr, 2, k) a child through E0 with parity 1;
-                                       (lr, 2, k-1) a child through E1 with parity 1
+                                       (lr, 2, w) a child through E1 with parity 1
 nbr_w_out (east tile)          grow    grow flag of (lr, 0, k); 0
                                search  (lr, 0, k) in level L-1; 0
                                peel    (lr, 0, k) a child through rank 3 with parity 1;

@@ -37,15 +37,22 @@ Every edge joins two checks or one check and the boundary. The edges of one chec
 ``(r, b, k)`` that it owns are listed below. The boundary is one vertex for the whole
 graph.
 
-======  ==================================================  =================
+======  ==================================================  ==========================
 Slot    Other end                                           Exists for
-======  ==================================================  =================
+======  ==================================================  ==========================
 E0      ``(r, b+1, k)``, the east boundary at b = 11        every check
-E1      ``(r, b+1, k+1)``, the east boundary at b = 11      k < 6
+E1      ``(r, b+1, k+1)``, the east boundary at b = 11      even b and k < 6
+E1      ``(r, b+1, k-1)``, the east boundary at b = 11      odd b and k > 0
 W0      west boundary                                       b = 0
 W1      west boundary                                       b = 0 and k < 6
 T       ``(r+1, b, k)``, the upper time boundary at r = 3   every check
-======  ==================================================  =================
+======  ==================================================  ==========================
+
+Check ``(b, k)`` holds data rows ``2k`` and ``2k+1`` of data columns ``b`` and ``b+1``
+when b is even, and rows ``2k-1`` and ``2k`` when b is odd, leaving out rows outside 0 to
+12. These are the Z plaquettes of the rotated code, with the two-qubit checks on the north
+and south edges. Column parity is that of the global column ``b = 3c + cc`` (3.1), so it
+alternates between column groups.
 
 Each round therefore has 169 data-qubit edges (13 to the west boundary, 143 between
 adjacent columns and 13 to the east boundary) and 84 measurement edges. The measurement
@@ -57,7 +64,8 @@ round 0 connects only to round 1 in time (see 4.4).
 
 The data qubit of a spatial edge is numbered ``q = 13*g + j``. The gap ``g`` is 0 for W0
 and W1 and ``b+1`` for E0 and E1 of column ``b``. The position ``j`` is ``2*k`` for E0 and
-W0 and ``2*k+1`` for E1 and W1. The numbers run from 0 to 168.
+W0, ``2*k+1`` for W1, and ``2*i+1`` for E1, where the pair index ``i`` is ``k`` in even
+columns and ``k-1`` in odd columns. The numbers run from 0 to 168.
 
 2.4 Edge weights
 ----------------
@@ -107,7 +115,7 @@ numbering addresses the weights (interface description, section 3.2).
 Slot         s                    Present in
 ===========  ===================  ============================
 E0           ``7*cc + k``         every tile
-E1           ``21 + 6*cc + k``    every tile, k < 6
+E1           ``21 + 6*cc + i``    every tile, pair index i (2.3)
 W0           ``39 + k``           tiles with c = 0 only
 W1           ``46 + k``           tiles with c = 0 only, k < 6
 T            ``52 + 7*cc + k``    every tile
@@ -115,6 +123,9 @@ T            ``52 + 7*cc + k``    every tile
 
 All eight tiles contain the registers of all 146 slots, because the tiles are identical.
 In tiles with c > 0 the W0 and W1 slots are absent: they never fill and are never reported.
+Tiles with even c hold an even, an odd and an even global column, and tiles with odd c the
+reverse, so each tile takes from ``tile_id[0]`` which row owns E1 slot ``i`` of each local
+column and where that edge ends.
 
 3.4 Seams
 ---------
@@ -169,7 +180,7 @@ Rank  Edge of vertex (r, b, k)
 ====  =====================================================
 0     own W0
 1     own W1
-2     E1 of ``(r, b-1, k-1)``
+2     E1 of ``(r, b-1, k-1)`` for even b-1, of ``(r, b-1, k+1)`` for odd b-1
 3     E0 of ``(r, b-1, k)``
 4     T of ``(r-1, b, k)``
 5     own T
