@@ -711,14 +711,15 @@ The items below were not checked, or rest on a model narrower than the chip will
 - The abstract of the top was compared with the DEF of the run "Tile and top on the 52%
   tile outline" only (section 7.3).
 - The drop was analysed static only. Dynamic drop and electromigration were not analysed.
-- Power comes from zero-delay simulated activity, so glitch power is left out, and each
-  tile counts with the power of tile 0.
+- Power comes from zero-delay simulated activity, so glitch power is left out.
 - No check compared the top's abstract with its GDS.
 - Hold at FF is met with +13.8 ps in the tile and +9.8 ps in the top, and +9.8 ps in flat
   timing across the hierarchy, which leaves little room for an ECO.
-- The top's operating-point configuration carries each tile's power as a figure written
-  in it (``power.macro_mw``), because the top takes no power from a tile's power-only run.
-  It must be renewed after a tile change.
+- The top's operating run counts every tile with tile 0's power, which ``make signoff``
+  writes into the run's ``[power]`` table from the tile's operating run
+  (``scripts/tile_operating_power.py``). ``make tile-powers`` runs the tile's power check
+  on the activity of each of the other seven tiles and lists all eight, but its figures
+  do not enter the top's run.
 - The change stages re-drive nets only. A change that uses a further input of a spare
   gate, clocks a spare flop or removes a base cell needs a script of its own.
 - The tile's spare flops hold whatever state they power up in, and the top's are held in

@@ -66,7 +66,8 @@ trailer     [31:30]      ``2'b10``
             [11:0]       growth steps of the window, saturating at 4,095
 ==========  ===========  ========================================================
 
-The window number is 0 for the first window after a clk reset. The corrections of a window
+The window number is 0 for the first window after a clk reset. It counts every window
+since that reset, and enabling decoding does not reset it. The corrections of a window
 come before its trailer, in a free order, and no word is lost or repeated under
 back-pressure.
 
@@ -163,15 +164,16 @@ holds its value until the next command.
 
 The buses carry flags of the seam vertices (3.4 of the specification). Each tile has a bus
 mode, set to grow by LOAD, to search by BFS_INIT and to peel by PEEL_INIT. On the east and
-west buses, seam index ``i = 7*lr + k`` names the vertex ``(lr, 0, k)`` of the tile east of
+west buses, seam index ``n = 7*lr + k`` names the vertex ``(lr, 0, k)`` of the tile east of
 the seam. Its west neighbour through E1 is ``(lr, 2, k-1)`` of the west tile when that
 tile's column group c is even and ``(lr, 2, k+1)`` when c is odd (2.2 of the specification),
-written ``(lr, 2, w)`` below. Pair ``[2*i+1:2*i]`` of the buses is defined below. "Level
+written ``(lr, 2, w)`` below. Where w lies outside 0 to 6, no E1 ends at ``(lr, 0, k)`` and
+bit ``[2*n+1]`` is 0 in every mode. Pair ``[2*n+1:2*n]`` of the buses is defined below. "Level
 L-1" is the last level set by BFS_INIT or BFS, and a "child with parity 1" is a vertex of the
 level just peeled.
 
 =============================  ======  ==================================================
-Bus (sender)                   Mode    Bits [2*i], [2*i+1]
+Bus (sender)                   Mode    Bits [2*n], [2*n+1]
 =============================  ======  ==================================================
 nbr_e_out (west owner)         grow    0, 0
                                search  E0 of (lr, 2, k) full and (lr, 2, k) in level
@@ -185,11 +187,11 @@ nbr_w_out (east tile)          grow    grow flag of (lr, 0, k); 0
                                        (lr, 0, k) a child through rank 2 with parity 1
 =============================  ======  ==================================================
 
-On the spine buses, index ``i = 7*cc + k`` names the vertex ``(0, cc, k)`` of the north
+On the spine buses, index ``n = 7*cc + k`` names the vertex ``(0, cc, k)`` of the north
 tile and its partner ``(1, cc, k)`` in the south tile.
 
 =============================  ======  ==================================================
-Bus (sender)                   Mode    Bit [i]
+Bus (sender)                   Mode    Bit [n]
 =============================  ======  ==================================================
 nbr_x_out (south tile)         grow    0
                                search  T of (1, cc, k) full and (1, cc, k) in level L-1
@@ -251,8 +253,11 @@ Address    Name          Access  Reset        Fields
 0x004      CTRL          RW      0x0          [0] DECODE_EN
 0x008      POWER         RW      0x3          [0] ISO, [1] TRST, [2] TCLK_EN
 0x00C      STATUS        RO/W1C  0x0          [0] BUSY, [1] BUFFER_FULL, [2] INDEX_ERROR (W1C)
-0x010      WINDOWS       RO      0x0          Windows completed, modulo 2^32
-0x014      LAST_CYCLES   RO      0x0          clk cycles of the last window, LOAD to trailer
+0x010      WINDOWS       RO      0x0          Windows completed, modulo 2^32, counted when a
+                                              trailer enters the output buffer
+0x014      LAST_CYCLES   RO      0x0          clk cycles from the cycle that issues LOAD to
+                                              the cycle in which the trailer enters the
+                                              output buffer
 0x018      MAX_CYCLES    RO/WC   0x0          Largest LAST_CYCLES since reset, cleared by a write
 0x01C      ROUND_INDEX   RO      0x0          [11:0] next expected round index
 0x020      INDEX_GAPS    RO      0x0          Rounds taken with an unexpected index
@@ -262,12 +267,16 @@ Address    Name          Access  Reset        Fields
 The WEIGHT words (w from 0 to 18) hold the weights of eight local edges each, as the WEIGHT
 command carries them (3.2), and read as 0. A write to a read-only register ends OKAY and
 has no effect. An address that is not a multiple of 4, or a WEIGHT word from 19 to 31,
-ends with PSLVERR. A write to STATUS clears INDEX_ERROR where bit 2 is 1, and any write to
+ends with PSLVERR. Bits outside the listed fields read as 0 and are ignored on write. A
+write to STATUS clears INDEX_ERROR where bit 2 is 1, and any write to
 MAX_CYCLES clears it. INDEX_GAPS wraps at 2^32. A write that changes DECODE_EN from 0 to 1
 sets it, and ROUND_INDEX then reads 0 until the next round is taken. WINDOWS and
 INDEX_GAPS are cleared only by a clk reset. BUSY is high from the load of a window until its
 trailer has entered the output buffer. BUFFER_FULL is high while both halves of the round
 buffer are full.
+
+Outside resets a transfer ends within 8 pclk cycles of its setup edge, and a WEIGHT write
+within 10 pclk cycles of its setup edge or of the trailer that it waits for.
 
 5.2 POWER states
 ----------------
@@ -308,7 +317,9 @@ The outcome is defined below wherever two requests can meet on one address or re
      - Applied at once, ends OKAY.
    * - CTRL write that clears DECODE_EN during a window
      - Ends OKAY. No new window starts, and the window in decode completes and is
-       reported.
+       reported. A window whose last round is taken from 32 clk cycles before the
+       write's setup edge on may start or wait, in a free order. A window that waits is
+       discarded when DECODE_EN is set again.
    * - CTRL write that sets DECODE_EN while POWER is not on
      - Ends with PSLVERR and has no effect.
    * - CTRL write that sets DECODE_EN
@@ -320,10 +331,17 @@ The outcome is defined below wherever two requests can meet on one address or re
    * - APB transfer during a clk reset
      - Ends with PSLVERR, also for a transfer that starts within 4 pclk cycles after
        ``rst_n`` rises. A transfer whose access clk finished before ``rst_n`` fell may end
-       OKAY, at most 4 pclk cycles after it fell.
+       OKAY, at most 4 pclk cycles after it fell, and a read that ends OKAY returns the
+       register's value. Every such transfer ends within 6 pclk cycles of the later of
+       its setup edge and the fall of ``rst_n``. A transfer that starts 5 or more pclk
+       cycles after ``rst_n`` rises is served as usual.
    * - APB transfer during ``presetn``
-     - PREADY stays low. A write whose request reached clk completes there, and an
-       earlier one is dropped.
+     - PREADY is low from the fourth rising pclk edge of ``presetn``. A write in progress
+       when ``presetn`` falls either completes in clk or is dropped, and one whose setup
+       edge comes at the third rising pclk edge of ``presetn`` or later is dropped.
+   * - STATUS write that clears INDEX_ERROR and a round with an unexpected index
+     - A round with an unexpected index taken after the write has ended leaves
+       INDEX_ERROR set. For a round taken during the write the order is free.
    * - Syndrome round while DECODE_EN is clear or in reset
      - ``syn_ready`` is low.
    * - Syndrome rounds faster than decoding

@@ -41,7 +41,7 @@ graph.
 Slot    Other end                                           Exists for
 ======  ==================================================  ==========================
 E0      ``(r, b+1, k)``, the east boundary at b = 11        every check
-E1      ``(r, b+1, k+1)``, the east boundary at b = 11      even b and k < 6
+E1      ``(r, b+1, k+1)``                                   even b and k < 6
 E1      ``(r, b+1, k-1)``, the east boundary at b = 11      odd b and k > 0
 W0      west boundary                                       b = 0
 W1      west boundary                                       b = 0 and k < 6
@@ -549,8 +549,8 @@ description, sections 2 and 5.
 
 The round buffer holds two windows of four 84-bit defect rounds and the 84-bit reference
 round, 756 bits. One half fills while the other waits for the window controller. The
-controller loads a window into the tiles at once, which frees its half, so input continues
-while a window is decoded. ``syn_ready`` is low when both halves are full.
+controller loads a window into the tiles within 32 clk cycles of its last round when no
+window is decoded, which frees its half, so input continues while a window is decoded. ``syn_ready`` is low when both halves are full.
 
 8 Clocks, resets, power and modes
 =================================
@@ -561,7 +561,8 @@ while a window is decoded. ``syn_ready`` is low when both halves are full.
 ``clk`` is the 900 MHz decoder clock. ``pclk`` is the 100 MHz APB clock, asynchronous to
 ``clk``. Each tile receives ``clk`` through its own clock gate in the top, which also
 closes while the tile is idle (8.5). In scan shift both run at 100 MHz, and every clock
-gate is open.
+gate is open. ``pclk`` may stop while no transfer is in progress, but runs through every
+reset and the 4 pclk cycles after it.
 
 8.2 Resets
 ----------
@@ -576,9 +577,11 @@ rst_n        40 clk       Every clk register of the top, the POWER register to a
                           (isolation on, tile reset on, tile clock off), the carry, the
                           difference reference and the round buffer. APB transfers that meet
                           it end with PSLVERR.
-presetn      4 pclk       The pclk side of the APB slave. A write whose request has not
-                          reached clk is dropped; one that has completes in clk. The pclk
-                          side then holds PREADY low until the clk side's acknowledge is idle.
+presetn      4 pclk       The pclk side of the APB slave. A write in progress when presetn
+                          falls either completes in clk or is dropped, and one whose setup
+                          edge comes at the third rising pclk edge of presetn or later is
+                          dropped. PREADY is low from the fourth rising pclk edge of presetn
+                          until the clk side's acknowledge is idle.
 tile reset   8 tile clk   Every register of the tile (6.3).
 ===========  ===========  =====================================================================
 
