@@ -344,22 +344,37 @@ module dunlin_ufd
     assign calm        = gate_fully_on[t] && !offered && !approaching && !cmd_valid[t] && !raw_sts_busy[t];
     assign neighbours  = {nbr_w_in[t], nbr_e_in[t], nbr_x_in[t]};
 
+`ifndef SYNTHESIS
+    // Values of the last nine cycles
+    // The sign-off's simulator takes $past and $stable of a generate loop's
+    // signals from another iteration, so each iteration keeps its own copies.
+    logic [8:1]                           calm_past;
+    logic [4*SEAM+SPINE-1:0]              neighbours_past [1:9];
+
+    always_ff @(posedge clk) begin
+      calm_past          <= {calm_past[7:1], calm};
+      neighbours_past[1] <= neighbours;
+      for (int i = 2; i <= 9; i++)
+        neighbours_past[i] <= neighbours_past[i-1];
+    end
+
     offer_while_stopped: assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
-      gate_fully_on[t] && !gate_open[t] |-> !offered && $stable(neighbours))
+      gate_fully_on[t] && !gate_open[t] |-> !offered && neighbours === neighbours_past[1])
       else $error("clock gate: tile %0d offered an input with its clock stopped", t);
 
     clock_held_open: assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
-      calm && $stable(neighbours)
-        && $past(calm, 1) && $past(neighbours, 1) == $past(neighbours, 2)
-        && $past(calm, 2) && $past(neighbours, 2) == $past(neighbours, 3)
-        && $past(calm, 3) && $past(neighbours, 3) == $past(neighbours, 4)
-        && $past(calm, 4) && $past(neighbours, 4) == $past(neighbours, 5)
-        && $past(calm, 5) && $past(neighbours, 5) == $past(neighbours, 6)
-        && $past(calm, 6) && $past(neighbours, 6) == $past(neighbours, 7)
-        && $past(calm, 7) && $past(neighbours, 7) == $past(neighbours, 8)
-        && $past(calm, 8) && $past(neighbours, 8) == $past(neighbours, 9)
+      calm && neighbours === neighbours_past[1]
+        && calm_past[1] && neighbours_past[1] == neighbours_past[2]
+        && calm_past[2] && neighbours_past[2] == neighbours_past[3]
+        && calm_past[3] && neighbours_past[3] == neighbours_past[4]
+        && calm_past[4] && neighbours_past[4] == neighbours_past[5]
+        && calm_past[5] && neighbours_past[5] == neighbours_past[6]
+        && calm_past[6] && neighbours_past[6] == neighbours_past[7]
+        && calm_past[7] && neighbours_past[7] == neighbours_past[8]
+        && calm_past[8] && neighbours_past[8] == neighbours_past[9]
         |-> !gate_open[t])
       else $error("clock gate: tile %0d clocked with no work beyond the hold-off", t);
+`endif
   end
 
   // ---------------------------------------------------------------------------

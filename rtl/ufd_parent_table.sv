@@ -190,13 +190,24 @@ module ufd_parent_table
       end
     end
 
+`ifndef SYNTHESIS
     // A root that lost a link never points to itself again before LOAD. After
     // reset and before LOAD the flag is clear while vertex 0 of tile 0 points
     // to itself, so only a vertex that points elsewhere is followed. The case
     // inequality keeps the check off while the reset is still unknown.
+    // The sign-off's simulator takes the antecedent of |=> in a generate loop
+    // from another iteration, so the antecedent is registered here, and the
+    // reset of the cycle that it was taken in is checked beside it.
+    logic was_lost;
+
+    always_ff @(posedge clk) begin
+      was_lost <= !load && (linked || !root[v] && parent[v] != {tile_id, LOCAL});
+    end
+
     lost_root: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !load && (linked || !root[v] && parent[v] != {tile_id, LOCAL}) |=> parent[v] != {tile_id, LOCAL})
+      was_lost && rst_n === 1'b1 |-> parent[v] != {tile_id, LOCAL})
       else $error("lost root: vertex %0d of tile %0d points to itself after losing a link", v, tile_id);
+`endif
   end
 
   assign server_pointer = (server_index < 6'(TILE_CHECKS)) ? parent[server_index] : '0;
