@@ -54,7 +54,6 @@ module ufd_peeler
   localparam int LAST_ROUND    = TILE_ROUNDS - 1;
   localparam int LAST_COLUMN   = 2;
   localparam int LAST_ROW      = 6;
-  localparam int E1_PAIRS      = LAST_ROW * TILE_ROUNDS;
 
   // Corrected edges are kept only for the slots that can be reported: the
   // spatial slots of every round and the T slots of the last local round.
@@ -95,10 +94,6 @@ module ufd_peeler
 
   function automatic int slot_t(int cc, int k);
     return BASE_T + 7 * cc + k;
-  endfunction
-
-  function automatic int row_pair(int lr, int k);
-    return LAST_ROW * lr + k;
   endfunction
 
   function automatic int edge_index(int lr, int s);
@@ -183,16 +178,20 @@ module ufd_peeler
   // ---------------------------------------------------------------------------
   // Strobes and tile position
   // ---------------------------------------------------------------------------
-  logic clear;
-  logic north;
-  logic east_edge;
-  logic level_one;
-  logic peel_active;
-  logic strobe;
+  logic       clear;
+  logic       north;
+  logic       east_edge;
+  logic [2:0] column_odd;
+  logic       level_one;
+  logic       peel_active;
+  logic       strobe;
 
+  // Global column 3c + cc is odd when c + cc is, so local columns 0 and 2
+  // take the parity of c and column 1 the other one.
   assign clear       = !rst_n || load;
   assign north       = tile_id[2];
   assign east_edge   = tile_id[1:0] == 2'd3;
+  assign column_odd  = {tile_id[0], !tile_id[0], tile_id[0]};
   assign level_one   = level == 9'd1;
   assign peel_active = peel_step && (level != 9'd0);
   assign strobe      = load || bfs_init || bfs_step || peel_init || peel_step || report;
@@ -215,6 +214,7 @@ module ufd_peeler
   logic [TILE_CHECKS-1:0]              local_child;
   logic [TILE_CHECKS-1:0]              hit;
   logic [TILE_CHECKS-1:0][7:0]         peel_hit;
+  logic [TILE_CHECKS-1:0]              diagonal_mark;
   logic [REPORT_SLOTS-1:0]             mark;
 
   // Level 0
@@ -231,13 +231,23 @@ module ufd_peeler
         localparam int ROW_SEAM   = row_seam(lr, k);
         localparam int SPINE_SEAM = spine_seam(cc, k);
         localparam int OWN_E0     = edge_index(lr, slot_e0(cc, k));
-        localparam int OWN_E1     = edge_index(lr, slot_e1(cc, k));
         localparam int OWN_T      = edge_index(lr, slot_t(cc, k));
+
+        // E1 of an even column joins row k to row k+1 of the next column
+        // and takes slot k. In an odd column it joins row k to row k-1 and
+        // takes slot k-1. Each vertex holds both forms and selects one by
+        // the column parity.
+        localparam int E1_EVEN    = edge_index(lr, slot_e1(cc, k));
+        localparam int E1_ODD     = edge_index(lr, slot_e1(cc, k) - 1);
 
         // Children by tree edge: [0] own E0, [1] own E1, [2] own T, [3] west
         // E0, [4] west E1, [5] lower T. Seam children come from the buses.
         logic [5:0] seam_bits;
         logic [5:0] local_bits;
+        logic       own_e1_even;
+        logic       own_e1_odd;
+        logic       child_e1_even;
+        logic       child_e1_odd;
 
         // Rank 0: own W0
         if (cc == 0) begin : g_w0
@@ -253,13 +263,25 @@ module ufd_peeler
           assign candidate[VERTEX][RANK_OWN_W1] = 1'b0;
         end
 
-        // Rank 2: E1 of the west vertex one row down
-        if (k == 0) begin : g_no_west_e1
-          assign candidate[VERTEX][RANK_WEST_E1] = 1'b0;
-        end else if (cc == 0) begin : g_seam_west_e1
+        // Rank 2: the E1 that ends here from the west column, owned by row
+        // k-1 there when that column is even and by row k+1 when it is odd
+        if (cc == 0) begin : g_seam_west_e1
           assign candidate[VERTEX][RANK_WEST_E1] = nbr_w_in[2*ROW_SEAM+1];
         end else begin : g_west_e1
-          assign candidate[VERTEX][RANK_WEST_E1] = full[edge_index(lr, slot_e1(cc - 1, k - 1))] && frontier[vertex_index(lr, cc - 1, k - 1)];
+          logic west_e1_below;
+          logic west_e1_above;
+
+          if (k > 0) begin : g_below
+            assign west_e1_below = full[edge_index(lr, slot_e1(cc - 1, k - 1))] && frontier[vertex_index(lr, cc - 1, k - 1)];
+          end else begin : g_no_below
+            assign west_e1_below = 1'b0;
+          end
+          if (k < LAST_ROW) begin : g_above
+            assign west_e1_above = full[edge_index(lr, slot_e1(cc - 1, k))] && frontier[vertex_index(lr, cc - 1, k + 1)];
+          end else begin : g_no_above
+            assign west_e1_above = 1'b0;
+          end
+          assign candidate[VERTEX][RANK_WEST_E1] = column_odd[cc] ? west_e1_below : west_e1_above;
         end
 
         // Rank 3: E0 of the west vertex
@@ -291,13 +313,23 @@ module ufd_peeler
         end
 
         // Rank 7: own E1
-        if (k == LAST_ROW) begin : g_no_own_e1
-          assign candidate[VERTEX][RANK_OWN_E1] = 1'b0;
-        end else if (cc == LAST_COLUMN) begin : g_seam_own_e1
-          assign candidate[VERTEX][RANK_OWN_E1] = full[OWN_E1] && (east_edge ? level_one : nbr_e_in[2*row_seam(lr, k + 1)]);
-        end else begin : g_own_e1
-          assign candidate[VERTEX][RANK_OWN_E1] = full[OWN_E1] && frontier[vertex_index(lr, cc + 1, k + 1)];
+        if (k == LAST_ROW) begin : g_no_own_e1_even
+          assign own_e1_even = 1'b0;
+        end else if (cc == LAST_COLUMN) begin : g_seam_own_e1_even
+          assign own_e1_even = full[E1_EVEN] && (east_edge ? level_one : nbr_e_in[2*row_seam(lr, k + 1)]);
+        end else begin : g_own_e1_even
+          assign own_e1_even = full[E1_EVEN] && frontier[vertex_index(lr, cc + 1, k + 1)];
         end
+
+        if (k == 0) begin : g_no_own_e1_odd
+          assign own_e1_odd = 1'b0;
+        end else if (cc == LAST_COLUMN) begin : g_seam_own_e1_odd
+          assign own_e1_odd = full[E1_ODD] && (east_edge ? level_one : nbr_e_in[2*row_seam(lr, k - 1)]);
+        end else begin : g_own_e1_odd
+          assign own_e1_odd = full[E1_ODD] && frontier[vertex_index(lr, cc + 1, k - 1)];
+        end
+
+        assign candidate[VERTEX][RANK_OWN_E1] = column_odd[cc] ? own_e1_odd : own_e1_even;
 
         // Join
         assign joining[VERTEX]   = bfs_step && !visited[VERTEX] && (|candidate[VERTEX]);
@@ -313,15 +345,28 @@ module ufd_peeler
         end
 
         // Child through own E1
-        if (k == LAST_ROW) begin : g_no_child_e1
-          assign seam_bits[1]  = 1'b0;
-          assign local_bits[1] = 1'b0;
-        end else if (cc == LAST_COLUMN) begin : g_seam_child_e1
-          assign seam_bits[1]  = peel_step && nbr_e_in[2*row_seam(lr, k + 1)+1];
+        if (k == LAST_ROW) begin : g_no_child_e1_even
+          assign child_e1_even = 1'b0;
+        end else if (cc == LAST_COLUMN) begin : g_seam_child_e1_even
+          assign child_e1_even = nbr_e_in[2*row_seam(lr, k + 1)+1];
+        end else begin : g_child_e1_even
+          assign child_e1_even = peel_hit[vertex_index(lr, cc + 1, k + 1)][RANK_WEST_E1];
+        end
+
+        if (k == 0) begin : g_no_child_e1_odd
+          assign child_e1_odd = 1'b0;
+        end else if (cc == LAST_COLUMN) begin : g_seam_child_e1_odd
+          assign child_e1_odd = nbr_e_in[2*row_seam(lr, k - 1)+1];
+        end else begin : g_child_e1_odd
+          assign child_e1_odd = peel_hit[vertex_index(lr, cc + 1, k - 1)][RANK_WEST_E1];
+        end
+
+        if (cc == LAST_COLUMN) begin : g_seam_child_e1
+          assign seam_bits[1]  = peel_step && (column_odd[cc] ? child_e1_odd : child_e1_even);
           assign local_bits[1] = 1'b0;
         end else begin : g_child_e1
           assign seam_bits[1]  = 1'b0;
-          assign local_bits[1] = peel_hit[vertex_index(lr, cc + 1, k + 1)][RANK_WEST_E1];
+          assign local_bits[1] = column_odd[cc] ? child_e1_odd : child_e1_even;
         end
 
         // Child through own T
@@ -343,15 +388,25 @@ module ufd_peeler
         end
 
         // Child through the west vertex's E1
-        if (k == 0) begin : g_no_child_west_e1
-          assign seam_bits[4]  = 1'b0;
-          assign local_bits[4] = 1'b0;
-        end else if (cc == 0) begin : g_seam_child_west_e1
+        if (cc == 0) begin : g_seam_child_west_e1
           assign seam_bits[4]  = peel_step && nbr_w_in[2*ROW_SEAM+1];
           assign local_bits[4] = 1'b0;
         end else begin : g_child_west_e1
+          logic child_west_e1_below;
+          logic child_west_e1_above;
+
+          if (k > 0) begin : g_below
+            assign child_west_e1_below = peel_hit[vertex_index(lr, cc - 1, k - 1)][RANK_OWN_E1];
+          end else begin : g_no_below
+            assign child_west_e1_below = 1'b0;
+          end
+          if (k < LAST_ROW) begin : g_above
+            assign child_west_e1_above = peel_hit[vertex_index(lr, cc - 1, k + 1)][RANK_OWN_E1];
+          end else begin : g_no_above
+            assign child_west_e1_above = 1'b0;
+          end
           assign seam_bits[4]  = 1'b0;
-          assign local_bits[4] = peel_hit[vertex_index(lr, cc - 1, k - 1)][RANK_OWN_E1];
+          assign local_bits[4] = column_odd[cc] ? child_west_e1_below : child_west_e1_above;
         end
 
         // Child through the lower vertex's T
@@ -372,9 +427,9 @@ module ufd_peeler
         // Corrected own edges
         assign mark[report_index(lr, slot_e0(cc, k))] = peel_hit[VERTEX][RANK_OWN_E0] || seam_bits[0] || local_bits[0];
 
-        if (k < LAST_ROW) begin : g_mark_e1
-          assign mark[report_index(lr, slot_e1(cc, k))] = peel_hit[VERTEX][RANK_OWN_E1] || seam_bits[1] || local_bits[1];
-        end
+        // The slot of the own E1 depends on the column parity, so its mark
+        // is set below.
+        assign diagonal_mark[VERTEX] = peel_hit[VERTEX][RANK_OWN_E1] || seam_bits[1] || local_bits[1];
 
         if (cc == 0) begin : g_mark_w0
           assign mark[report_index(lr, slot_w0(k))] = peel_hit[VERTEX][RANK_OWN_W0];
@@ -389,6 +444,18 @@ module ufd_peeler
         if (lr == LAST_ROUND) begin : g_mark_t
           assign mark[report_index(lr, slot_t(cc, k))] = north && peel_hit[VERTEX][RANK_OWN_T];
         end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Corrected E1 slots
+  // ---------------------------------------------------------------------------
+  // Slot i is owned by row i of an even column and by row i+1 of an odd one.
+  for (genvar lr = 0; lr < TILE_ROUNDS; lr++) begin : g_diagonal_round
+    for (genvar cc = 0; cc <= LAST_COLUMN; cc++) begin : g_column
+      for (genvar i = 0; i < LAST_ROW; i++) begin : g_slot
+        assign mark[report_index(lr, slot_e1(cc, i))] = column_odd[cc] ? diagonal_mark[vertex_index(lr, cc, i + 1)] : diagonal_mark[vertex_index(lr, cc, i)];
       end
     end
   end
@@ -437,16 +504,16 @@ module ufd_peeler
   // ---------------------------------------------------------------------------
   // Neighbour bus bits
   // ---------------------------------------------------------------------------
-  logic [SEAM-1:0]     east_e0_next;
-  logic [E1_PAIRS-1:0] east_e1_next;
-  logic [SEAM-1:0]     west_e0_next;
-  logic [E1_PAIRS-1:0] west_e1_next;
-  logic [SPINE-1:0]    spine_next;
+  logic [SEAM-1:0]  east_e0_next;
+  logic [SEAM-1:0]  east_e1_next;
+  logic [SEAM-1:0]  west_e0_next;
+  logic [SEAM-1:0]  west_e1_next;
+  logic [SPINE-1:0] spine_next;
 
-  logic [SEAM-1:0]     east_e0;
-  logic [E1_PAIRS-1:0] east_e1;
-  logic [SEAM-1:0]     west_e0;
-  logic [E1_PAIRS-1:0] west_e1;
+  logic [SEAM-1:0]  east_e0;
+  logic [SEAM-1:0]  east_e1;
+  logic [SEAM-1:0]  west_e0;
+  logic [SEAM-1:0]  west_e1;
 
   // East and west seams
   for (genvar lr = 0; lr < TILE_ROUNDS; lr++) begin : g_row_seam
@@ -460,20 +527,32 @@ module ufd_peeler
       assign nbr_e_out[2*ROW_SEAM]  = east_e0[ROW_SEAM];
       assign nbr_w_out[2*ROW_SEAM]  = west_e0[ROW_SEAM];
 
-      // An E1 pair is named by the row of its west end.
-      if (k < LAST_ROW) begin : g_e1
-        localparam int PAIR = row_pair(lr, k);
+      // The E1 bit of a seam vertex is that of the E1 ending at row k of the
+      // east tile, owned by row k-1 of column 2 when that column is even and
+      // by row k+1 when it is odd.
+      logic east_e1_below;
+      logic east_e1_above;
 
-        assign east_e1_next[PAIR]                 = (fresh[EAST] && full[edge_index(lr, slot_e1(LAST_COLUMN, k))]) || peel_hit[EAST][RANK_OWN_E1];
-        assign west_e1_next[PAIR]                 = peel_hit[vertex_index(lr, 0, k + 1)][RANK_WEST_E1];
-        assign nbr_e_out[2*row_seam(lr, k + 1)+1] = east_e1[PAIR];
-        assign nbr_w_out[2*row_seam(lr, k + 1)+1] = west_e1[PAIR];
+      if (k > 0) begin : g_below
+        localparam int OWNER = vertex_index(lr, LAST_COLUMN, k - 1);
+
+        assign east_e1_below = (fresh[OWNER] && full[edge_index(lr, slot_e1(LAST_COLUMN, k - 1))]) || peel_hit[OWNER][RANK_OWN_E1];
+      end else begin : g_no_below
+        assign east_e1_below = 1'b0;
       end
 
-      if (k == 0) begin : g_no_e1
-        assign nbr_e_out[2*ROW_SEAM+1] = 1'b0;
-        assign nbr_w_out[2*ROW_SEAM+1] = 1'b0;
+      if (k < LAST_ROW) begin : g_above
+        localparam int OWNER = vertex_index(lr, LAST_COLUMN, k + 1);
+
+        assign east_e1_above = (fresh[OWNER] && full[edge_index(lr, slot_e1(LAST_COLUMN, k))]) || peel_hit[OWNER][RANK_OWN_E1];
+      end else begin : g_no_above
+        assign east_e1_above = 1'b0;
       end
+
+      assign east_e1_next[ROW_SEAM]  = column_odd[LAST_COLUMN] ? east_e1_above : east_e1_below;
+      assign west_e1_next[ROW_SEAM]  = peel_hit[WEST][RANK_WEST_E1];
+      assign nbr_e_out[2*ROW_SEAM+1] = east_e1[ROW_SEAM];
+      assign nbr_w_out[2*ROW_SEAM+1] = west_e1[ROW_SEAM];
     end
   end
 

@@ -54,6 +54,7 @@ module ufd_vertex_array
   localparam int BASE_T  = 52;
 
   localparam int LAST_ROUND  = TILE_ROUNDS - 1;
+  localparam int LAST_ROW    = 6;
   localparam int EDGE_GROUPS = (TILE_EDGES + 15) / 16;
   localparam int MARK_GROUPS = (TILE_CHECKS + 15) / 16;
 
@@ -93,6 +94,15 @@ module ufd_vertex_array
     end
     return result;
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // Column parity
+  // ---------------------------------------------------------------------------
+  // Global column 3c + cc is odd when c + cc is, so local columns 0 and 2
+  // take the parity of c and column 1 the other one.
+  logic [2:0] column_odd;
+
+  assign column_odd = {tile_id[0], !tile_id[0], tile_id[0]};
 
   // ---------------------------------------------------------------------------
   // Defects
@@ -154,16 +164,19 @@ module ufd_vertex_array
     logic [1:0] advance;
     logic       present;
     logic       boundary;
+    logic       own_grows;
     logic       far_grows;
     logic       reached;
 
-    // Far end of the edge
+    // Ends of the edge
     if (KIND == SLOT_W0 || KIND == SLOT_W1) begin : g_west
       assign present   = tile_id[1:0] == 2'd0;
       assign boundary  = 1'b1;
+      assign own_grows = grow_flag[V];
       assign far_grows = 1'b0;
     end else if (KIND == SLOT_T) begin : g_time
-      assign present = 1'b1;
+      assign present   = 1'b1;
+      assign own_grows = grow_flag[V];
       if (LR < LAST_ROUND) begin : g_inner
         assign boundary  = 1'b0;
         assign far_grows = grow_flag[V+21];
@@ -171,16 +184,27 @@ module ufd_vertex_array
         assign boundary  = tile_id[2];
         assign far_grows = !tile_id[2] && nbr_x_in[7*CC+K];
       end
-    end else begin : g_space
-      localparam int STEP = (KIND == SLOT_E0) ? 7 : 8;
-      localparam int SEAM_ROW = (KIND == SLOT_E0) ? K : K + 1;
-      assign present = 1'b1;
+    end else if (KIND == SLOT_E0) begin : g_straight
+      assign present   = 1'b1;
+      assign own_grows = grow_flag[V];
       if (CC < 2) begin : g_inner
         assign boundary  = 1'b0;
-        assign far_grows = grow_flag[V+STEP];
+        assign far_grows = grow_flag[V+7];
       end else begin : g_seam
         assign boundary  = tile_id[1:0] == 2'd3;
-        assign far_grows = (tile_id[1:0] != 2'd3) && nbr_e_in[2*(7*LR+SEAM_ROW)];
+        assign far_grows = (tile_id[1:0] != 2'd3) && nbr_e_in[2*(7*LR+K)];
+      end
+    end else begin : g_diagonal
+      // E1 slot K joins row K to row K+1 of the next column when the column
+      // is even, and row K+1 to row K when it is odd.
+      assign present   = 1'b1;
+      assign own_grows = column_odd[CC] ? grow_flag[V+1] : grow_flag[V];
+      if (CC < 2) begin : g_inner
+        assign boundary  = 1'b0;
+        assign far_grows = column_odd[CC] ? grow_flag[V+7] : grow_flag[V+8];
+      end else begin : g_seam
+        assign boundary  = tile_id[1:0] == 2'd3;
+        assign far_grows = (tile_id[1:0] != 2'd3) && (column_odd[CC] ? nbr_e_in[2*(7*LR+K)] : nbr_e_in[2*(7*LR+K+1)]);
       end
     end
 
@@ -196,7 +220,7 @@ module ufd_vertex_array
     // Growth
     // The counter is kept as the half-edge steps still missing, the weight
     // less the growth, so that full is a zero test and saturation a borrow.
-    assign advance = 2'(grow_flag[V]) + 2'(far_grows);
+    assign advance = 2'(own_grows) + 2'(far_grows);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -234,7 +258,13 @@ module ufd_vertex_array
                                : (KIND == SLOT_E0) ? (FAR_SEAM ? 21 * LR + K : V + 7)
                                :                     (FAR_SEAM ? 21 * LR + K + 1 : V + 8);
 
-      assign end_table[e] = {2'(FAR_TILE), 6'(V), 6'(FAR_LOCAL)};
+      // In an odd column the owner of an E1 slot is one row higher and its
+      // far end one row lower than in an even column.
+      if (KIND == SLOT_E1) begin : g_diagonal_ends
+        assign end_table[e] = column_odd[CC] ? {2'(FAR_TILE), 6'(V + 1), 6'(FAR_LOCAL - 1)} : {2'(FAR_TILE), 6'(V), 6'(FAR_LOCAL)};
+      end else begin : g_fixed_ends
+        assign end_table[e] = {2'(FAR_TILE), 6'(V), 6'(FAR_LOCAL)};
+      end
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -289,16 +319,18 @@ module ufd_vertex_array
     localparam int LR = v / 21;
     localparam int CC = (v % 21) / 7;
     localparam int K  = v % 7;
-    localparam int E0 = ROUND_EDGES * LR + 7 * CC + K;
-    localparam int E1 = ROUND_EDGES * LR + BASE_E1 + 6 * CC + K;
-    localparam int W0 = ROUND_EDGES * LR + BASE_W0 + K;
-    localparam int W1 = ROUND_EDGES * LR + BASE_W1 + K;
-    localparam int T  = ROUND_EDGES * LR + BASE_T + 7 * CC + K;
+    localparam int E0     = ROUND_EDGES * LR + 7 * CC + K;
+    localparam int E1     = ROUND_EDGES * LR + BASE_E1 + 6 * CC + K;
+    localparam int E1_ODD = E1 - 1;
+    localparam int W0     = ROUND_EDGES * LR + BASE_W0 + K;
+    localparam int W1     = ROUND_EDGES * LR + BASE_W1 + K;
+    localparam int T      = ROUND_EDGES * LR + BASE_T + 7 * CC + K;
 
     logic west_reached;
+    logic diagonal_reached;
     logic space_reached;
 
-    if (CC == 0 && K < 6) begin : g_west2
+    if (CC == 0 && K < LAST_ROW) begin : g_west2
       assign west_reached = newly_boundary[W0] || newly_boundary[W1];
     end else if (CC == 0) begin : g_west1
       assign west_reached = newly_boundary[W0];
@@ -306,11 +338,16 @@ module ufd_vertex_array
       assign west_reached = 1'b0;
     end
 
-    if (K < 6) begin : g_space2
-      assign space_reached = newly_boundary[E0] || newly_boundary[E1];
-    end else begin : g_space1
-      assign space_reached = newly_boundary[E0];
+    // Own E1: slot K in an even column, slot K-1 in an odd one
+    if (K == 0) begin : g_diagonal_even
+      assign diagonal_reached = !column_odd[CC] && newly_boundary[E1];
+    end else if (K == LAST_ROW) begin : g_diagonal_odd
+      assign diagonal_reached = column_odd[CC] && newly_boundary[E1_ODD];
+    end else begin : g_diagonal_both
+      assign diagonal_reached = column_odd[CC] ? newly_boundary[E1_ODD] : newly_boundary[E1];
     end
+
+    assign space_reached = newly_boundary[E0] || diagonal_reached;
 
     assign mark_reached[v] = west_reached || space_reached || newly_boundary[T];
 
