@@ -381,10 +381,12 @@ sections above leave open.
 
 The tile's RTL holds concurrent assertions on the rules of section 5.7. The project's
 simulator evaluates them in the twelve runs of the top's bench (``make
-bench-occupancy``) and in each bad-input recipe (``make assertion-cases``). The
-sign-off's bench is built in Verilator, and there they are never evaluated once the
-testbench has turned them off at time 0 (design review, row RL-10). Synthesis ignores them, and the tile's and the top's synthesized netlists
-are the same with and without them. A failed assertion fails the run with an error that
+bench-occupancy``) and in each bad-input recipe (``make assertion-cases``), and the
+sign-off's bench, built in Verilator, evaluates them in its runs as well. Inside a
+generate loop a property compares registered copies of past values, not ``$past``,
+``$stable`` or ``|=>``, because Verilator takes those from another iteration of the loop
+(design review, row RL-13). Synthesis ignores the assertions and their copies, and the
+tile's and the top's synthesized netlists are the same with and without them. A failed assertion fails the run with an error that
 begins with ``unexpected message`` or ``lost root``. Each assertion is held off while the
 tile's reset register is low or unknown. That register, like every register of the tile,
 holds its power-up state from the first edge of the tile clock until the clock has run
