@@ -22,13 +22,17 @@ set trunk_layers      M6-M7
 set tree_max_skew     40
 set tree_sink_slew    45
 
-# Margins in ps. Hold repair aims at 5 ps at FF plus two losses measured on the top
-# with clock layers held at global route, each from worst to worst: 5.1 ps from the
-# global routes to the sign-off's extraction (10.0 to 4.9 ps), and 4.8 ps from the
-# sign-off to flat timing (4.9 to 0.1 ps), where the syndrome inputs' reference
-# register lies in a tile and clocks earlier. Setup loses some to the detailed routes.
+# Margins in ps. Hold repair aims at 5 ps at FF plus the losses measured on the top
+# with clock layers held at global route, each from worst to worst. Every endpoint
+# loses up to 5.1 ps from the global routes to the sign-off's extraction (10.0 to
+# 4.9 ps), so the margin is 11. The inputs whose budgets count from clk's mean arrival
+# lose up to 6.8 ps more in flat timing, where that reference register lies in a tile
+# and clocks earlier (syn_data[32]: 6.9 ps with the tile views, 0.1 ps flat), so they
+# are repaired against a minimum input delay 7 ps below the budget's. Setup loses some
+# to the detailed routes.
 set setup_margin      15
-set hold_margin       15
+set hold_margin       11
+set port_hold_extra   7
 
 # ---------------------------------------------------------------------------
 # Reading
@@ -64,6 +68,12 @@ proc read_built_constraints {} {
   if {[llength $faults]} {
     error "constraints: [llength $faults] warnings, the first: [lindex $faults 0]"
   }
+  if {![info exists ::clk_reference]} {
+    error "constraints: the port budgets left no clk reference"
+  }
+  set ports [concat [get_ports {syn_valid syn_data* cor_ready}] $::clk_scan_inputs]
+  set_input_delay {*}$::clk_reference -min [expr {-$::port_hold_extra}] $ports
+  puts "constraints: [llength $ports] clk inputs repaired for $::port_hold_extra ps more hold"
   set_built_rc
   set_propagated_clock [all_clocks]
 }
