@@ -189,11 +189,11 @@ def case_ring_growth():
 def case_seam_clusters():
     weights = uniform_weights(15)
 
-    # seam pair and odd cluster
+    # seam pair, and an odd cluster whose way towards it ends at the seam pair
     set_weight(weights, "E0", 0, 2, 3, 2)
-    set_weight(weights, "W0", 0, 0, 1, 6)
-    set_weight(weights, "E1", 0, 0, 1, 4)
-    set_weight(weights, "E1", 0, 1, 2, 4)
+    set_weight(weights, "W0", 0, 0, 2, 6)
+    set_weight(weights, "E1", 0, 0, 2, 4)
+    set_weight(weights, "E0", 0, 1, 3, 4)
 
     # three-tile chain
     set_weight(weights, "E0", 1, 2, 3, 2)
@@ -206,21 +206,23 @@ def case_seam_clusters():
                 "Seam pair over tiles 0 and 1 beside a slower odd cluster, "
                 "then a three-tile chain over tiles 0, 1 and 5.",
                 weights, 15)
-    case.window([(0, 2, 3), (0, 3, 3), (0, 0, 1)])
+    case.window([(0, 2, 3), (0, 3, 3), (0, 0, 2)])
     case.window([(1, 2, 3), (1, 3, 3), (2, 3, 3)])
     return case
 
 
 def case_double_join():
+    # (1, 3, 3) and (1, 3, 4) are joined at load through (1, 4, 3), so the
+    # seam edges E0 and E1 of (1, 2, 3) both end in that one cluster.
     weights = uniform_weights(15)
-    set_weight(weights, "E1", 1, 3, 3, 0)
-    set_weight(weights, "E0", 1, 3, 4, 0)
+    set_weight(weights, "E0", 1, 3, 3, 0)
+    set_weight(weights, "E1", 1, 3, 4, 0)
     set_weight(weights, "E0", 1, 2, 3, 4)
     set_weight(weights, "E1", 1, 2, 3, 4)
     case = Case("dr3_double_join",
                 "Two seam edges join the same two clusters in one step.",
                 weights, 15)
-    case.window([(1, 2, 3), (1, 4, 4)])
+    case.window([(1, 2, 3), (1, 4, 3)])
     return case
 
 
@@ -283,8 +285,8 @@ def case_zero_weight():
     return case
 
 
-MANY_UNION_SINGLES = [(1, 6, 3), (1, 6, 5), (3, 4, 3), (0, 3, 3),
-                      (1, 2, 3), (1, 2, 1), (1, 4, 4)]
+MANY_UNION_SINGLES = [(1, 6, 3), (1, 6, 4), (3, 4, 3), (0, 3, 3),
+                      (1, 2, 3), (1, 2, 2), (1, 4, 4)]
 
 
 def case_many_unions():
@@ -344,6 +346,18 @@ def case_boundary_without_link():
                 "its neighbour Q keeps growing over edge P-Q of weight 8.",
                 weights, 15)
     case.window([(0, 0, 3), (0, 1, 3)])
+    return case
+
+
+def case_lone_data_error():
+    # An X error on data qubit 29 (data column 2, row 3) from round 1 on: the
+    # syndrome is 0 in round 0 and checks 9 and 15 in rounds 1 to 3, exactly
+    # the two Z checks that hold the qubit.
+    case = Case("lone_data_error",
+                "X error on data qubit 29 from round 1 on at reset weights: its "
+                "two Z checks, (1, 2) and (2, 1), join over the qubit's edge.",
+                uniform_weights(2), 2)
+    case.window([(1, 1, 2), (1, 2, 1)])
     return case
 
 
@@ -458,13 +472,18 @@ def case_edge_pairs():
 
 def boundary_weights(swap):
     # Column 0 takes W0 or W1 by row parity, column 11 E0 or E1, and columns
-    # 1 to 10 of round 3 their T edge to the upper time boundary.
+    # 1 to 10 of round 3 their T edge to the upper time boundary. Row 6 has no
+    # W1 and row 0 of the odd column 11 no E1, so those rows keep W0 and E0 in
+    # both cases, and every slot is taken in one of them.
     weights = uniform_weights(15)
+    east = model.COLUMNS - 1
     for r in range(model.ROUNDS):
         for k in range(model.ROWS):
-            second = (k % 2 == 1) != swap and k < model.ROWS - 1
-            set_weight(weights, "W1" if second else "W0", r, 0, k, 2)
-            set_weight(weights, "E1" if second else "E0", r, model.COLUMNS - 1, k, 2)
+            second = (k % 2 == 1) != swap
+            west_second = second and k < model.ROWS - 1
+            east_second = second and model.has_diagonal(east, k)
+            set_weight(weights, "W1" if west_second else "W0", r, 0, k, 2)
+            set_weight(weights, "E1" if east_second else "E0", r, east, k, 2)
     for b in range(1, model.COLUMNS - 1):
         for k in range(model.ROWS):
             set_weight(weights, "T", model.ROUNDS - 1, b, k, 2)
@@ -556,22 +575,25 @@ def case_neutral_roots():
 
 
 def case_cycle_roots():
-    # In each square A, B, C, D, with A lowest and C one column east and one
-    # row up from A, the root is C, which took an extra vertex E at load. The
-    # defects A and D close the square at step 2, and the path that peeling
-    # corrects depends on the lowest vertex A, which the adds carry to C.
+    # Each square has A in local column 0, B east of A over E0, C east of A
+    # over E1 and D east of B and C. B took an extra vertex E, the far end of
+    # its own E1, at load, so the root of the square is B or E and never the
+    # lowest vertex A. The defects A and D close the square at step 2. From A
+    # in level 0, D joins through C by rank; from B it would join through B.
+    # So the corrected path depends on the lowest vertex A, which the adds
+    # carry to the root.
     weights = uniform_weights(15)
     defects = []
     for r in range(model.ROUNDS):
         for c in range(4):
             b = 3 * c + 1
             for k in (1, 3, 5):
-                set_weight(weights, "E0", r, b - 1, k, 0)
-                set_weight(weights, "E0", r, b - 1, k - 1, 1)
-                set_weight(weights, "E1", r, b - 1, k - 1, 1)
-                set_weight(weights, "E1", r, b, k - 1, 1)
+                set_weight(weights, "E0", r, b - 1, k, 1)
+                set_weight(weights, "E1", r, b - 1, k, 1)
                 set_weight(weights, "E0", r, b, k, 1)
-                defects += [(r, b - 1, k - 1), (r, b + 1, k)]
+                set_weight(weights, "E1", r, b, model.diagonal_row(b - 1, k), 1)
+                set_weight(weights, "E1", r, b, k, 0)
+                defects += [(r, b - 1, k), (r, b + 1, k)]
     case = Case("cycle_roots",
                 "Squares of full edges whose root is not the lowest vertex, in "
                 "every tile: the corrected path follows the lowest vertex.",
@@ -597,13 +619,13 @@ def case_dr3_chain():
     set_weight(weights, "E0", 1, 2, 3, 0)
     set_weight(weights, "T", 1, 3, 3, 0)
     set_weight(weights, "E0", 1, 3, 4, 0)
+    set_weight(weights, "E1", 1, 3, 4, 0)
     set_weight(weights, "E0", 1, 4, 4, 0)
-    set_weight(weights, "T", 0, 5, 4, 0)
     set_weight(weights, "E0", 3, 3, 3, 0)
 
-    # edges that fill in step 2
+    # edges that fill in step 2: A to B in tiles 0 and 1, C to A in tile 5
     set_weight(weights, "E1", 1, 2, 3, 1)
-    set_weight(weights, "E1", 1, 3, 3, 1)
+    set_weight(weights, "E0", 1, 3, 3, 1)
     set_weight(weights, "T", 2, 3, 3, 1)
 
     # the cluster of 9 reaches the upper time boundary at step 3
@@ -697,7 +719,7 @@ def case_seven_finds():
         for r, columns in ((0, (0, 1, 3)), (1, (1, 3, 4))):
             for b in columns:
                 set_weight(weights, "E0", r, b, k, 0)
-                if k < model.ROWS - 1:
+                if model.has_diagonal(b, k):
                     set_weight(weights, "E1", r, b, k, 0)
         set_weight(weights, "T", 0, 2, k, 3)
         set_weight(weights, "T", 0, 3, k, 3)
@@ -759,14 +781,17 @@ def case_walk_race():
 # ---------------------------------------------------------------------------
 # Queued requests
 # ---------------------------------------------------------------------------
-# C spans the seven tiles beside tile 0: row 3 of round 1 from column 3 to 9,
-# and one check of row 3 in round 2 for each north tile.
-HUB_C_EDGES = ([("E0", 1, b, 3) for b in range(3, 9)]
-               + [("T", 1, 3, 3), ("T", 1, 6, 3), ("T", 1, 9, 3), ("E0", 2, 2, 3)])
+# C spans the seven tiles beside tile 0: row 3 of round 1 from column 3 to
+# 10, and checks of row 3 in round 2 in every north tile. Only the E1 edges of
+# even columns lead from row 3 to row 4, so C holds an even column in every
+# tile but tile 0.
+HUB_C_EDGES = ([("E0", 1, b, 3) for b in range(3, 10)]
+               + [("T", 1, 3, 3), ("T", 1, 4, 3), ("T", 1, 6, 3), ("T", 1, 10, 3),
+                  ("E0", 2, 2, 3)])
 
 # One edge from C to Y in each of the seven tiles, owned there
-HUB_LINKS = [("E1", 1, 3, 3), ("E1", 1, 6, 3), ("E1", 1, 9, 3), ("E1", 2, 2, 3),
-             ("E1", 2, 3, 3), ("E1", 2, 6, 3), ("E1", 2, 9, 3)]
+HUB_LINKS = [("E1", 1, 4, 3), ("E1", 1, 6, 3), ("E1", 1, 10, 3), ("E1", 2, 2, 3),
+             ("E1", 2, 4, 3), ("E1", 2, 6, 3), ("E1", 2, 10, 3)]
 
 # Rows whose pair in tile 0 has a third check, one pointer hop further
 HUB_LONG_ROWS = (0, 1, 2)
@@ -786,7 +811,7 @@ def case_queued_requests():
     for b in range(2):
         for k in range(model.ROWS):
             set_weight(weights, "E0", 1, b, k, 0)
-            if k < model.ROWS - 1:
+            if model.has_diagonal(b, k):
                 set_weight(weights, "E1", 1, b, k, 0)
 
     # C, even, joined at load and to A at step 2
@@ -794,10 +819,13 @@ def case_queued_requests():
         set_weight(weights, slot, r, b, k, 0)
     set_weight(weights, "E0", 1, 2, 3, 1)
 
-    # Y: row 4 of rounds 1 to 3, larger than A and C together, even
+    # Y: row 4 of rounds 1 to 3 and of columns 10 and 11 in round 0, larger
+    # than A and C together, even
     for b in range(3, model.COLUMNS - 1):
         set_weight(weights, "E0", 1, b, 4, 0)
     set_weight(weights, "T", 1, model.COLUMNS - 1, 4, 0)
+    set_weight(weights, "T", 0, model.COLUMNS - 2, 4, 0)
+    set_weight(weights, "T", 0, model.COLUMNS - 1, 4, 0)
     for r in (2, 3):
         for b in range(model.COLUMNS - 1):
             set_weight(weights, "E0", r, b, 4, 0)
@@ -875,6 +903,7 @@ def all_cases():
         case_dense(),
         case_carry(),
         case_boundary_without_link(),
+        case_lone_data_error(),
         case_edge_pairs(),
         case_boundary_slots(False),
         case_boundary_slots(True),
