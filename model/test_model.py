@@ -52,6 +52,38 @@ class Numbering(unittest.TestCase):
                             if edge.round == r and edge.qubit is not None)
             self.assertEqual(qubits, list(range(169)))
 
+    def test_plaquettes(self):
+        # The data qubits of the edges at check (b, k) are those of its
+        # plaquette in the rotated code: rows 2k and 2k+1 of data columns b
+        # and b+1 in even columns, rows 2k-1 and 2k in odd ones, rows outside
+        # 0 to 12 dropped. Data column 0 lies on W edges and data column 12 on
+        # the east boundary.
+        for r in range(model.ROUNDS):
+            held = {}
+            for edge in model.EDGES:
+                if edge.round != r or edge.qubit is None:
+                    continue
+                for end in (edge.owner, edge.other):
+                    if end != model.BOUNDARY:
+                        held.setdefault(end, []).append(edge)
+            for b in range(model.COLUMNS):
+                for k in range(model.ROWS):
+                    vertex = model.vertex_index(r, b, k)
+                    rows = (2 * k - 1, 2 * k) if b % 2 else (2 * k, 2 * k + 1)
+                    plaquette = sorted(13 * column + row for column in (b, b + 1)
+                                       for row in rows if 0 <= row <= 12)
+                    edges = held[vertex]
+                    self.assertEqual(sorted(edge.qubit for edge in edges),
+                                     plaquette, (r, b, k))
+                    for edge in edges:
+                        column = edge.qubit // 13
+                        if column in (0, 12):
+                            self.assertEqual(edge.other, model.BOUNDARY, (r, b, k))
+                            self.assertIn(edge.slot,
+                                          ("W0", "W1") if column == 0 else ("E0", "E1"))
+                        else:
+                            self.assertNotEqual(edge.other, model.BOUNDARY, (r, b, k))
+
     def test_sizes(self):
         self.assertEqual((model.ROUNDS, model.TILE_ROUNDS), (4, 2))
         self.assertEqual((model.TILE_EDGES, model.WEIGHT_WORDS), (146, 19))
@@ -63,8 +95,19 @@ class Numbering(unittest.TestCase):
         self.assertEqual(model.global_id(1, 11, 6), 3 * 64 + 41)
         self.assertEqual(model.local_edge("T", 3, 11, 6), 73 + 52 + 14 + 6)
         self.assertEqual(model.local_edge("W1", 1, 0, 5), 73 + 51)
-        self.assertEqual(model.data_qubit("E1", 11, 5), 13 * 12 + 11)
+        self.assertEqual(model.data_qubit("E1", 10, 5), 13 * 11 + 11)
+        self.assertEqual(model.data_qubit("E1", 11, 5), 13 * 12 + 9)
+        self.assertEqual(model.data_qubit("E1", 11, 6), 13 * 12 + 11)
+        self.assertEqual(model.data_qubit("E1", 1, 2), 29)
         self.assertEqual(model.data_qubit("W0", 0, 6), 12)
+        self.assertEqual(model.local_edge("E1", 1, 5, 6), 73 + 21 + 12 + 5)
+        self.assertEqual(model.local_edge("E1", 0, 4, 0), 21 + 6)
+        self.assertEqual(model.EDGES[model.edge_number("E1", 0, 1, 2)].other,
+                         model.vertex_index(0, 2, 1))
+        self.assertEqual(model.EDGES[model.edge_number("E1", 0, 2, 2)].other,
+                         model.vertex_index(0, 3, 3))
+        self.assertNotIn((model.vertex_index(0, 1, 0), "E1"), model.OWN_EDGE)
+        self.assertNotIn((model.vertex_index(0, 2, 6), "E1"), model.OWN_EDGE)
 
     def test_rank_order(self):
         ranks = model.RANKS[model.vertex_index(2, 0, 3)]
@@ -78,8 +121,23 @@ class Numbering(unittest.TestCase):
                   model.vertex_position(model.EDGES[p].owner)) for p in ranks]
         self.assertEqual(slots, [("E1", (3, 10, 5)), ("E0", (3, 10, 6)),
                                  ("T", (2, 11, 6)), ("T", (3, 11, 6)),
-                                 ("E0", (3, 11, 6))])
+                                 ("E0", (3, 11, 6)), ("E1", (3, 11, 6))])
         self.assertEqual(model.EDGES[ranks[3]].other, model.BOUNDARY)
+        self.assertEqual(model.EDGES[ranks[5]].other, model.BOUNDARY)
+
+        # rank 2 of an even column is the E1 of the odd column west of it,
+        # which comes down from the row above
+        ranks = model.RANKS[model.vertex_index(1, 2, 3)]
+        slots = [(model.EDGES[p].slot,
+                  model.vertex_position(model.EDGES[p].owner)) for p in ranks]
+        self.assertEqual(slots, [("E1", (1, 1, 4)), ("E0", (1, 1, 3)),
+                                 ("T", (0, 2, 3)), ("T", (1, 2, 3)),
+                                 ("E0", (1, 2, 3)), ("E1", (1, 2, 3))])
+        ranks = model.RANKS[model.vertex_index(0, 2, 6)]
+        slots = [(model.EDGES[p].slot,
+                  model.vertex_position(model.EDGES[p].owner)) for p in ranks]
+        self.assertEqual(slots, [("E0", (0, 1, 6)), ("T", (0, 2, 6)),
+                                 ("E0", (0, 2, 6))])
 
     def test_words(self):
         self.assertEqual(model.correction_word(3, 3, 168), 0x40C003A8)
@@ -114,18 +172,29 @@ class Directed(unittest.TestCase):
 
     def test_ring_growth(self):
         # rings join at steps 3 and 5, the west boundary at step 7
+        # the path goes W0 of (0, 0, 3), E1 to (0, 1, 4), E1 to (0, 2, 3)
         self.check(gen_cases.case_ring_growth(),
-                   [([(0, 2), (0, 16), (0, 31)], [], 7)])
+                   [([(0, 6), (0, 20), (0, 33)], [], 7)])
 
     def test_seam_clusters(self):
-        # pair full at step 2, odd cluster neutral at step 7; chain to W0
+        # pair full at step 2, odd cluster takes (0, 1, 3) at step 5 and is
+        # neutral at step 7; chain to W0
         self.check(gen_cases.case_seam_clusters(),
-                   [([(0, 2), (0, 45)], [], 7),
+                   [([(0, 4), (0, 45)], [], 7),
                     ([(1, 6), (1, 19), (1, 32)], [], 7)])
+        filled = filled_by_step(gen_cases.case_seam_clusters())
+        self.assertEqual(filled, [{("E0", 0, 2, 3)}, set(), set(),
+                                  {("E1", 0, 0, 2)}, set(), {("W0", 0, 0, 2)}])
+        self.assertEqual(model.EDGES[model.edge_number("E0", 0, 1, 3)].other,
+                         model.vertex_index(0, 2, 3))
 
     def test_double_join(self):
+        # (1, 3, 4) joins level 1 over E1 of (1, 2, 3), and (1, 4, 3) peels
+        # through it
         self.check(gen_cases.case_double_join(),
-                   [([(1, 45), (1, 59)], [], 3)])
+                   [([(1, 46), (1, 59)], [], 3)])
+        filled = filled_by_step(gen_cases.case_double_join())
+        self.assertEqual(filled, [set(), {("E0", 1, 2, 3), ("E1", 1, 2, 3)}])
 
     def test_boundary_and_union(self):
         self.check(gen_cases.case_boundary_and_union(),
@@ -141,8 +210,14 @@ class Directed(unittest.TestCase):
                    [([(1, 84), (2, 6)], [], 1)])
 
     def test_many_unions(self):
-        expected = [(1, q) for q in (42, 45, 57, 58, 59, 71, 72, 84, 87)]
+        # the forest grows from (1, 2, 2) through (1, 3, 3); T edges of
+        # (0, 3, 3) and (2, 4, 3) peel unreported
+        expected = [(1, q) for q in (44, 46, 60, 85, 86)]
         self.check(gen_cases.case_many_unions(), [(expected, [], 2)])
+        size = load_clusters(gen_cases.case_many_unions())
+        self.assertEqual(size((1, 4, 3)), 7)
+        for position in gen_cases.MANY_UNION_SINGLES:
+            self.assertEqual(size(position), 1)
 
     def test_largest_cluster(self):
         # lone defect goes up in time to the boundary; its carry is four
@@ -152,20 +227,90 @@ class Directed(unittest.TestCase):
         self.assertEqual(carried(results[0]), [7 * 3 + 3])
         self.assertEqual(results[0].steps, 1)
         self.assertEqual(results[1].corrections,
-                         [(0, 0), (0, 14), (0, 29), (0, 44)])
+                         [(0, 4), (0, 18), (0, 31), (0, 44)])
         self.assertEqual(carried(results[1]), [])
         self.assertEqual(results[1].steps, 1)
         self.assertEqual(results[2].steps, 1)
 
     def test_carry(self):
+        # in the next window C joins through (0, 5, 4) by rank
         self.check(gen_cases.case_carry(),
                    [([], [7 * 4 + 3, 7 * 6 + 3], 3),
-                    ([(0, 71), (0, 84)], [], 3)])
+                    ([(0, 72), (0, 85)], [], 3)])
 
     def test_boundary_without_link(self):
         # P neutral at step 3, Q fills P-Q alone at step 7
         self.check(gen_cases.case_boundary_without_link(),
                    [([(0, 19)], [], 7)])
+
+    def test_lone_data_error(self):
+        # checks 9 and 15 from round 1 on: one defect pair in round 1, joined
+        # by E1 of (1, 1, 2) at step 2
+        case = gen_cases.case_lone_data_error()
+        self.assertEqual([checks for _, checks in case.rounds()],
+                         [0] + [(1 << 9) | (1 << 15)] * 3)
+        self.check(case, [([(1, 29)], [], 2)])
+        self.assertEqual(decode(case)[0].words,
+                         [model.correction_word(0, 1, 29),
+                          model.trailer_word(0, 1, 2)])
+
+
+# ---------------------------------------------------------------------------
+# Slot cases
+# ---------------------------------------------------------------------------
+def corrected_slots(case):
+    slots = set()
+    for result in decode(case):
+        for position in model.corrected_edges(result.defects, case.weights):
+            edge = model.EDGES[position]
+            slots.add((edge.slot,) + model.vertex_position(edge.owner))
+    return slots
+
+
+class Slots(unittest.TestCase):
+
+    def test_boundary_slots(self):
+        # every spatial boundary slot and every upper T slot of columns 1 to
+        # 10 is corrected in one of the two cases
+        corrected = (corrected_slots(gen_cases.case_boundary_slots(False))
+                     | corrected_slots(gen_cases.case_boundary_slots(True)))
+        for edge in model.EDGES:
+            if edge.other != model.BOUNDARY:
+                continue
+            r, b, k = model.vertex_position(edge.owner)
+            if edge.slot == "T" and b in (0, model.COLUMNS - 1):
+                continue
+            self.assertIn((edge.slot, r, b, k), corrected)
+
+    def test_spine_children(self):
+        corrected = corrected_slots(gen_cases.case_spine_children())
+        for b in range(model.COLUMNS):
+            for k in range(model.ROWS):
+                self.assertIn(("T", 1, b, k), corrected)
+
+    def test_cycle_roots(self):
+        # A = (b-1, k) is the lowest vertex of its square, B = (b, k) holds
+        # two vertices at load, and the path runs A, C, D with C the far end
+        # of E1 of A
+        case = gen_cases.case_cycle_roots()
+        size = load_clusters(case)
+        corrected = corrected_slots(case)
+        for r in range(model.ROUNDS):
+            for c in range(4):
+                b = 3 * c + 1
+                for k in (1, 3, 5):
+                    a = (r, b - 1, k)
+                    c_row = model.diagonal_row(b - 1, k)
+                    square = [a, (r, b, k), (r, b, c_row), (r, b + 1, k)]
+                    lowest = min(square, key=lambda position: model.global_id(*position))
+                    self.assertEqual(lowest, a)
+                    self.assertEqual(size((r, b, k)), 2)
+                    self.assertEqual([size(a), size((r, b, c_row)), size((r, b + 1, k))],
+                                     [1, 1, 1])
+                    self.assertIn(("E1", r, b - 1, k), corrected)
+                    self.assertIn(("E1", r, b, c_row), corrected)
+                    self.assertNotIn(("E0", r, b - 1, k), corrected)
+                    self.assertNotIn(("E0", r, b, k), corrected)
 
 
 # ---------------------------------------------------------------------------
@@ -242,7 +387,7 @@ class Protocol(unittest.TestCase):
 
     def test_collision_steps(self):
         self.check_fills(gen_cases.case_dr3_chain(),
-                         {2: [("E1", 1, 2, 3), ("E1", 1, 3, 3), ("T", 2, 3, 3)],
+                         {2: [("E1", 1, 2, 3), ("E0", 1, 3, 3), ("T", 2, 3, 3)],
                           3: [("T", 3, 3, 3)]})
         self.check_fills(gen_cases.case_loser_named_twice(),
                          {2: [("E0", 0, 2, 3), ("E0", 0, 3, 3)],
@@ -275,7 +420,7 @@ class Protocol(unittest.TestCase):
             self.assertTrue({("T", 0, 3, 3), ("E0", 0, 2, 3)} <= filled)
 
     def test_boundary_routes(self):
-        self.check(gen_cases.case_dr3_chain(), [([(1, 45), (1, 59)], [24], 3)])
+        self.check(gen_cases.case_dr3_chain(), [([(1, 46), (1, 60)], [24], 3)])
         self.check(gen_cases.case_loser_named_twice(),
                    [([(0, 6), (0, 19), (0, 32), (0, 58)], [], 5)])
         self.check(gen_cases.case_link_chain(), [([(0, 4), (0, 17)], [], 3)])
@@ -319,7 +464,14 @@ class Protocol(unittest.TestCase):
             a, c, y = size((1, 0, 0)), size((1, 3, 3)), size((1, 4, 4))
             self.assertGreater(a, c)
             self.assertGreater(y, a + c)
-            self.assertEqual(size((2, 9, 3)), c)
+            self.assertEqual(size((2, 10, 3)), c)
+            for slot, r, b, k in gen_cases.HUB_LINKS:
+                edge = model.EDGES[model.edge_number(slot, r, b, k)]
+                self.assertEqual(size(model.vertex_position(edge.owner)), c)
+                self.assertEqual(size(model.vertex_position(edge.other)), y)
+            self.assertEqual(sorted(model.EDGES[model.edge_number(*link)].tile
+                                    for link in gen_cases.HUB_LINKS),
+                             list(range(1, model.TILES)))
 
     def test_walk_race_core(self):
         # every window keeps P, Q and R as in loser_named_twice
