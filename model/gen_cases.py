@@ -361,6 +361,42 @@ def case_lone_data_error():
     return case
 
 
+# DECODE_EN set again around the trailer of a window in decode. Both cases
+# run at reset weights with 1 on the T edges of round 3, so that a lone
+# defect of round 3 leaves a carry after 2 steps.
+REENABLE_WINDOW = [(1, 4, 3), (1, 5, 3), (3, 8, 2)]
+REENABLE_CARRY  = (4, 3)
+
+
+def reenable_weights():
+    weights = uniform_weights(2)
+    for b in range(model.COLUMNS):
+        for k in range(model.ROWS):
+            set_weight(weights, "T", model.ROUNDS - 1, b, k, 1)
+    return weights
+
+
+def case_reenable_window():
+    case = Case("reenable_window_in_decode",
+                "Window in decode while DECODE_EN is set again: a defect pair in "
+                "round 1, and a lone defect of round 3 whose carry is dropped.",
+                reenable_weights(), 2)
+    case.window(REENABLE_WINDOW)
+    return case
+
+
+def case_reenable_carry():
+    # Only the carry of B makes (0, 4, 3) a defect of C, beside (0, 5, 3).
+    b, k = REENABLE_CARRY
+    case = Case("reenable_carry",
+                "Windows after DECODE_EN is set again: B's lone defect of round 3 "
+                "leaves a carry that pairs C's round-0 defect with its neighbour.",
+                reenable_weights(), 2)
+    case.window([(3, b, k)])
+    case.window([(0, b, k), (0, b + 1, k)])
+    return case
+
+
 def case_sustained(windows=12):
     rates, weights = calibrated_weights(SUSTAINED_RATE, SEED_SUSTAINED)
     case = Case("sustained_0p5",
@@ -904,6 +940,8 @@ def all_cases():
         case_carry(),
         case_boundary_without_link(),
         case_lone_data_error(),
+        case_reenable_window(),
+        case_reenable_carry(),
         case_edge_pairs(),
         case_boundary_slots(False),
         case_boundary_slots(True),
