@@ -243,6 +243,17 @@ class Directed(unittest.TestCase):
         self.check(gen_cases.case_boundary_without_link(),
                    [([(0, 19)], [], 7)])
 
+    def test_reenable(self):
+        # A leaves a carry that DECODE_EN drops; B's carry alone makes
+        # (0, 4, 3) a defect of C
+        self.check(gen_cases.case_reenable_window(), [([(1, 71)], [7 * 8 + 2], 2)])
+        case = gen_cases.case_reenable_carry()
+        self.check(case, [([], [7 * 4 + 3], 2), ([(0, 71)], [], 2)])
+        rounds = [checks for _, checks in case.rounds()]
+        self.assertEqual(rounds[4] ^ rounds[3], 1 << (7 * 5 + 3))
+        self.assertEqual(decode(case)[1].defects[0],
+                         model.int_to_bits((1 << (7 * 4 + 3)) | (1 << (7 * 5 + 3))))
+
     def test_lone_data_error(self):
         # checks 9 and 15 from round 1 on: one defect pair in round 1, joined
         # by E1 of (1, 1, 2) at step 2
