@@ -15,7 +15,10 @@ integration takes, and row RL-9 from the sign-off of the Release 1.1
 candidate. Rows CG-1 to CG-8 are the hazards of the clock gating of Release 1.2
 (specification, section 8.5), and row RL-10 a fault of the testbench found on the way.
 Rows RL-11 and RL-12 are faults of the layout flows of Release 1.2 that Release 1.3
-removes, and row RL-13 a fault found while RL-10 was traced.
+removes, and row RL-13 a fault found while RL-10 was traced. Rows RL-14 to RL-16 are
+faults of the decoder that Release 1.4 repairs. Rows MG-1 to MG-3 come from a reading of
+the corrected matching graph (RL-14) against the requirements, by a reader who had no
+part in the change, who worked the seams, boundaries and budgets through it.
 An open row names no covering test.
 
 2 Findings
@@ -316,15 +319,13 @@ the reference model.
        0 and on again at a POWER write, and the Verilator build never evaluates them after
        that, so the sign-off's bench, mutant and gate-level runs check none of them. The
        gate-level runs that closed RL-9 therefore did not evaluate them either.
-     - Open. The arming block sampled the APB signals on the rising pclk edge, and
+     - The arming block sampled the APB signals on the rising pclk edge, and
        Verilator, which runs the APB master's nonblocking assignments as blocking ones,
        had dropped PSEL there by the end of a POWER write, so ``$asserton`` was never
-       reached. A fix that takes the write's completion on the falling edge and keeps
-       the ``$assertoff`` on the rising one was proven on a copy with the sign-off's own
-       runs (run record Release 1.3, section 4). It waits for row RL-13, and the
-       testbench is locked (signoff/pending). The project's simulator evaluates every
-       assertion in the twelve bench runs and in each recipe.
-     -
+       reached. The testbench now takes the write's completion on the falling edge and
+       keeps the ``$assertoff`` on the rising one.
+     - The sign-off's bench at both levels with every assertion armed, and ``make
+       assertion-cases ASSERTION_RUNNER=assertion_run_bench`` (run record Release 1.4)
    * - RL-11
      - medium
      - Clock nets that feed clock gates and no register took the signal layers on the
@@ -355,7 +356,64 @@ the reference model.
        instances 1 to 7 only, while the project's simulator fires neither. Inside a
        generate loop, Verilator 5.046 evaluates ``$past``, ``$stable`` and the antecedent
        of ``|=>`` of one iteration against another iteration's signal.
-     - Open. The properties of the ``g_gate_check`` loop (and lost_root of the tile's
-       ``g_vertex`` loop) are to be written without those operators on loop signals,
-       for example on registered copies, before the fixed testbench is taken.
+     - The properties of the ``g_gate_check`` loop and lost_root of the tile's
+       ``g_vertex`` loop compare registered copies of past values, one set for each
+       iteration, in place of those operators.
+     - The sign-off's bench at both levels (twelve runs with no assertion failing) and
+       each assertion's bad-input recipe in both simulators (run record Release 1.4)
+   * - RL-14
+     - high
+     - The matching graph was not the Z-check graph of the rotated distance-13 code:
+       every column took the diagonal E1 from (b, k) to (b+1, k+1), so the checks of
+       rows 0 and 6 of columns 1 to 11 held three data qubits each, and 77 of the 84
+       checks held other qubits than the code's. A lone X error on data qubit 29 from
+       round 1 on (checks 9 and 15) was corrected as qubits 15, 16 and 28 in 4 steps.
+     - In odd global columns E1 of (b, k) ends at (b+1, k-1) and is owned by rows 1 to
+       6. Each tile takes its columns' parity from ``tile_id[0]`` (specification,
+       sections 2.2 to 4.3, interface description, section 3.3).
+     - ``directed/lone_data_error``, the model's check that every check holds its
+       plaquette, and every regenerated case
+   * - RL-15
+     - medium
+     - An APB read whose acknowledge was in the pclk synchronizer when ``rst_n`` fell
+       ended OKAY with PRDATA 0 (ID, POWER and CTRL, for a fall 17 to 27 ns after the
+       setup edge). The clk reset cleared the read response, and the acknowledge,
+       which crosses in another synchronizer bit than the reset flag, reached pclk one
+       edge ahead of the flag.
+     - The reset leaves the read response and its error bit alone until the
+       synchronized request is low, so such a read ends OKAY with the register's value
+       or with PSLVERR, and both are still cleared within the reset.
+     - The reset_clk run: reads of ID, POWER and CTRL with the fall of ``rst_n`` at
+       each of 34 clk cycles after their setup edge
+   * - RL-16
+     - medium
+     - A CTRL write that set DECODE_EN in the cycle in which a trailer entered the
+       output buffer dropped the carry of the window after it. The discard flag took
+       BUSY, which is still high in that cycle, and lasted through the next window.
+     - The flag is not set for the window whose trailer is taken in that cycle, which
+       has already sent its carry words.
+     - The apb_conflicts run: the write acting in each clk cycle from 14 before to 9
+       after the trailer, with the next two windows against the model
+   * - MG-1
+     - medium
+     - On the corrected graph the protocol case dr3_chain_three_tiles keeps one edge
+       between clusters A and B, since E1 of (1,3,3) ends at (1,4,2), so no union is
+       refused and the case no longer reaches the collision that it stands for.
+     - Cluster B is rebuilt as (1,3,4), (1,4,3), (1,4,4) and (1,5,4), so that E1 of
+       (1,2,3) from tile 0 and E0 of (1,3,3) from tile 1 both join A to B (protocol
+       models, section 8.1).
+     - ``protocol/dr3_chain_three_tiles``
+   * - MG-2
+     - low
+     - The neighbour-bus table named the E1 neighbour of a seam vertex as row k-1 or
+       k+1 of the west tile, which lies outside 0 to 6 at rows 0 and 6, where a reader
+       could index a real vertex.
+     - Where no E1 ends at the seam vertex its bit is 0 in every mode (interface
+       description, section 3.3).
+     - The bench's edge_slots and directed runs, which close every inner E1 slot
+   * - MG-3
+     - low
+     - The even-column E1 row of the edge table named an east boundary that no even
+       column reaches, and the bus index i shared its name with the E1 pair index.
+     - The row names no boundary, and the bus index is n.
      -

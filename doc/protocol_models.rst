@@ -520,13 +520,14 @@ Cluster  Size  Checks                               Defect   Weight-0 edges
 =======  ====  ===================================  =======  =============================
 A        3     (1,2,3) tile 0, (1,3,3) tile 1,      (1,2,3)  E0 of (1,2,3), T of (1,3,3)
                (2,3,3) tile 5
-B        4     (1,3,4), (1,4,4), (1,5,4), (0,5,4),  (1,4,4)  E0 of (1,3,4), E0 of (1,4,4),
-               all tile 1                                    T of (0,5,4)
+B        4     (1,3,4), (1,4,3), (1,4,4), (1,5,4),  (1,4,4)  E0 of (1,3,4), E1 of (1,3,4),
+               all tile 1                                    E0 of (1,4,4)
 C        2     (3,3,3), (3,4,3), tile 5             (3,3,3)  E0 of (3,3,3)
 =======  ====  ===================================  =======  =============================
 
-The weight-1 edges are E1 of (1,2,3) to B (owned by tile 0), E1 of (1,3,3) to
-B (owned by tile 1) and T of (2,3,3) to C (owned by tile 5). In step 2 C
+The weight-1 edges are E1 of (1,2,3) to (1,3,4) of B (owned by tile 0), E0 of
+(1,3,3) to (1,4,3) of B (owned by tile 1) and T of (2,3,3) to C (owned by tile
+5). In step 2 C
 loses to A and A loses to B, and one of the two edges between A and B is
 refused or finds one root. Which check of A is its root depends on the order
 of the unions in step 1, and the collision holds in every order. The cluster
@@ -625,8 +626,8 @@ by tile 1, have weight 3 for k = 0 to 6, so the fourteen edges between X and
 Y fill in step 3, seven in each tile. The walks of tile 0 read the pointers of
 Y in tile 1, and those of tile 1 the pointers of X in tile 0. The cluster of
 70 is even and stops, and the window reports 13 corrections and a trailer with
-3 steps. In the monitor build tile 0 sent 33 reads to tile 1 and tile 1 sent
-18 reads to tile 0 over the window.
+3 steps. In the monitor build, on the matching graph before Release 1.4, tile 0
+sent 33 reads to tile 1 and tile 1 sent 18 reads to tile 0 over the window.
 
 8.8 Link on a root while its own tile walks to it
 -------------------------------------------------
