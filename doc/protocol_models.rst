@@ -682,8 +682,9 @@ reports a trailer with 4 steps.
 
 In the occupancy build of the protocol run the request buffer of tile 0
 held two requests, and the crossbar held a request for tile 0 without a
-credit for 12 cycles. No run filled a buffer to its 4 entries (run record
-Request buffer occupancy and proof). The queueing depends on the latency of
+credit for 10 cycles (``make bench-occupancy`` on the RTL of Release 1.4). No
+run filled a buffer to its 4 entries (run record Request buffer occupancy and
+proof). The queueing depends on the latency of
 the engine and the crossbar in the RTL.
 
 A full buffer is covered by a proof instead of a run. Over every input of
