@@ -863,5 +863,6 @@ weight 8 takes about 32 steps. A step with no full edge takes one GROW and its b
 about 16 cycles, and a step with links about 120 cycles. With about 10 defects, five
 linking steps, 300 cycles of peeling and 100 of load and report, a window takes about
 1,500 cycles. The design aims at 1,800 cycles for the slowest window of the sustained run,
-half the budget. The bench's sustained run (test=sustained) measures 134 cycles per
-accepted round, and its slowest window takes 1,141 cycles.
+half the budget. The bench's sustained run (test=sustained) measures 132 cycles per
+accepted round, and its slowest window takes 1,128 cycles (run record Release 1.4,
+section 2).
