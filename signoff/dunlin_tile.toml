@@ -134,9 +134,3 @@ names  = ["msg_in_rsp_data[36]", "msg_in_rsp_data[37]", "msg_in_rsp_data[38]",
           "msg_in_rsp_data[42]", "msg_in_rsp_data[43]", "msg_in_rsp_data[44]"]
 reason = "a response's source and destination fields are spent by the crossbar and its fields end at bit 35, so the tile reads no bit from 36 to 44"
 
-# Seam index k = 0 of each round has no E1 edge, so the second bit of pairs 0 and 7 is
-# never set (Dunlin-UFD interface description, section 3.3).
-[[allow]]
-what   = "unread_input"
-names  = ["nbr_w_in[1]", "nbr_w_in[15]", "nbr_e_in[1]", "nbr_e_in[15]"]
-reason = "seam index k = 0 of each round has no E1 edge, so bit 2*i+1 of pairs 0 and 7 carries nothing"
