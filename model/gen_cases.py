@@ -638,6 +638,39 @@ def case_cycle_roots():
     return case
 
 
+def case_lowest_from_adds():
+    # Seam squares: A = (r, 8, k) in tile 2 with B and C east of it and D east
+    # of both, all four of size 1 at step 2, so the root is D in tile 3 and
+    # the lowest id crosses the seam in A's add. From A the path to D runs
+    # through C, from D it would run through B.
+    weights = uniform_weights(15)
+    defects = []
+    for r, k in ((0, 3), (1, 2)):
+        set_weight(weights, "E0", r, 8, k, 1)
+        set_weight(weights, "E1", r, 8, k, 1)
+        set_weight(weights, "E0", r, 9, k, 1)
+        set_weight(weights, "E1", r, 9, k + 1, 1)
+        defects += [(r, 8, k), (r, 10, k)]
+
+    # Square of tile 0 rooted at local vertex 8, check (0, 1, 1), which takes
+    # vertex 1 at load and wins by size at step 2. Only the add of vertex 1
+    # gives the root a lower id than its own. From vertex 1 the path to
+    # (0, 2, 1) runs through (0, 1, 2), from vertex 8 it would be direct.
+    set_weight(weights, "E0", 0, 0, 1, 0)
+    set_weight(weights, "E1", 0, 0, 1, 1)
+    set_weight(weights, "E0", 0, 1, 1, 1)
+    set_weight(weights, "E1", 0, 1, 2, 1)
+    defects += [(0, 0, 1), (0, 2, 1)]
+
+    case = Case("lowest_from_adds",
+                "Squares whose root holds the lowest id only through an add: "
+                "over the seam of tiles 2 and 3 with the root in tile 3, and "
+                "rooted at local vertex 8 of tile 0.",
+                weights, 15)
+    case.window(defects)
+    return case
+
+
 # ---------------------------------------------------------------------------
 # Protocol model cases
 # ---------------------------------------------------------------------------
@@ -949,6 +982,7 @@ def all_cases():
         case_spine_children(),
         case_neutral_roots(),
         case_cycle_roots(),
+        case_lowest_from_adds(),
         case_random_weights(),
         case_low_weights(),
         case_dr3_chain(),
