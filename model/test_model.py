@@ -278,6 +278,57 @@ def corrected_slots(case):
     return slots
 
 
+def link_roots(case, window=0):
+    # Roots by the link rule: the clusters that meet in one step take the
+    # root of the largest (size, id) key, with the sizes of the step before.
+    result = decode(case)[window]
+    weight = model.weights_by_edge(case.weights)
+    owner = list(range(model.WINDOW_CHECKS))
+    growing = None
+    clusters = model.Clusters(model.flatten_defects(result.defects))
+    counter = [0] * len(model.EDGES)
+    pending = list(range(len(model.EDGES)))
+    while growing is None or any(growing):
+        full = []
+        left = []
+        for position in pending:
+            edge = model.EDGES[position]
+            if growing is not None:
+                step = growing[edge.owner]
+                if edge.other != model.BOUNDARY:
+                    step += growing[edge.other]
+                counter[position] = min(weight[position], counter[position] + step)
+            if counter[position] >= weight[position]:
+                full.append(position)
+            else:
+                left.append(position)
+        pending = left
+
+        size = {}
+        for vertex in range(model.WINDOW_CHECKS):
+            size[owner[vertex]] = size.get(owner[vertex], 0) + 1
+        for position in full:
+            clusters.join(model.EDGES[position])
+        winner = {}
+        for vertex in range(model.WINDOW_CHECKS):
+            key = (size[owner[vertex]], model.GLOBAL_ID[owner[vertex]])
+            group = clusters.find(vertex)
+            if group not in winner or key > winner[group][0]:
+                winner[group] = (key, owner[vertex])
+        owner = [winner[clusters.find(vertex)][1] for vertex in range(model.WINDOW_CHECKS)]
+        growing = [clusters.grows(v) for v in range(model.WINDOW_CHECKS)]
+
+    def root(position):
+        return model.vertex_position(owner[model.vertex_index(*position)])
+
+    def members(position):
+        top = model.vertex_index(*position)
+        return [model.vertex_position(vertex) for vertex in range(model.WINDOW_CHECKS)
+                if owner[vertex] == top]
+
+    return root, members
+
+
 class Slots(unittest.TestCase):
 
     def test_boundary_slots(self):
@@ -322,6 +373,40 @@ class Slots(unittest.TestCase):
                     self.assertIn(("E1", r, b, c_row), corrected)
                     self.assertNotIn(("E0", r, b - 1, k), corrected)
                     self.assertNotIn(("E0", r, b, k), corrected)
+
+    def test_lowest_from_adds(self):
+        # The root by the link rule is not the lowest vertex, and a search
+        # from the root corrects other edges.
+        case = gen_cases.case_lowest_from_adds()
+        root, members = link_roots(case)
+        squares = [((0, 10, 3), (0, 8, 3), [("E1", 0, 8, 3), ("E1", 0, 9, 4)]),
+                   ((1, 10, 2), (1, 8, 2), [("E1", 1, 8, 2), ("E1", 1, 9, 3)]),
+                   ((0, 1, 1), (0, 0, 1), [("E1", 0, 0, 1), ("E1", 0, 1, 2)])]
+        corrected = corrected_slots(case)
+        self.assertEqual(len(corrected), 6)
+        for top, lowest, path in squares:
+            self.assertEqual(root(lowest), top)
+            self.assertEqual(len(members(top)), 4)
+            self.assertEqual(min(members(top), key=lambda position: model.global_id(*position)),
+                             lowest)
+            for slot in path:
+                self.assertIn(slot, corrected)
+        self.assertEqual(model.tile_of(0, 10), 3)
+        self.assertEqual(model.tile_of(0, 8), 2)
+        self.assertEqual(model.global_id(0, 1, 1), 8)
+        self.assertEqual(model.global_id(0, 0, 1), 1)
+
+        # from the root, each square corrects two other edges
+        saved = model.GLOBAL_ID
+        try:
+            model.GLOBAL_ID = list(saved)
+            for top, _, _ in squares:
+                model.GLOBAL_ID[model.vertex_index(*top)] = -1
+            from_roots = corrected_slots(case)
+        finally:
+            model.GLOBAL_ID = saved
+        self.assertEqual(len(from_roots), 6)
+        self.assertFalse(corrected & from_roots)
 
 
 # ---------------------------------------------------------------------------
