@@ -672,6 +672,123 @@ def case_lowest_from_adds():
 
 
 # ---------------------------------------------------------------------------
+# Roots of tile 3
+# ---------------------------------------------------------------------------
+# Each local vertex of tile 3 is the root of a square of the south rounds
+# whose lowest vertex is another one. The root holds the highest id of the
+# square, or takes a lower neighbour at load over an edge of weight 0 and
+# wins by size. Its two defects are chosen so that a search from the root
+# would correct other edges than the search from the lowest vertex.
+TILE3_FIRST = 3 * 64
+
+
+def south_inner_edges():
+    edges = {}
+    for position, edge in enumerate(model.EDGES):
+        if edge.other == model.BOUNDARY or edge.round > 1:
+            continue
+        if model.vertex_position(edge.other)[0] > 1:
+            continue
+        edges[frozenset((edge.owner, edge.other))] = position
+    return edges
+
+
+def square_corrections(weights, defects, search_from=None):
+    rows = [[0] * model.CHECKS for _ in range(model.ROUNDS)]
+    for vertex in defects:
+        r, b, k = model.vertex_position(vertex)
+        rows[r][model.ROWS * b + k] ^= 1
+    saved = model.GLOBAL_ID
+    try:
+        if search_from is not None:
+            model.GLOBAL_ID = list(saved)
+            model.GLOBAL_ID[search_from] = -1
+        return sorted(model.corrected_edges(rows, weights))
+    finally:
+        model.GLOBAL_ID = saved
+
+
+def ring_weights(edges, ring, partner, root, weights=None):
+    if weights is None:
+        weights = uniform_weights(15)
+    for a, b in ring:
+        edge = model.EDGES[edges[frozenset((a, b))]]
+        joined = partner is not None and {a, b} == {root, partner}
+        weights[(edge.tile, edge.local)] = 0 if joined else 1
+    return weights
+
+
+def root_square(root, edges, neighbours):
+    # The first square in vertex order that meets the conditions above.
+    ids = model.GLOBAL_ID
+    for x in sorted(neighbours[root]):
+        for y in sorted(neighbours[x]):
+            for z in sorted(neighbours[y]):
+                if y == root or z in (root, x) or root not in neighbours[z]:
+                    continue
+                square = (root, x, y, z)
+                if min(ids[v] for v in square) == ids[root]:
+                    continue
+                partners = [p for p in (x, z) if ids[p] < ids[root]]
+                if ids[root] == max(ids[v] for v in square):
+                    partners.insert(0, None)
+                ring = [(root, x), (x, y), (y, z), (z, root)]
+                for partner in partners:
+                    for defects in ((root, y), (x, z)):
+                        weights = ring_weights(edges, ring, partner, root)
+                        good = square_corrections(weights, defects)
+                        if len(good) == 2 and good != square_corrections(weights, defects, root):
+                            return square, ring, partner, defects
+    raise SystemExit("no square for root %d" % root)
+
+
+def tile3_squares():
+    edges = south_inner_edges()
+    neighbours = {}
+    for pair in edges:
+        a, b = tuple(pair)
+        neighbours.setdefault(a, set()).add(b)
+        neighbours.setdefault(b, set()).add(a)
+    by_id = {model.GLOBAL_ID[v]: v for v in range(model.WINDOW_CHECKS)}
+    squares = []
+    for local in range(3 * model.ROWS * model.TILE_ROUNDS):
+        squares.append(root_square(by_id[TILE3_FIRST + local], edges, neighbours))
+
+    # vertex-disjoint groups, one window each
+    groups = []
+    for square in squares:
+        for group in groups:
+            if not group[0] & set(square[0]):
+                group[0].update(square[0])
+                group[1].append(square)
+                break
+        else:
+            groups.append((set(square[0]), [square]))
+    return edges, [group[1] for group in groups]
+
+
+def cases_tile3_roots():
+    edges, groups = tile3_squares()
+    cases = []
+    for number, group in enumerate(groups, 1):
+        weights = uniform_weights(15)
+        defects = []
+        for square, ring, partner, pair in group:
+            ring_weights(edges, ring, partner, square[0], weights)
+            defects += [model.vertex_position(v) for v in pair]
+        roots = ", ".join(str(model.GLOBAL_ID[square[0][0]] - TILE3_FIRST)
+                            for square in group)
+        case = Case("tile3_roots_%d" % number,
+                    "Squares rooted at local vertices %s of tile 3, each root "
+                    "holding the lowest id only through an add." % roots,
+                    weights, 15)
+        case.squares = group
+        case.window(defects)
+        cases.append(case)
+    return cases
+
+
+# ---------------------------------------------------------------------------
 # Protocol model cases
 # ---------------------------------------------------------------------------
 # The cases of the protocol models, placed into the four-round window: a
@@ -983,6 +1100,7 @@ def all_cases():
         case_neutral_roots(),
         case_cycle_roots(),
         case_lowest_from_adds(),
+    ] + cases_tile3_roots() + [
         case_random_weights(),
         case_low_weights(),
         case_dr3_chain(),
