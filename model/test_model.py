@@ -408,6 +408,28 @@ class Slots(unittest.TestCase):
         self.assertEqual(len(from_roots), 6)
         self.assertFalse(corrected & from_roots)
 
+    def test_tile3_roots(self):
+        # every local vertex of tile 3 is the root of one square by the link
+        # rule, and a search from it would correct other edges
+        roots = []
+        for case in gen_cases.cases_tile3_roots():
+            root, members = link_roots(case)
+            edges = model.corrected_edges(decode(case)[0].defects, case.weights)
+            self.assertEqual(len(edges), 2 * len(case.squares))
+            for square, _, _, pair in case.squares:
+                top = model.vertex_position(square[0])
+                cluster = sorted(model.vertex_index(*position) for position in members(top))
+                self.assertEqual(cluster, sorted(square))
+                for vertex in square:
+                    self.assertEqual(root(model.vertex_position(vertex)), top)
+                self.assertNotEqual(min(square, key=lambda v: model.GLOBAL_ID[v]), square[0])
+                good = gen_cases.square_corrections(case.weights, pair)
+                self.assertEqual(len(good), 2)
+                self.assertTrue(set(good) <= set(edges))
+                self.assertNotEqual(good, gen_cases.square_corrections(case.weights, pair, square[0]))
+                roots.append(model.GLOBAL_ID[square[0]])
+        self.assertEqual(sorted(roots), list(range(192, 192 + 42)))
+
 
 # ---------------------------------------------------------------------------
 # Protocol model cases
