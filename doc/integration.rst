@@ -144,8 +144,8 @@ on the same workload. runs/peak_power.rst records how the workloads were set up.
 Workload           Activity                         Configurations
 =================  ===============================  =====================================
 Peak workload      ``test=peak_workload`` from      ``signoff/dunlin_tile.toml``, then
-                   ``peak_start_ns`` to             ``signoff/dunlin_ufd.toml`` with the
-                   ``peak_end_ns``, 8 windows       tile's power as ``power.macro_mw``
+                   ``peak_start_ns`` to             ``signoff/dunlin_ufd.toml``, which
+                   ``peak_end_ns``, 8 windows       takes the tile's power from its run
                    decoded back to back with
                    every tile growing in every
                    growth step (4,304.6 ns)
@@ -161,27 +161,29 @@ Array off          ``test=power_cycle`` from        ``signoff/dunlin_ufd_array_o
                    clocks stopped (1,525 ns)
 =================  ===============================  =====================================
 
-The figures are listed below for Release 1.2, whose clocks are gated (Dunlin-UFD
-specification, section 8.5), from the runs of runs/release_1_2.rst, with those of Release
-1.1 in brackets. The static drop of section 2.4 is analysed at 1.25 times the peak.
+The figures are listed below for Release 1.4, from the runs of runs/release_1_4.rst, with
+those of Release 1.2 in brackets. The power with the array off was last measured at
+Release 1.2. The static drop of section 2.4 is analysed at 1.25 times the peak.
 
 =========  =======================  =======================  ===============  =======================
 Rail       Peak workload            Operating point          Array off        1.25 times the peak
 =========  =======================  =======================  ===============  =======================
-VDD        5.73 mW (14.05)          5.41 mW (13.95)          5.37 mW (13.99)  7.17 mW
-VDD_DEC    45.41 mW, 5.68 a tile    7.56 mW, 0.945 a tile    0                56.77 mW
-           (66.39)                  (66.00)
-VSS        51.15 mW (80.44)         12.97 mW (79.94)         5.37 mW (13.99)  63.93 mW
+VDD        5.84 mW (5.73)           5.52 mW (5.41)           5.37 mW          7.30 mW
+VDD_DEC    42.04 mW, 5.255 a tile   7.22 mW, 0.903 a tile    0                52.55 mW
+           (45.41)                  (7.56)
+VSS        47.88 mW (51.15)         12.75 mW (12.97)         5.37 mW          59.85 mW
 =========  =======================  =======================  ===============  =======================
 
-A tile's clock runs only while the tile has work, so a tile draws 0.945 mW at the
-operating point against 5.68 mW at the peak, where it decodes back to back. The figure is
-tile 0's, and the other tiles draw 0.904 to 0.954 mW on their own activity (``make
-tile-powers``). The top's own
-power is mostly the registers that stay on the free clock, so it is nearly the same
-whether the block decodes or has its array off. With the array off VDD_DEC carries no
-current, and the top's figure leaves out the 0.005 mW a tile that the run counted as an
-upper bound.
+A tile's clock runs only while the tile has work, so a tile draws 0.903 mW at the
+operating point against 5.255 mW at the peak, where it decodes back to back. The top's
+runs count every tile with tile 0's figure, which ``make signoff`` takes from the tile's
+run on the same workload and writes into the top's ``[power]`` table. ``make
+tile-powers`` measures the other seven tiles on their own activity on the same layout;
+at Release 1.2 they drew 0.904 to 0.954 mW against tile 0's 0.945 mW, and it was not run
+again since. The top's own power is mostly the registers that stay on the free clock, so
+it is nearly the same whether the block decodes or has its array off. With the array off
+VDD_DEC carries no current, and the top's figure leaves out the 0.005 mW a tile that the
+run counted as an upper bound.
 
 2.4 Static IR drop
 ------------------
@@ -713,8 +715,9 @@ The items below were not checked, or rest on a model narrower than the chip will
 - The drop was analysed static only. Dynamic drop and electromigration were not analysed.
 - Power comes from zero-delay simulated activity, so glitch power is left out.
 - No check compared the top's abstract with its GDS.
-- Hold at FF is met with +13.8 ps in the tile and +9.8 ps in the top, and +9.8 ps in flat
-  timing across the hierarchy, which leaves little room for an ECO.
+- Hold at FF is met with +6.2 ps in the tile and +6.7 ps in the top, and +6.2 ps in flat
+  timing across the hierarchy (Release 1.4), which leaves little room for an ECO, in
+  particular for a metal change at the tile boundary.
 - The top's operating run counts every tile with tile 0's power, which ``make signoff``
   writes into the run's ``[power]`` table from the tile's operating run
   (``scripts/tile_operating_power.py``). ``make tile-powers`` runs the tile's power check
@@ -740,8 +743,9 @@ scan_en tree.
 The groups of each level are listed below. The tile's figures are those of the run
 "Tile spare cells and the metal-only change rehearsal" and the top's those of the run
 "Top spare cells and the metal-only change stage", both built from their own commits.
-The counts, shares and distances are those of Release 1.3, whose top groups hold a fourth
-inverter (run "Release 1.3 of Dunlin-UFD", section 3.3).
+The counts and shares are those of Release 1.4 (``make tile-cell-report`` and ``make
+top-cell-report``), the top's distance is that of its final stage, and the tile's distance
+is that of Release 1.3 (run "Release 1.3 of Dunlin-UFD", section 3.3).
 
 ===============================  =================================  =================================
 Figure                           Tile                               Top
@@ -751,7 +755,7 @@ Grid                             4 x 4 over the core, 21.95 x       12 x 2 over 
                                  21.87 um apart                     22.8 um apart
 Groups                           16                                 24
 Cells                            272                                456
-Share of the other placed cells  1.07% of 25,532                    1.01% of 45,220
+Share of the other placed cells  1.06% of 25,663                    1.06% of 43,169
 Cell area                        30.3 um2                           49.7 um2
 Farthest placed cell from a      14.6 um (limit 30 um)              20.2 um
 group

@@ -793,25 +793,29 @@ middle of the pin edge, is built through its clock gates to a skew of 20 ps.
 
 The insertion from the corner to any flop must stay within 595 ps at SS, and the skew
 across the hierarchy within 100 ps. Flat timing across the hierarchy measures both, and
-its figures are listed below for Release 1.2 (run record Release 1.2 of Dunlin-UFD, section
-2), with those of the run "Second whole sign-off of both levels" in brackets.
+its figures are listed below for Release 1.4 (run record Release 1.4 of Dunlin-UFD, section
+1.1), with those of Release 1.2 in brackets.
 
 ===========================================  ===========================  ===========================
 Figure                                       SS                           FF
 ===========================================  ===========================  ===========================
-Insertion, clk port to any flop              424.3 to 541.6 ps            253.0 to 330.5 ps
-                                             (401.9 to 491.1)             (245.6 to 304.1)
-Skew across the hierarchy                    47.8 ps (26.6)               35.2 ps (19.0)
-Tile, clk pin to its flops (flow's report)   223.7 to 235.0 ps
-                                             (185.8 to 191.2)
+Insertion, clk port to any flop              421.5 to 536.9 ps            254.4 to 331.9 ps
+                                             (424.3 to 541.6)             (253.0 to 330.5)
+Skew across the hierarchy                    43.2 ps (47.8)               35.1 ps (35.2)
+Tile, clk pin to its flops (flow's report)   210.5 to 221.9 ps
+                                             (223.7 to 235.0)
 ===========================================  ===========================  ===========================
 
-Hold is repaired at FF to 15 ps in the tile and 10 ps in the top, and every level keeps at
-least 5 ps at FF in its own sign-off and in flat timing (the run above: +13.6 ps in the
-tile, +11.1 ps in the top, +8.0 ps flat). The margin covers two effects seen
-on the routed layouts: the sign-off reads hold up to 2 ps below the flow's own report, and
-flat timing counts the syndrome port's budget from the mean arrival of all registers, the
-tiles' included, which moves its reference a few ps earlier than in the top alone.
+Hold is repaired at FF only at the endpoints that miss their margin, which is 7 ps in the
+tile and 11 ps in the top. The top's inputs whose budgets count from clk's mean arrival
+(the syndrome inputs, cor_ready and the clk scan inputs) are repaired against a minimum
+input delay 7 ps below their budget's. Each margin is 5 ps plus the losses measured from
+worst to worst on the routed layouts. Every endpoint loses up to 1.4 ps in the tile and
+5.1 ps in the top from the global routes to the sign-off's extraction. Those inputs of
+the top lose up to 6.8 ps more in flat timing, which counts their budget from the mean
+arrival of all registers, the tiles' included, so that their reference register lies in
+a tile and clocks earlier. Every level keeps at least 5 ps at FF in its own sign-off and
+in flat timing (Release 1.4: +6.2 ps in the tile, +6.7 ps in the top, +6.2 ps flat).
 
 11 Power grid
 =============
