@@ -169,9 +169,9 @@ Release 1.2. The static drop of section 2.4 is analysed at 1.25 times the peak.
 Rail       Peak workload            Operating point          Array off        1.25 times the peak
 =========  =======================  =======================  ===============  =======================
 VDD        5.84 mW (5.73)           5.52 mW (5.41)           5.37 mW          7.30 mW
-VDD_DEC    42.04 mW, 5.255 a tile   7.22 mW, 0.903 a tile    0                52.55 mW
+VDD_DEC    42.04 mW, 5.255 a tile   7.22 mW, 0.903 a tile    0                52.50 mW
            (45.41)                  (7.56)
-VSS        47.88 mW (51.15)         12.75 mW (12.97)         5.37 mW          59.85 mW
+VSS        47.88 mW (51.15)         12.75 mW (12.97)         5.37 mW          59.80 mW
 =========  =======================  =======================  ===============  =======================
 
 A tile's clock runs only while the tile has work, so a tile draws 0.903 mW at the
@@ -192,15 +192,15 @@ The limit is 3% of 0.7 V a rail at 1.25 times the peak power, divided as 0.5% in
 tile and 2.5% in the top grid (specification, section 11). The drop of the worst tile
 copy is added to the top's worst drop on the same rail. The figures below come from the
 per-rail IR check (``make checks-ir``) at the peak power of section 2.3, on the routed
-layouts of Release 1.3 (run "Release 1.3 of Dunlin-UFD", section 1.1), with the sums of
-Release 1.2 in brackets.
+layouts of Release 1.4 (run "Release 1.4 of Dunlin-UFD", section 1.1), with the sums of
+Release 1.3 in brackets.
 
 =========  =================  =================  ==========================  =======
 Rail       Tile               Top                Sum                         Limit
 =========  =================  =================  ==========================  =======
-VDD        none               1.49 mV, 0.213%    1.49 mV, 0.213% (0.213%)    3%
-VDD_DEC    0.87 mV, 0.124%    2.48 mV, 0.354%    3.35 mV, 0.478% (0.479%)    3%
-VSS        0.91 mV, 0.130%    3.29 mV, 0.470%    4.20 mV, 0.600% (0.594%)    3%
+VDD        none               1.54 mV, 0.220%    1.54 mV, 0.220% (0.213%)    3%
+VDD_DEC    0.80 mV, 0.114%    2.30 mV, 0.329%    3.10 mV, 0.443% (0.478%)    3%
+VSS        0.84 mV, 0.120%    3.19 mV, 0.456%    4.03 mV, 0.576% (0.600%)    3%
 =========  =================  =================  ==========================  =======
 
 The top grid was fed at the bumps of section 2.2 (24 feed points on VDD and 96 each on
@@ -607,12 +607,13 @@ interpolation in load. The tolerance of 2.0 ps leaves 0.5 ps above the largest g
 0.2% of the longest arrival. ``make top-views-check-cases`` shows the check failing on a
 view whose cor_ready setup arc was made 10 ps late (``tests/cases/check_views_*.awk``).
 
-The views of Release 1.3 were written by ``make top-handoff`` in the clean checkout of the
-run "Release 1.3 of Dunlin-UFD" (commit 36e2eb0), and ``make handoff`` ran the check on
-them there. It compared 536 figures a corner in func, 572 in shift and 440 in array_off,
-and every view passed. The largest differences were 0.020 ps on a setup or hold check
-(apb_penable) and 1.358 ps on a clock-to-output arc (scan_out[20], shift at SS). At Release 1.2 (commit 1f1a53b) they
-were 0.021 ps and 1.469 ps, and at Release 1.1 (commit 1cd3e4c) 0.027 ps and 1.35 ps. The figures of the ports that
+The views of Release 1.4 were written by ``make top-handoff`` in the clean checkout of the
+run "Release 1.4 of Dunlin-UFD", and ``make handoff`` ran the check on them there (commit
+207a6ff). It compared 536 figures a corner in func, 572 in shift and 440 in array_off, and
+every view passed. The largest differences were 0.023 ps on a setup or hold check
+(apb_penable) and 1.493 ps on a clock-to-output arc (scan_out[22], shift at SS). At
+Release 1.3 (commit 36e2eb0) they were 0.020 ps and 1.358 ps, at Release 1.2 (commit
+1f1a53b) 0.021 ps and 1.469 ps, and at Release 1.1 (commit 1cd3e4c) 0.027 ps and 1.35 ps. The figures of the ports that
 earlier releases listed are given below for mode func, in ps, from the views of Release
 1.1.
 
@@ -707,8 +708,8 @@ The items below were not checked, or rest on a model narrower than the chip will
   their Liberty functions are the same.
 - The SPEF of each level is extracted at one RC corner, which serves SS, TT and FF, so the
   spread of wire resistance and capacitance between SS and FF is not in the timing.
-- The views' clock-to-output arcs read up to 1.50 ps (Release 1.0) and 1.35 ps (Release
-  1.1) later than the routed top, for a cause that was not traced (section 7.3).
+- The views' clock-to-output arcs read up to 1.50 ps (Release 1.0) and 1.49 ps (Release
+  1.4) later than the routed top, for a cause that was not traced (section 7.3).
 - The views carry the resets as clocked inputs, not their set_max_delay bound (section 7.2).
 - The abstract of the top was compared with the DEF of the run "Tile and top on the 52%
   tile outline" only (section 7.3).

@@ -840,20 +840,20 @@ The top's straps were sized by a grid-only analysis before the first placement, 
 15 mW on each tile and 10 mW in the spine. The spine's M5 and M6 straps stop 2.16 um short
 of every tile, since a strap that ends at a tile's pin edge blocks the pins beneath it.
 On the 401.9 um die the bumps stand in 8 columns: 8 VDD bumps over the spine and 16 each of
-VDD_DEC and VSS over the tiles. The static drop on the layouts of Release 1.1 is listed
+VDD_DEC and VSS over the tiles. The static drop on the layouts of Release 1.4 is listed
 below at the power of the peak workload's own interval from the sign-off, and at 1.25
-times that power from the project's own analysis (runs/release_1_1.rst).
+times that power from the project's own analysis (runs/release_1_4.rst).
 
 ===========  ====================  =================================  ===========
 Rail         Sign-off, at the      1.25 times the peak, tile and      Limit at
              load (limit 2.0%)     top added                          1.25 times
 ===========  ====================  =================================  ===========
-VDD          0.674%                0.504%                             3%
-VDD_DEC      0.690%                0.697% (0.179% in the tile)        3%
-VSS          0.951%                1.057% (0.189% in the tile)        3%
+VDD          0.393%                0.220%                             3%
+VDD_DEC      0.437%                0.443% (0.114% in the tile)        3%
+VSS          0.607%                0.576% (0.120% in the tile)        3%
 ===========  ====================  =================================  ===========
 
-The tile's own drop at the load is 0.248% against its 0.4%. The two analyses differ in
+The tile's own drop at the load is 0.168% against its 0.4%. The two analyses differ in
 their model of the grid, so the sign-off's figure at the load can exceed the project's at
 1.25 times it on VDD.
 

@@ -64,3 +64,9 @@ tile_project_1_3,tile,"whole sign-off in the project's build, --record (SIGNOFF 
 top_eco_release_1_3,top,"frozen, equiv, slack and routing on the top's rehearsal change of the Release 1.3 layout (build/so13-top-eco)",71.5,0,10.8,,,,45676,,,,Release 1.3 of Dunlin-UFD
 tile_release_1_3,tile,whole and release sign-off (clean-checkout make signoff at a456c4a and make release at 36e2eb0; SIGNOFF PASS),205.6,0,5.7,,0,3886.7,25804,,,,Release 1.3 of Dunlin-UFD
 top_release_1_3,top,whole sign-off (clean-checkout make signoff at a456c4a; SIGNOFF OPEN on the mutants' tool row),71.5,0,10.8,,0,6784.2,45676,0.404,0.472,0.622,Release 1.3 of Dunlin-UFD
+top_margin_15_rtl_1_4,top,"slack check (--only timing) of the top laid out with hold margin 15 ps, RTL with the rst_n read and carry repairs and the graph of Release 1.3",40.1,0,9.1,,,,45581,,,,Release 1.4 of Dunlin-UFD
+top_margin_11_clk_inputs,top,"slack check (--only timing), hold margin 11 ps and 7 ps more at the syndrome, cor_ready and clk scan inputs, same RTL",49.6,0,6.8,,,,44383,,,,Release 1.4 of Dunlin-UFD
+top_margin_11_syn_scan,top,"slack check (--only timing), hold margin 11 ps and 7 ps more at the syndrome and clk scan inputs only, same RTL",45.2,0,6.1,,,,44338,,,,Release 1.4 of Dunlin-UFD
+tile_first_clean_1_4,tile,"whole sign-off in the first clean checkout at 5c4a9c9 (SIGNOFF FAIL on structure: an unread-input entry for seam bits that the corrected graph reads)",209.5,0,6.2,,0,3911.5,25935,,,,Release 1.4 of Dunlin-UFD
+tile_release_1_4,tile,"whole sign-off, clean-checkout make signoff at b66c2b4 with --record (SIGNOFF PASS, 27 checks)",209.5,0,6.2,,0,3911.5,25935,,,,Release 1.4 of Dunlin-UFD
+top_release_1_4,top,"whole sign-off, same make signoff, clone at 146c825 (SIGNOFF PASS, 29 checks)",57.5,0,6.7,,0,6638.1,43625,0.393,0.437,0.607,Release 1.4 of Dunlin-UFD
