@@ -699,8 +699,8 @@ The items below were not checked, or rest on a model narrower than the chip will
   pins and checked that every pin and port is on its net, with the tile's inside left to
   the tile's own run. No device-level comparison was made.
 - The kit's DRC deck ran on sampled windows, 36 of 90 in the tile and 205 of 1,025 in the
-  top. They held no violation besides 15,572 and 245,212 markers in 13 and 16 rules that the
-  kit's stock blocks also break (run "Release 1.2 of Dunlin-UFD", make signoff in the
+  top. They held no violation besides 15,396 and 249,615 markers in 13 and 16 rules that the
+  kit's stock blocks also break (run "Release 1.4 of Dunlin-UFD", make signoff in the
   clean checkout). The rest of the area was not checked.
 - The kit has no antenna rules, so no antenna check was made.
 - The kit's cell simulation models hold RVT cells only. The netlist simulations (scan

@@ -728,8 +728,8 @@ eight tiles and 4-entry buffers, and leaves the points below open.
   the link port, the merge arbiter and the parent table (Dunlin-UFD
   specification, section 5.8). The project's simulator evaluates them in every
   bench run (``make bench-occupancy``), and each fails first on a broken copy of
-  the RTL (``make assertion-cases``). The sign-off's Verilator bench does not
-  evaluate them (design review, row RL-10). They check
+  the RTL (``make assertion-cases``). The sign-off's Verilator bench evaluates
+  them too (design review, rows RL-10 and RL-13). They check
   what a tile receives and its own pointers, one tile at a time. They do not
   show that a walk met a link on the same root in the same cycle, which case
   8.8 aims at.
