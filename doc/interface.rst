@@ -275,8 +275,9 @@ INDEX_GAPS are cleared only by a clk reset. BUSY is high from the load of a wind
 trailer has entered the output buffer. BUFFER_FULL is high while both halves of the round
 buffer are full.
 
-Outside resets a transfer ends within 8 pclk cycles of its setup edge, and a WEIGHT write
-within 10 pclk cycles of its setup edge or of the trailer that it waits for.
+Outside resets a transfer ends within 8 pclk cycles of its setup edge, or after presetn of
+the later of that edge and the end that a write cut by presetn would have had, and a WEIGHT
+write within 10 pclk cycles of its setup edge or of the trailer that it waits for.
 
 5.2 POWER states
 ----------------
